@@ -18,3 +18,9 @@ source [file join [file dirname [info script]] board.sdc]
 set test_input_delay 2.0
 set test_output_delay 0.0
 source [file join [file dirname [info script]] test_ports.sdc]
+
+# Scan inputs in capture
+# With scan_en low no scan data pin is selected, and the delay cells that
+# shift-mode hold needs on the scan inputs would otherwise read as capture
+# setup misses at the first flops of the chains.
+set_false_path -from $scan_inputs -to [get_pins -hierarchical */SCD]

@@ -7,6 +7,14 @@ set_input_delay -clock adc_clk -min 0.0 $adc_inputs
 set_input_delay -clock adc_clk -clock_fall -max 4.0 -add_delay $adc_inputs
 set_input_delay -clock adc_clk -clock_fall -min 0.0 -add_delay $adc_inputs
 
+# Scan inputs in operation
+# adc_data[0] to [7] also feed the first flop of each scan chain, whose scan
+# data pin is never selected while scan_en is 0. The flops' Liberty times SCD
+# whatever SCE holds, and the delay cells that shift-mode hold needs on those
+# pins would otherwise read as setup misses against core_clk.
+set_false_path -from [get_ports {adc_data[0] adc_data[1] adc_data[2] adc_data[3] adc_data[4] adc_data[5] adc_data[6] adc_data[7]}] \
+    -to [get_pins -hierarchical */SCD]
+
 # Report port, against the forwarded rpt_clk at its pin
 set report_outputs [get_ports {rpt_data[*] rpt_valid rpt_last}]
 set_output_delay -clock rpt_clk -max 14.0 $report_outputs

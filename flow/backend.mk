@@ -14,23 +14,50 @@ export RESULTS
 # at the slow corner, or detailed routing does not start
 export GROUTE_SETUP_LIMIT ?= -0.3
 
-.PHONY: cts groute route finish gds backend-timing backend-picture backend
+.PHONY: cts hold groute route finish gds backend-timing backend-picture backend
 
 previous_cts := detail_place
 
 $(STAMPS)/backend.sum: FORCE
-	$(call stamp,flow/backend.tcl $(wildcard constraints/*.sdc))
+	$(call stamp,flow/backend.tcl flow/load.tcl $(wildcard constraints/*.sdc))
 
 $(eval $(call stage_rules,cts))
 $(DB)/cts.odb: $(STAMPS)/backend.sum
+
+# Hold repair in the test modes, one session a mode, then functional hold at
+# the fast corner alone
+# The bist mode has the functional constraints, which the tree stage repaired.
+# With both corners loaded the divided report clock takes the slow corner's
+# latency up to its divider at the fast one too, so the report port's hold is
+# judged and repaired in a session with only the fast corner.
+$(STAMPS)/hold.script.sum: FORCE
+	$(call stamp,flow/hold.tcl flow/load.tcl flow/backend.tcl $(wildcard constraints/*.sdc))
+
+previous_hold_capture := cts
+previous_hold_shift := hold_capture
+previous_hold_fast := hold_shift
+define hold_rules
+$(DB)/hold_$(1).odb: $(STAMPS)/$(previous_hold_$(1)).sum $(STAMPS)/hold.script.sum
+	@mkdir -p $(DB) $(LOGS) $(REPORTS)
+	MODE=$(hold_mode_$(1)) $(hold_corners_$(1)) INPUT_DB=$(DB)/$(previous_hold_$(1)).odb OUTPUT_DB=$$@ $(OPENROAD) flow/hold.tcl 2>&1 \
+	    | tee $(LOGS)/hold_$(1).log > /dev/null || { tail -20 $(LOGS)/hold_$(1).log; exit 1; }
+
+$(STAMPS)/hold_$(1).sum: $(DB)/hold_$(1).odb
+	$$(call stamp,$$<)
+endef
+hold_mode_capture := capture
+hold_mode_shift := shift
+hold_mode_fast := func
+hold_corners_fast := LOAD_CORNERS=fast
+$(foreach step,capture shift fast,$(eval $(call hold_rules,$(step))))
 
 # Global and detailed routing share one script
 $(STAMPS)/route.script.sum: FORCE
 	$(call stamp,flow/route.tcl flow/load.tcl)
 
-$(DB)/groute.odb: $(STAMPS)/cts.sum $(STAMPS)/route.script.sum $(STAMPS)/backend.sum
+$(DB)/groute.odb: $(STAMPS)/hold_fast.sum $(STAMPS)/route.script.sum $(STAMPS)/backend.sum
 	@mkdir -p $(DB) $(LOGS) $(REPORTS)
-	ROUTE_STEP=global INPUT_DB=$(DB)/cts.odb OUTPUT_DB=$@ $(OPENROAD) flow/route.tcl 2>&1 \
+	ROUTE_STEP=global INPUT_DB=$(DB)/hold_fast.odb OUTPUT_DB=$@ $(OPENROAD) flow/route.tcl 2>&1 \
 	    | tee $(LOGS)/groute.log > /dev/null || { tail -20 $(LOGS)/groute.log; exit 1; }
 
 $(STAMPS)/groute.sum: $(DB)/groute.odb
@@ -57,6 +84,7 @@ $(STAMPS)/final.sum: $(DB)/final.odb
 	$(call stamp,$<)
 
 cts: $(DB)/cts.odb
+hold: $(DB)/hold_fast.odb
 groute: $(DB)/groute.odb
 route: $(DB)/route.odb
 finish: $(DB)/final.odb

@@ -43,7 +43,7 @@ proc report_stage_figures {name} {
     lassign [cell_area] count area hold_area
     set report [open $::env(REPORTS)/backend_$name.txt w]
     puts $report "stage $name"
-    foreach corner {slow fast} {
+    foreach corner $::loaded_corners {
         puts $report [format "setup_wns_%s_ns %.3f" $corner [sta::worst_slack -max -scene $corner]]
         puts $report [format "setup_tns_%s_ns %.3f" $corner [sta::total_negative_slack -max -scene $corner]]
         puts $report [format "hold_wns_%s_ns %.3f" $corner [sta::worst_slack -min -scene $corner]]
@@ -59,7 +59,7 @@ proc report_stage_figures {name} {
 
 # Insertion delay and skew of every clock, both corners
 proc report_clock_tree {name} {
-    foreach corner {slow fast} {
+    foreach corner $::loaded_corners {
         report_clock_latency -scenes $corner -digits 3 > $::env(REPORTS)/clock_${name}_$corner.txt
     }
 }
@@ -102,7 +102,26 @@ proc clock_buffer {name master x y input} {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     [$inst findITerm X] connect $output
     return $output
+}
+
+# Hold repair that tags each cell it adds with the mode it was added for,
+# so that the hold-buffer area can be counted per mode on the final layout
+proc repair_hold_for_mode {mode args} {
+    set block [ord::get_db_block]
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] 1
+    }
+    repair_timing -hold {*}$args
+    set added 0
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]]} {
+            odb::dbStringProperty_create $inst hold_mode $mode
+            incr added
+        }
+    }
+    puts "hold repair for $mode added $added cells"
 }

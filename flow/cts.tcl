@@ -7,11 +7,12 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Scan enable fanout
-# The functional constraints hold scan_en at 0, so repair_design in
-# placement left its net alone, with 10,048 pins. It is buffered here with
-# the case analysis lifted, ahead of the trunk's legalization.
-unset_case_analysis [get_ports scan_en]
+# Test control fanout
+# The functional constraints hold scan_en and test_mode at 0, so
+# repair_design in placement left their nets alone (scan_en with 10,048
+# pins). They are buffered here with the case analysis lifted, ahead of the
+# trunk's legalization.
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design
 read_constraints $::env(FLOW_SDC)
@@ -19,19 +20,26 @@ read_constraints $::env(FLOW_SDC)
 # Pad net and root
 # The input pad drives the clock muxes, a few clk_rst registers and the
 # synthesis buffer in front of the core clock net. That buffer becomes the
-# root, and the registers move behind it so that they are balanced with the
-# rest of the core tree.
+# root, and the reset synchronizers and the divider's low bit move behind it
+# so that they are balanced with the rest of the core tree. The flop that
+# makes the report clock is taken off until the tree is built (see below).
 set pad_net [[[$block findInst u_pad_core_clk] findITerm p2c] getNet]
 set core_net [$block findNet u_core/clk_core]
 set root [driver_of $core_net]
+set divider_pins {}
 foreach iterm [$pad_net getITerms] {
     if {[string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
         $iterm disconnect
-        $iterm connect $core_net
+        if {[string match *rpt_div_q* [[$iterm getInst] getName]]} {
+            lappend divider_pins $iterm
+        } else {
+            $iterm connect $core_net
+        }
     }
 }
 
-# Root at the west end of the centre channel, halfway between buffer rows 2 and 3
+# Root at the west end of the centre channel, halfway between buffer rows 2
+# and 3 (buffers 2 and 3 above the channel, 4 and 5 below it)
 set column_x [[$block getCoreArea] xMax]
 set row2_bottom 0
 set row3_top 0
@@ -39,7 +47,7 @@ foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || ![string match *g_buf_tile* [$inst getName]]} continue
     set box [$inst getBBox]
     set column_x [expr {min($column_x, [$box xMin])}]
-    if {[regexp {g_buf_tile\\?\[([23])\\?\]} [$inst getName] -> element]} {
+    if {[regexp {g_buf_tile\\?\[([24])\\?\]} [$inst getName] -> element]} {
         if {$element == 2} {
             set row2_bottom [$box yMin]
         } else {
@@ -69,7 +77,7 @@ for {set step 1} {$step <= 3} {incr step} {
         [expr {$start_y + ($root_y - $start_y) * $step / 4}]
     $repeater setPlacementStatus PLACED
     [$repeater findITerm A] connect $source_net
-    set source_net [odb::dbNet_create $block clock_trunk_$step]
+    set source_net [odb::dbNet_create $block clock_trunk_net_$step]
     [$repeater findITerm X] connect $source_net
     lappend trunk_nets $source_net
 }
@@ -124,7 +132,19 @@ foreach iterm $mux_pins {
 insert_buffer -buffer_cell sg13g2_buf_8 -net [$pad_net getName] \
     -load_pins [lmap iterm $mux_pins {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
     -location [list [expr {$start_x / double($dbu)}] [expr {$start_y / double($dbu) + 10}]] \
-    -buffer_name clock_mux_feed -net_name clock_mux_feed
+    -buffer_name clock_mux_feed -net_name clock_mux_feed_net
+
+# Report clock source beside the pad
+# With the divider on the core tree, every rpt_clk_div register came 2.1 ns
+# after the core registers that feed it, and each report data bit needed two
+# delay cells for hold. The flop whose output is the divided clock is
+# clocked from the buffer beside the pad instead, which takes about 1 ns
+# off the report tree. It is part of that clock's source path, not a core
+# register: its only data input comes from the divider's low bit.
+set feed_net [[lindex $mux_pins 0] getNet]
+foreach iterm $divider_pins {
+    $iterm connect $feed_net
+}
 lappend trunk_nets $pad_net
 create_ndr -name clock_trunk -spacing *2 -width *2
 foreach net $trunk_nets {
@@ -137,7 +157,7 @@ set leaves {}
 foreach inst [$block getInsts] {
     if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
     set net [[$inst findITerm X] getNet]
-    if {$net ne "NULL" && [leaf_net $net]} {
+    if {$net ne "NULL" && [string match clknet_*clk_core_regs [$net getName]] && [leaf_net $net]} {
         lassign [[$inst findITerm X] getAvgXY] - x y
         lappend leaves [list $net $x $y]
     }
@@ -202,10 +222,10 @@ set wire_delay 0.0004
 
 # Moves clock pins that share a net to the tap that brings their registers
 # nearest the target, or delays them where no tap is late enough
-proc rebalance {name clock_pins sinks pass} {
+proc rebalance {name clock_pins sinks pass threshold} {
     global taps target wire_delay dbu
     set late [expr {[mean [lmap iterm $sinks {pin_arrival $iterm}]] - $target}]
-    if {abs($late) < 0.15} return
+    if {abs($late) < $threshold} return
     set first [lindex $clock_pins 0]
     set wanted [expr {[pin_arrival $first] - $late}]
     lassign [$first getAvgXY] - pin_x pin_y
@@ -222,7 +242,7 @@ proc rebalance {name clock_pins sinks pass} {
             set best_error $error
         }
     }
-    if {$best eq "" || $best_error >= abs($late)} {
+    if {$best eq "" || $best_error >= abs($late) / 2} {
         if {$late > 0} return
         set best [$first getNet]
         for {set step 0} {$step < round(-$late / 0.14)} {incr step} {
@@ -242,29 +262,58 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     foreach gate [$block getInsts] {
         if {[[$gate getMaster] getName] eq "sg13g2_slgcp_1"} {
             rebalance [string map {/ _ \\ {} [ {} ] {}} [$gate getName]] [list [$gate findITerm CLK]] \
-                [registers_below [[$gate findITerm GCLK] getNet]] $pass
+                [registers_below [[$gate findITerm GCLK] getNet]] $pass 0.15
         }
     }
 }
 
-# Report data hold
-# The rpt_clk_div registers sit behind the divider flop, its buffer, the
-# clock mux and their own tree, 1.9 ns after the core registers that feed
-# data_q. Repair cannot see this with both corners loaded (the divided clock
-# mixes them), so each data_q input gets two delay cells, which cover the
-# 0.65 ns that one corner at a time shows. One cell left 0.19 ns.
-foreach pin [get_pins -hierarchical {u_core/u_report_tx/data_q[*]*/D}] {
-    regexp {data_q\[(\d+)\]} [get_full_name $pin] -> bit
-    foreach step {0 1} {
-        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_full_name [get_nets -of_objects $pin]] \
-            -load_pins $pin -buffer_name report_data_hold_${bit}_$step -net_name report_data_hold_${bit}_$step
+# Early leaves
+# A leaf more than 0.2 ns ahead of the mean gets delay buffers in front of
+# it. Late leaves stay: moving them up the tree loads the nets above them and
+# slows every leaf below those nets.
+foreach net [$block getNets] {
+    if {![string match clknet_leaf_*clk_core_regs [$net getName]]} continue
+    set leaf [driver_of $net]
+    set sinks [registers_below $net]
+    if {![llength $sinks]} continue
+    set late [expr {[mean [lmap iterm $sinks {pin_arrival $iterm}]] - $target}]
+    if {$late > -0.2} continue
+    set input [$leaf findITerm A]
+    set name [string map {/ _ \\ {} [ {} ] {}} [$leaf getName]]
+    lassign [$input getAvgXY] - pin_x pin_y
+    set source [$input getNet]
+    for {set step 0} {$step < round(-$late / 0.14)} {incr step} {
+        set source [clock_buffer ${name}_delay_$step sg13g2_buf_8 $pin_x $pin_y $source]
     }
+    $input disconnect
+    $input connect $source
+    estimate_parasitics -placement
+    puts [format "%s: %d sinks %.3f ns early, now %.3f" $name [llength $sinks] $late \
+        [expr {[mean [lmap iterm $sinks {pin_arrival $iterm}]] - $target}]]
+}
+
+# Output pad drivers
+# Each output pad gets an sg13g2_buf_8 at its pin edge of the core. The pad's
+# delay into the 5 pF board load grows by 0.5 ns when its input edge comes
+# slowly over a long wire, as the scan outputs' did in capture mode.
+set core [$block getCoreArea]
+set margin [expr {10 * $dbu}]
+foreach pad [$block getInsts] {
+    if {[[$pad getMaster] getName] ne "sg13g2_IOPadOut16mA"} continue
+    set c2p [$pad findITerm c2p]
+    lassign [$c2p getAvgXY] - pin_x pin_y
+    set x [expr {min(max($pin_x, [$core xMin] + $margin), [$core xMax] - $margin) / double($dbu)}]
+    set y [expr {min(max($pin_y, [$core yMin] + $margin), [$core yMax] - $margin) / double($dbu)}]
+    set name [string map {u_pad_ {}} [$pad getName]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [[$c2p getNet] getName] -load_pins [get_pins [$pad getName]/c2p] \
+        -location [list $x $y] -buffer_name pad_driver_$name -net_name pad_driver_${name}_net
 }
 
 # Forwarded report clock
 # The synthesis buffer in front of the rpt_clk pad is a buf_1, and its slow
 # edge put the pad 0.5 ns behind the data pads.
-[$block findInst u_core/u_clk_rst/_13_] swapMaster [$db findMaster sg13g2_buf_16]
+set rpt_clk_driver [driver_of [[[$block findInst u_pad_rpt_clk] findITerm c2p] getNet]]
+$rpt_clk_driver swapMaster [$db findMaster sg13g2_buf_16]
 
 detailed_placement
 estimate_parasitics -placement
@@ -274,7 +323,7 @@ report_stage_figures cts_tree
 # The hold-buffer limit is 8% of the cell area. repair_timing counts
 # instances instead, so its 8% cap is a loose guard and the area is reported.
 repair_timing -setup -setup_margin 0.1 -verbose
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 8 -verbose
+repair_hold_for_mode func -hold_margin 0.03 -max_buffer_percent 8 -verbose
 
 # Hold buffers on the shared reset tree broke recovery at the far tiles
 repair_timing -setup -setup_margin 0.1 -verbose

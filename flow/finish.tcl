@@ -41,6 +41,25 @@ if {[file exists $::env(REPORTS)/route_drc.rpt]} {
     set markers [regexp -all -line {^\s*violation type:} [exec cat $::env(REPORTS)/route_drc.rpt]]
 }
 
+# Hold cells of each mode's repair, from the tags that the repairs left
+# The bist mode has the functional constraints, so it shares their list.
+set hold_lists [dict create func {} shift {} capture {}]
+foreach inst [$block getInsts] {
+    set tag [odb::dbStringProperty_find $inst hold_mode]
+    if {$tag ne "NULL"} {
+        dict lappend hold_lists [$tag getValue] [$inst getName]
+    }
+}
+dict set hold_lists bist [dict get $hold_lists func]
+dict for {mode names} $hold_lists {
+    set list_file [open $::env(REPORTS)/hold_cells_$mode.txt w]
+    foreach name $names {
+        puts $list_file $name
+    }
+    close $list_file
+    puts "hold cells of $mode: [llength $names]"
+}
+
 # Hand-off files
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches.

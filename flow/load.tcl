@@ -3,12 +3,16 @@
 read_db $::env(INPUT_DB)
 
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-define_corners slow fast
-foreach lib [concat $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib $::env(ADDITIONAL_SLOW_LIBS)] {
-    read_liberty -corner slow $lib
-}
-foreach lib [concat $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $::env(ADDITIONAL_FAST_LIBS)] {
-    read_liberty -corner fast $lib
+# LOAD_CORNERS narrows the corners for a repair that one corner must judge alone
+set ::loaded_corners [expr {[info exists ::env(LOAD_CORNERS)] ? $::env(LOAD_CORNERS) : {slow fast}}]
+set corner_libs [dict create \
+    slow [concat $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib $::env(ADDITIONAL_SLOW_LIBS)] \
+    fast [concat $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $::env(ADDITIONAL_FAST_LIBS)]]
+define_corners {*}$::loaded_corners
+foreach corner $::loaded_corners {
+    foreach lib [dict get $corner_libs $corner] {
+        read_liberty -corner $corner $lib
+    }
 }
 source $platform_dir/setRC.tcl
 

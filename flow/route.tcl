@@ -78,7 +78,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
     # Hold repair stalls on the forwarded report clock's outputs, which the two
     # corners in one session make look 5 ns short: 1,469 buffers went in for 136
     # endpoints before the iterations were capped.
-    repair_timing -hold -hold_margin 0.03 -max_buffer_percent 8 -max_iterations 400 -verbose
+    repair_hold_for_mode func -hold_margin 0.03 -max_buffer_percent 8 -max_iterations 400 -verbose
 
     # Hold buffers on the shared reset tree broke recovery at the far tiles
     repair_timing -setup -setup_margin 0.05 -verbose

@@ -47,6 +47,10 @@ sdc = ["constraints/capture.sdc"]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
 
+[[timing.macro_pin]]
+name = ["u_pad_ring_out/pad", "u_pad_tap_tdo/pad", "u_pad_rpt_clk/pad", "u_pad_rpt_valid/pad", "u_pad_rpt_last/pad", "u_pad_rpt_data_*/pad"]
+reason = "the output pads drive the 5 pF board load of the interface specification; their Liberty limits lie below any board load, and their tables reach 30 pF"
+
 [[allow]]
 what = "latch"
 names = ["u_scan_lockup_*"]

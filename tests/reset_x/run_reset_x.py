@@ -33,6 +33,7 @@ def main():
     parser.add_argument("--files", nargs="*", default=[],
                         help="design files in place of design.json's list, such as a netlist")
     parser.add_argument("--out", default=str(ROOT / "build" / "checks" / "reset_x"))
+    parser.add_argument("--timeout", type=float, default=110.0, help="seconds for the simulation")
     args = parser.parse_args()
 
     started = time.time()
@@ -61,7 +62,7 @@ def main():
         return 1
 
     try:
-        result = subprocess.run(["vvp", "-n", str(image)], capture_output=True, text=True, timeout=110)
+        result = subprocess.run(["vvp", "-n", str(image)], capture_output=True, text=True, timeout=args.timeout)
     except subprocess.TimeoutExpired:
         print("RESET-X FAIL: the simulation timed out")
         return 1

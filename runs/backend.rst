@@ -100,3 +100,74 @@ and the top metals, in 8.5 minutes (no Activ fill yet). The routed picture is
 
 Not done in these runs: the sign-off command, DRC and LVS of the GDS, density, power and IR drop, and
 anything on the current RTL.
+
+B3: the current RTL to GDS
+--------------------------
+
+Run B3 took the placed database of the current RTL through the committed back-end stages (commit ce338b7,
+8 threads): tree, hold repair by mode, global and detailed routing, fill and the GDS. The figures below
+are from the flow's own scripts with the platform's extraction rules, one mode and one corner a session,
+not from the sign-off command, whose whole run had not finished when this record was written.
+
+What the tree trials on this database showed, and what changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seen
+     - Change
+   * - core_clk late arrivals up to 3.58 ns (slow, derated), with a 0.51 ns stage from the root to the
+       tree's first buffer: the root was placed inside buffer row 2 instead of the centre channel
+     - root halfway between rows 2 and 3 (buffers 2 and 3 above the channel, 4 and 5 below): 2.63 to
+       3.24 ns
+   * - a track table's SRAM clock hung on a ring_clk leaf
+     - SRAM clock pins go only to core_clk register leaves
+   * - BIST gate branches moved for a 0.02 ns gain and came out 0.2 ns early
+     - a branch moves only when the move halves its error
+   * - moving late leaves up the tree slowed the leaves under the nets they joined (150 of them)
+     - only early leaves get delay buffers; none qualified
+   * - clustering diameter 40 instead of 60, or repeaters every 200 um instead of 400
+     - no gain (0.58 ns spread) and 0.6 ns later respectively; left as they were
+   * - shift-mode hold cells on the scan inputs read as setup misses in func (-1.83 ns on SCD) and slowed
+       the ADC capture flops' D inputs (-0.44 ns)
+     - false paths from the scan inputs to SCD in operation and capture, and to D in shift; capture is
+       repaired before shift
+   * - the fast-corner-only hold repair put six delay cells on report paths that missed by 0.25 ns
+     - delay cells sized from each endpoint's own slack, on the functional side of the scan-out mux
+   * - rpt_clk_div registers 2.1 ns after the core registers that feed them
+     - the divider's output flop clocked beside the pad: about 1 ns earlier
+
+Routed results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - B3
+   * - global route
+     - no overflow, 1:07 for the first pass; setup into core_clk registers +0.315 ns after repair
+   * - detailed route
+     - 23 minutes, 0 router markers; 1 antenna net left
+   * - core_clk insertion (own script, no derate)
+     - 2.759 ns slow, 1.909 typical, 1.410 fast (limit 3.5)
+   * - core_clk skew
+     - 0.690 ns slow (misses 0.6), 0.530 typical, 0.446 fast; the earliest sink is one lane-locator flop
+       on a gated branch, the latest a track-table read register in the south-east corner
+   * - hold-buffer area (own script)
+     - func and bist 0.83%, shift 0.05%, capture 1.62%, all modes 2.50% (limit 8%)
+   * - func and bist setup, slow
+     - met
+   * - func and bist hold, fast
+     - -0.054 ns (TNS -0.066)
+   * - capture setup, slow
+     - -1.279 ns, TNS -47.0: TAP and ring inputs through up to six hold cells, report data into
+       rpt_clk_div, and the scan outputs of chains that end at the TAP in the south-west
+   * - shift and capture hold, fast
+     - -0.068 ns on the ADC synchronizers' first stages
+   * - output pads
+     - 2.08 ns transition at the 5 pF board load against the Liberty's 1.2 ns, listed under
+       [[timing.macro_pin]] in the sign-off configuration
+
+Open after B3: capture-mode setup (fewer hold cells on the TAP and ring inputs, chains that end near the
+east pads), the core_clk skew at the slow corner, the small fast-corner hold misses, the antenna net, and
+the sign-off command's whole run on this layout. The routed picture is ``runs/routed_layout.png``.

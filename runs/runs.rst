@@ -63,3 +63,12 @@ Area is standard-cell area without fill.
      - not run
      - not run
      - 1,034,677 synthesized
+   * - B3 (backend.rst)
+     - ce338b7
+     - detailed route, fill, GDS with seal ring and metal fill
+     - func and bist 0 routed; capture -1.279
+     - capture -47.0
+     - -0.054 func fast; -0.068 shift and capture fast
+     - 0
+     - 0 router markers; 1 antenna net
+     - 1,337,483

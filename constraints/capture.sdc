@@ -21,6 +21,7 @@ source [file join [file dirname [info script]] test_ports.sdc]
 
 # Scan inputs in capture
 # With scan_en low no scan data pin is selected, and the delay cells that
-# shift-mode hold needs on the scan inputs would otherwise read as capture
-# setup misses at the first flops of the chains.
-set_false_path -from $scan_inputs -to [get_pins -hierarchical */SCD]
+# capture's own hold repair would put on the scan inputs share their nets with
+# the ADC capture flops, which this mode times at speed. Setup stays, so that
+# every endpoint keeps a constraint.
+set_false_path -hold -from $scan_inputs -to [get_pins -hierarchical */SCD]

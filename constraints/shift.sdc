@@ -19,12 +19,9 @@ set test_input_delay 16.0
 set test_output_delay 16.0
 source [file join [file dirname [info script]] test_ports.sdc]
 
-# Functional inputs in shift
-# With scan_en high every register takes its scan input, so the other input
-# ports reach no register that captures. Their hold checks on the flops' D
-# pins would only add delay cells to paths that capture mode times at speed.
-set_false_path -from $test_inputs
-
+# Scan inputs into D pins
 # The scan inputs also reach the ADC capture flops' D pins, which no flop
-# selects in shift either.
-set_false_path -from $scan_inputs -to [get_pins -hierarchical */D]
+# selects while scan_en is high. Hold cells for them would land on the nets
+# that capture mode times at speed. Setup stays, so that every endpoint
+# keeps a constraint, and the ports keep hold through their SCD paths.
+set_false_path -hold -from $scan_inputs -to [get_pins -hierarchical */D]

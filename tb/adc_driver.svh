@@ -16,6 +16,12 @@
   real        adc_half_ns;
   integer     adc_rising_edges;
 
+  // Idle adc_clk cycles after every adc_gap_every-th set (0: none), one and
+  // two in turn, and element 0's samples on every element
+  integer     adc_gap_every;
+  integer     adc_gap_left;
+  reg         adc_common;
+
   // Which set goes out next, at a launch ahead of a rising edge
   task automatic adc_choose_start(output reg starts);
     starts = 1'b0;
@@ -34,7 +40,12 @@
       adc_enable = 1'b1;
       starts = 1'b1;
     end else if (adc_enable && adc_transfer >= 9) begin
-      starts = 1'b1;
+      if (adc_transfer == 9 && adc_gap_every > 0 && adc_sets_sent % adc_gap_every == 0)
+        adc_gap_left = 1 + (adc_sets_sent / adc_gap_every) % 2;
+      if (adc_gap_left > 0)
+        adc_gap_left = adc_gap_left - 1;
+      else
+        starts = 1'b1;
     end
   endtask
 
@@ -49,7 +60,7 @@
     if (starts) begin
       adc_transfer = 0;
       if (adc_next_set < adc_set_count) begin
-        adc_word = adc_sets[adc_next_set];
+        adc_word = adc_common ? {8{adc_sets[adc_next_set][19:0]}} : adc_sets[adc_next_set];
         adc_note_set(adc_next_set);
       end else begin
         adc_word = 160'h0;

@@ -4,6 +4,7 @@
   localparam integer CASE_MAX_FRAMES = 64;
   localparam integer EXPECT_MAX = 64;
   localparam integer PHASE_TOLERANCE = 546;
+  localparam integer COMMON_PHASE_TOLERANCE = 8;
   localparam integer FRAME_GOOD = 0;
 
   reg [127:0] case_records [0:CASE_MAX_RECORDS-1];
@@ -25,6 +26,7 @@
   integer     expect_frame [0:EXPECT_MAX-1];
   reg         expect_skip [0:EXPECT_MAX-1];
   reg         expect_exact [0:EXPECT_MAX-1];
+  integer     expect_tolerance [0:EXPECT_MAX-1];
   integer     expect_count;
   integer     expect_next;
 
@@ -94,6 +96,7 @@
     expect_frame[expect_count] = case_record_frame[index];
     expect_skip[expect_count] = 1'b0;
     expect_exact[expect_count] = 1'b0;
+    expect_tolerance[expect_count] = PHASE_TOLERANCE;
     expect_count = expect_count + 1;
   endtask
 
@@ -105,6 +108,7 @@
     expect_frame[expect_count] = frame;
     expect_skip[expect_count] = 1'b0;
     expect_exact[expect_count] = 1'b1;
+    expect_tolerance[expect_count] = PHASE_TOLERANCE;
     expect_count = expect_count + 1;
   endtask
 
@@ -183,7 +187,7 @@
       end
       if (received[63:56] !== {5'b0, lane_of(received[55:40], ring_loaded_config)})
         fail($sformatf("%s lane %0d for phase %0d", where, received[63:56], $signed(received[55:40])));
-      if (mask[5] && mask[6] && phase_distance(received[55:40], wanted[55:40]) > PHASE_TOLERANCE)
+      if (mask[5] && mask[6] && phase_distance(received[55:40], wanted[55:40]) > expect_tolerance[expect_next])
         fail($sformatf("%s phase %0d, expected %0d", where, $signed(received[55:40]), $signed(wanted[55:40])));
 
       // previous phase: 0 for a new track, else the phase this track last reported

@@ -79,6 +79,7 @@ module scorodite_rsu_tb;
   // counting of sets: sets_taken must equal adc_sets_sent - adc_sets_base
   integer adc_sets_base;
   reg     snapshot_checks;
+  reg     drops_expected;
   reg     status_previous_valid;
   reg [127:0] status_previous;
   reg     monitor_on;
@@ -253,7 +254,7 @@ module scorodite_rsu_tb;
     sent = ring_load_sets[ring_snapshot_load % RING_HISTORY] - adc_sets_base;
     if (snapshot_checks && (status_sets_taken + 3 < sent || status_sets_taken > sent + 5))
       fail($sformatf("%s: sets_taken %0d with %0d sets sent at the load", where, status_sets_taken, sent));
-    if (status_sets_dropped !== 16'h0)
+    if (status_sets_dropped !== 16'h0 && !drops_expected)
       fail($sformatf("%s: sets_dropped %0d", where, status_sets_dropped));
     if (status_previous_valid) begin
       if (status_sets_taken < status_previous[31:0] || status_frames_good < status_previous[63:48]
@@ -357,6 +358,9 @@ module scorodite_rsu_tb;
     adc_rising_edges = 0;
     adc_word = 160'h0;
     adc_half_ns = ADC_HALF_NS;
+    adc_gap_every = 0;
+    adc_gap_left = 0;
+    adc_common = 1'b0;
     rx_record_count = 0;
     rx_byte_count = 0;
     rx_bytes_total = 0;
@@ -398,6 +402,7 @@ module scorodite_rsu_tb;
     case_name = "none";
     stamp_origin_cycle = 0;
     snapshot_checks = 1'b1;
+    drops_expected = 1'b0;
     snapshot_count = 0;
     monitor_on = 1'b0;
     monitor_busy = 1'b0;

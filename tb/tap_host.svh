@@ -112,3 +112,63 @@
     if (tap_dr_out[32:0] !== {pattern, 1'b0})
       fail($sformatf("IR %b: bypass out %h, expected %h", code, tap_dr_out[32:0], {pattern, 1'b0}));
   endtask
+
+  // Steps outside the shift states, where TDO reads 0
+  task automatic tap_steps_idle(input [7:0] tms_bits, input integer count, input string where);
+    integer i;
+    reg tdo;
+    for (i = 0; i < count; i = i + 1) begin
+      tap_step(tms_bits[i], 1'b0, tdo);
+      tap_check_idle_tdo(tdo, where);
+    end
+  endtask
+
+  // Scans that pass through Exit1, Pause and Exit2 of both columns: an IR
+  // scan paused before its first shift, an IDCODE read paused after 10 bits,
+  // an IR scan that leaves Pause-IR for Update-IR, and an empty MBIST_CTRL
+  // scan from Capture-DR through the pause states, which starts nothing
+  task automatic tap_check_pauses;
+    integer i;
+    reg tdo;
+    reg [31:0] bits;
+    tap_leave_reset;
+
+    // Select-DR, Select-IR, Capture-IR, Exit1-IR, Pause-IR twice, Exit2-IR,
+    // Shift-IR
+    tap_steps_idle(8'b0100_1011, 8, "IR pause before the shift");
+    for (i = 0; i < 4; i = i + 1) begin
+      tap_step(i == 3, IR_IDCODE[i], tdo);
+      bits[i] = tdo;
+    end
+    if (bits[3:0] !== 4'b0001)
+      fail($sformatf("IR scan through Pause-IR: capture value %b", bits[3:0]));
+    tap_steps_idle(8'b0000_0001, 2, "Update-IR");
+
+    // Select-DR, Capture-DR, Shift-DR for 10 bits, Exit1-DR, Pause-DR twice,
+    // Exit2-DR, Shift-DR for 22 bits
+    tap_steps_idle(8'b0000_0001, 3, "DR scan start");
+    for (i = 0; i < 10; i = i + 1) begin
+      tap_step(i == 9, 1'b0, tdo);
+      bits[i] = tdo;
+    end
+    tap_steps_idle(8'b0000_0100, 4, "DR pause");
+    for (i = 10; i < 32; i = i + 1) begin
+      tap_step(i == 31, 1'b0, tdo);
+      bits[i] = tdo;
+    end
+    tap_steps_idle(8'b0000_0001, 2, "Update-DR");
+    if (bits !== IDCODE_VALUE)
+      fail($sformatf("IDCODE through Pause-DR: %h", bits));
+
+    // MBIST_CTRL, then Pause-IR, Exit2-IR, Update-IR
+    tap_steps_idle(8'b0000_0011, 4, "IR scan start");
+    for (i = 0; i < 4; i = i + 1)
+      tap_step(i == 3, IR_MBIST_CTRL[i], tdo);
+    tap_steps_idle(8'b0000_0110, 4, "IR pause to Update-IR");
+
+    // Select-DR, Capture-DR, Exit1-DR, Pause-DR, Exit2-DR, Update-DR, Run-Test/Idle
+    tap_steps_idle(8'b0011_0101, 7, "empty DR scan");
+    host_stop;
+    tap_scan_ir(IR_IDCODE);
+    tap_check_idcode("after the pause scans");
+  endtask

@@ -1,7 +1,8 @@
 // Runs of the testbench, one per +test= value
 
   function automatic real run_time_limit(input string name);
-    if (name == "workload" || name == "backpressure" || name == "frames" || name == "bist")
+    if (name == "workload" || name == "backpressure" || name == "frames" || name == "bist" || name == "faded"
+        || name == "reset_core")
       run_time_limit = 4.0e6;
     else
       run_time_limit = 3.0e6;
@@ -94,6 +95,36 @@
 
   task automatic test_faded;
     run_case("faded", READY_HIGH);
+    test_common_elements;
+  endtask
+
+  // Element 0's samples on all eight elements, with one or two idle adc_clk
+  // cycles after every third set. Every pair product is then real, so each
+  // pair phase is 0 and the mean is the CORDIC's angle for a real vector,
+  // which its rounding keeps within -8 to +2. The lane edges sit at 0, 1, -1
+  // and 2, so the lane is checked from the reported phase alone.
+  task automatic test_common_elements;
+    integer i;
+    reg [127:0] edges;
+    case_load("short");
+    expect_clear;
+    for (i = 0; i < case_record_count; i = i + 1) begin
+      expect_case_record(i);
+      expect_data[i][55:40] = 16'h0;
+      expect_mask[i][7] = 1'b0;
+      expect_tolerance[i] = COMMON_PHASE_TOLERANCE;
+    end
+    adc_gap_every = 3;
+    adc_common = 1'b1;
+    chip_start(1'b1);
+    edges = CONFIG_RESET;
+    edges[127:64] = {16'd2, 16'hFFFF, 16'd1, 16'd0};
+    ring_config = edges;
+    monitor_start;
+    final_checks(case_info[3], case_record_count, 0, case_info[4], case_info[5]);
+    adc_common = 1'b0;
+    adc_gap_every = 0;
+    adc_gap_left = 0;
   endtask
 
   // Memory BIST through the TAP
@@ -166,6 +197,8 @@
     tap_scan_ir(IR_BYPASS);
     tap_reset_by_tms;
     tap_check_idcode("Test-Logic-Reset by TMS");
+
+    tap_check_pauses;
 
     // nothing has run yet
     tap_scan_ir(IR_MBIST_STATUS);
@@ -254,15 +287,25 @@
     // rst_n ends a run: no done, and the datapath runs again. The cut falls in
     // the tables' third March element, where many words still read all ones,
     // valid bit included, so the case gives new tracks only if the valid
-    // sweep after the reset has cleared them.
+    // sweep after the reset has cleared them. The records repeat exactly, and
+    // each record's edges are swapped against the replay before, so that
+    // every edge is met at the phase and just above it.
     bist_start(start_time);
     wait_until(start_time + 1000.0 * period);
     track_forget_all;
-    expect_case_record(0);
-    expect_case_record(1);
+    edges_first = edges_at(CONFIG_RESET, first_record[55:40], 1'b1);
+    edges_second = edges_at(CONFIG_RESET, second_record[55:40], 1'b0);
+    first_record[63:56] = lane_of(first_record[55:40], edges_first);
+    second_record[63:56] = lane_of(second_record[55:40], edges_second);
+    expect_exact_record(first_record, case_record_frame[0]);
+    expect_exact_record(second_record, case_record_frame[1]);
     snapshot_checks = 1'b0;
     status_previous_valid = 1'b0;
-    chip_start(1'b1);
+    chip_reset_pulse;
+    adc_next_set = 0;
+    adc_sets_base = adc_sets_sent;
+    adc_start_edge = release_adc_edges + 4;
+    ring_after_reset(edges_first);
     wait_until(start_time + 5200.0 * period);
     tap_scan_ir(IR_MBIST_STATUS);
     bist_check_status(12'h000, "run cut by rst_n");
@@ -271,6 +314,9 @@
     if (status_sets_taken == 0)
       fail("after rst_n in a run: no set taken");
     snapshot_checks = 1'b1;
+    wait (expect_next >= 5);
+    ring_config = edges_second;
+    ring_transaction;
     final_checks(2, 2, 0, 0, 0);
     tap_scan_ir(IR_IDCODE);
     tap_check_idcode("after the runs");
@@ -333,6 +379,43 @@
     ring_config = CONFIG_RESET;
     ring_transaction;
     final_checks(2, 3, 0, 0, 0);
+
+    // Three more replays of the first frame with edge 0 at its phase, and the
+    // other edges just above it, at it, and alternating. The bist run meets
+    // edge 0 just above a phase.
+    replayed = rx_records[0];
+    edges = CONFIG_RESET;
+    edges[127:64] = {{3{replayed[55:40] + 16'd1}}, replayed[55:40]};
+    replay_first_frame(replayed, edges);
+    edges[127:64] = {4{replayed[55:40]}};
+    replay_first_frame(replayed, edges);
+    replay_first_frame(replayed, edges_at(CONFIG_RESET, replayed[55:40], 1'b0));
+    adc_stop;
+    wait_until($realtime + 1000.0);
+    status_previous_valid = 1'b0;
+    read_status("after the replays");
+    if (status_sets_taken != adc_sets_sent - adc_sets_base || status_frames_good != 1
+        || status_records_committed != 6 || status_records_dropped != 0)
+      fail($sformatf("after the replays: sets_taken %0d of %0d sent, frames_good %0d, records_committed %0d",
+                     status_sets_taken, adc_sets_sent - adc_sets_base, status_frames_good, status_records_committed));
+    expect_all_received("reset_core");
+  endtask
+
+  // Core soft reset, then the case again from its first set with new lane
+  // edges until the first frame's record is in. The datapath and the tables
+  // start afresh, so the record repeats exactly.
+  task automatic replay_first_frame(input [127:0] record, input [127:0] edges);
+    reg [127:0] wanted;
+    wanted = record;
+    wanted[63:56] = lane_of(record[55:40], edges);
+    ring_set_bit(CFG_CORE_RESET, 1'b1);
+    adc_stop;
+    track_forget_all;
+    expect_exact_record(wanted, case_record_frame[0]);
+    ring_config = edges;
+    ring_load_action = LOAD_REPLAY_CASE;
+    ring_set_bit(CFG_CORE_RESET, 1'b0);
+    wait (expect_next >= expect_count);
   endtask
 
   // ADC soft reset in mid-frame; the first set at the fourth edge after it
@@ -375,6 +458,24 @@
     adc_start_now = 1'b1;
     adc_cut_request = 1'b1;
     final_checks(1, 1, 0, 0, 0);
+
+    // An ADC clock a third fast, far beyond the 200 ppm of operation, fills
+    // the FIFO for 400 sets. Whole sets are then dropped and counted, so every
+    // set sent is either taken or dropped.
+    restart_set = adc_next_set;
+    snapshot_checks = 1'b0;
+    drops_expected = 1'b1;
+    adc_half_ns = ADC_HALF_NS * 0.75;
+    adc_start_now = 1'b1;
+    wait (adc_next_set >= restart_set + 400);
+    adc_stop;
+    adc_half_ns = ADC_HALF_NS;
+    wait_until($realtime + 1000.0);
+    read_status("after the overrun");
+    if (status_sets_dropped == 16'h0 || status_sets_taken + status_sets_dropped != adc_sets_sent - adc_sets_base)
+      fail($sformatf("after the overrun: sets_taken %0d and sets_dropped %0d, %0d sets sent", status_sets_taken,
+                     status_sets_dropped, adc_sets_sent - adc_sets_base));
+    $display("ADC overrun: %0d of 400 sets dropped", status_sets_dropped);
   endtask
 
   // Report soft reset while a record is moving

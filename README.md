@@ -16,7 +16,9 @@ columns on the east side, the two track tables in the south-east, and the logic 
 **Status: not signed off.** The current RTL has been taken through the clock tree, hold repair in every
 mode, detailed routing, fill and a GDS with seal ring and metal fill (run B3, runs/backend.rst). The
 sign-off command's whole run on that layout has not been recorded yet, and capture-mode setup and the
-slow-corner clock skew miss. Each figure below names the run and commit that gave it.
+slow-corner clock skew miss. B3 was built with the test-mode exceptions of commit ce338b7; commits
+5f55cae and 4cdec36 narrowed them to hold-only cuts and a crossing bound, which the sign-off rules require,
+and the layout has not been rebuilt with them. Each figure below names the run and commit that gave it.
 
 ## Targets and results
 

@@ -81,7 +81,7 @@ timing in every mode, the floorplan and scan check and its bad case), `signoff r
 database, the reference model's case check, the latency check and the four-state reset check, with the
 bad inputs of the own checks shown failing.
 
-It took 32 minutes on this machine (commit c15876c), most of it the mutation check. Other targets: `make synth`, `make place`,
+It took 25 minutes on this machine from a fresh clone (commit 4cdec36), most of it the mutation check. Other targets: `make synth`, `make place`,
 `make timing`, `make picture`, `make latency`, `make reset-x`, `make scan-shift` (about 8 minutes, not in
 CI), `make cases` (regenerates tests/cases/ from the model).
 

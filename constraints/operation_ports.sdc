@@ -8,12 +8,12 @@ set_input_delay -clock adc_clk -clock_fall -max 4.0 -add_delay $adc_inputs
 set_input_delay -clock adc_clk -clock_fall -min 0.0 -add_delay $adc_inputs
 
 # Scan inputs in operation
-# adc_data[0] to [7] also feed the first flop of each scan chain, whose scan
-# data pin is never selected while scan_en is 0. The flops' Liberty times SCD
-# whatever SCE holds, and the delay cells that shift-mode hold needs on those
-# pins would otherwise read as setup misses against core_clk. The paths cross
-# from adc_clk to core_clk, so they keep the crossings' bound instead.
-set scan_data_pins [get_pins -hierarchical */SCD]
+# adc_data[0] to [7] also feed the head of each scan chain, a scan-in latch or
+# the first flop's scan data pin, which nothing selects while scan_en is 0.
+# The flops' Liberty times SCD whatever SCE holds. The paths cross from
+# adc_clk to core_clk, so they keep the crossings' bound. The latches exist
+# only once the chains are stitched, hence -quiet.
+set scan_data_pins [concat [get_pins -hierarchical */SCD] [get_pins -quiet u_scan_lockup_in_*/D]]
 set_max_delay 8.333 -ignore_clock_latency \
     -from [get_ports {adc_data[0] adc_data[1] adc_data[2] adc_data[3] adc_data[4] adc_data[5] adc_data[6] adc_data[7]}] \
     -to $scan_data_pins

@@ -23,5 +23,6 @@ source [file join [file dirname [info script]] test_ports.sdc]
 # The scan inputs also reach the ADC capture flops' D pins, which no flop
 # selects while scan_en is high. Hold cells for them would land on the nets
 # that capture mode times at speed. Setup stays, so that every endpoint
-# keeps a constraint, and the ports keep hold through their SCD paths.
-set_false_path -hold -from $scan_inputs -to [get_pins -hierarchical */D]
+# keeps a constraint, and the ports keep hold through the scan-in latches
+# and SCD pins that open the chains.
+set_false_path -hold -from $scan_inputs -to [get_pins -hierarchical */D -filter "full_name !~ u_scan_lockup_in_*"]

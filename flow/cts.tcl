@@ -61,6 +61,38 @@ $root swapMaster [$db findMaster sg13g2_buf_16]
 $root setLocation $root_x $root_y
 $root setPlacementStatus PLACED
 
+# Clock muxes and the report divider
+# The placer pulled the adc and ring clock muxes towards the die centre. Their
+# feed from the core_clk pad then carried 0.57 pF, and its slow edge cost
+# 1.2 ns in each mux even at the fast corner, which in capture made every input
+# into the ring tree need 2 ns of delay cells for hold. Each mux goes beside
+# its own clock pad, and the flop that makes the report clock beside the report
+# clock mux.
+set core [$block getCoreArea]
+set edge [expr {10 * $dbu}]
+proc move_to {inst x y} {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+set clock_cells {}
+foreach inst [$block getInsts] {
+    switch -glob -- [$inst getName] {
+        u_core/u_clk_rst/u_adc_clk_mux/* { set adc_mux $inst }
+        u_core/u_clk_rst/u_ring_clk_mux/* { set ring_mux $inst }
+        u_core/u_clk_rst/u_rpt_clk_mux/* { set rpt_mux $inst }
+        u_core/u_clk_rst/rpt_div_q* -
+        u_core/u_clk_rst/u_rpt_div_buf/* { lappend clock_cells $inst }
+    }
+}
+set box [[$block findInst u_pad_adc_clk] getBBox]
+move_to $adc_mux [expr {[$core xMin] + $edge}] [expr {([$box yMin] + [$box yMax]) / 2}]
+set box [[$block findInst u_pad_ring_clk] getBBox]
+move_to $ring_mux [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$core yMin] + $edge}]
+lassign [$rpt_mux getLocation] rpt_x rpt_y
+foreach inst $clock_cells {
+    move_to $inst $rpt_x $rpt_y
+}
+
 # Trunk
 # Three sg13g2_buf_16 repeaters split the 2 mm from the pad to the root into
 # four segments of about 500 um, each with double width and spacing.
@@ -84,7 +116,8 @@ for {set step 1} {$step <= 3} {incr step} {
 $load_iterm connect $source_net
 global_connect
 detailed_placement
-foreach inst [concat $root [lmap step {1 2 3} {$block findInst clock_trunk_$step}]] {
+# The tree builder moves the muxes towards their trees unless they are fixed
+foreach inst [concat $root [lmap step {1 2 3} {$block findInst clock_trunk_$step}] $adc_mux $ring_mux $rpt_mux $clock_cells] {
     $inst setPlacementStatus FIRM
 }
 
@@ -125,25 +158,46 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
     -distance_between_buffers 400 -balance_levels -root_buf sg13g2_buf_16 \
     -buf_list {sg13g2_buf_8 sg13g2_buf_16} -dont_use_dummy_load
 
-# Clock muxes back on the pad net, behind a buffer beside the pad
+# Clock muxes back on the pad net
+# Each mux gets a line of sg13g2_buf_16 repeaters of its own from the pad, at
+# most 400 um apart. The report line ends at the report clock mux and also
+# clocks the flop that makes the report clock (see below).
+set line_start_x $start_x
+set line_start_y [expr {$start_y + 10 * $dbu}]
 foreach iterm $mux_pins {
-    $iterm connect $pad_net
-}
-insert_buffer -buffer_cell sg13g2_buf_8 -net [$pad_net getName] \
-    -load_pins [lmap iterm $mux_pins {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
-    -location [list [expr {$start_x / double($dbu)}] [expr {$start_y / double($dbu) + 10}]] \
-    -buffer_name clock_mux_feed -net_name clock_mux_feed_net
-
-# Report clock source beside the pad
-# With the divider on the core tree, every rpt_clk_div register came 2.1 ns
-# after the core registers that feed it, and each report data bit needed two
-# delay cells for hold. The flop whose output is the divided clock is
-# clocked from the buffer beside the pad instead, which takes about 1 ns
-# off the report tree. It is part of that clock's source path, not a core
-# register: its only data input comes from the divider's low bit.
-set feed_net [[lindex $mux_pins 0] getNet]
-foreach iterm $divider_pins {
-    $iterm connect $feed_net
+    set inst [$iterm getInst]
+    set loads [list $iterm]
+    if {$inst eq $rpt_mux} {
+        set name rpt
+        # Report clock source
+        # With the divider on the core tree, every rpt_clk_div register came
+        # 2.1 ns after the core registers that feed it, and each report data
+        # bit needed two delay cells for hold. The flop whose output is the
+        # divided clock is clocked from the feed line instead. It is part of
+        # that clock's source path, not a core register: its only data input
+        # comes from the divider's low bit.
+        lappend loads {*}$divider_pins
+    } elseif {$inst eq $ring_mux} {
+        set name ring
+    } elseif {$inst eq $adc_mux} {
+        set name adc
+    } else {
+        utl::error FLW 602 "unexpected load [$inst getName] on the core_clk pad net"
+    }
+    lassign [$inst getLocation] end_x end_y
+    set length [expr {abs($end_x - $line_start_x) + abs($end_y - $line_start_y)}]
+    set count [expr {max(1, int(ceil($length / (400.0 * $dbu))))}]
+    set net $pad_net
+    for {set step 0} {$step < $count} {incr step} {
+        set x [expr {$line_start_x + ($end_x - $line_start_x) * $step / $count}]
+        set y [expr {$line_start_y + ($end_y - $line_start_y) * $step / $count}]
+        set net [clock_buffer clock_feed_${name}_$step sg13g2_buf_16 $x $y $net]
+        lappend trunk_nets $net
+    }
+    foreach load $loads {
+        $load connect $net
+    }
+    puts [format "clock feed %s: %d repeaters over %.0f um" $name $count [expr {$length / double($dbu)}]]
 }
 lappend trunk_nets $pad_net
 create_ndr -name clock_trunk -spacing *2 -width *2
@@ -310,10 +364,29 @@ foreach pad [$block getInsts] {
 }
 
 # Forwarded report clock
-# The synthesis buffer in front of the rpt_clk pad is a buf_1, and its slow
-# edge put the pad 0.5 ns behind the data pads.
+# The tree builder gave the one-sink rpt_clk net two buffers of its own behind
+# the clock mux, which put the clock at its pad 0.45 ns late against the report
+# data at the fast corner, and every report output then took a delay cell for
+# hold that capture mode could not afford. The synthesis buffer in front of the
+# pad driver is fed straight from the mux, and the buffers between go.
 set rpt_clk_driver [driver_of [[[$block findInst u_pad_rpt_clk] findITerm c2p] getNet]]
 $rpt_clk_driver swapMaster [$db findMaster sg13g2_buf_16]
+set synthesis_buffer [driver_of [[$rpt_clk_driver findITerm A] getNet]]
+set net [[$synthesis_buffer findITerm A] getNet]
+set removed {}
+while {[llength [$net getITerms]] == 2 && [string match sg13g2_buf_* [[[set inst [driver_of $net]] getMaster] getName]]} {
+    lappend removed $inst
+    set net [[$inst findITerm A] getNet]
+}
+[$synthesis_buffer findITerm A] disconnect
+[$synthesis_buffer findITerm A] connect $net
+$synthesis_buffer swapMaster [$db findMaster sg13g2_buf_8]
+foreach inst $removed {
+    set output [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+puts "rpt_clk: [llength $removed] tree buffers taken out, [$synthesis_buffer getName] on [$net getName]"
 
 detailed_placement
 estimate_parasitics -placement

@@ -32,6 +32,10 @@ proc delay_endpoints {mode margin} {
             }
             set driver [driver_of [[$pad findITerm c2p] getNet]]
             set feeder [driver_of [[$driver findITerm A] getNet]]
+            # Placement repair may have put buffers between the mux and the pad driver
+            while {[string match sg13g2_buf_* [[$feeder getMaster] getName]]} {
+                set feeder [driver_of [[$feeder findITerm A] getNet]]
+            }
             if {[string match sg13g2_mux2_* [[$feeder getMaster] getName]]} {
                 set load [get_pins [$feeder getName]/A0]
             } else {

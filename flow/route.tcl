@@ -115,12 +115,13 @@ if {$::env(ROUTE_STEP) eq "global"} {
     set drc $::env(REPORTS)/route_drc.rpt
     detailed_route -output_drc $drc -droute_end_iter 40 -drc_report_iter_step 5 -verbose 1
 
-    # Antennas after routing: one more round of diodes and routing at most
-    if {[check_antennas -report_file $::env(REPORTS)/route_antennas.txt]} {
-        repair_antennas sg13g2_antennanp -iterations 3
+    # Antennas after routing: up to three rounds of diodes and routing
+    # One round left a net at a ratio of 241 against 200 in run B3.
+    for {set round 1} {$round <= 3 && [check_antennas -report_file $::env(REPORTS)/route_antennas.txt]} {incr round} {
+        repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
         detailed_route -output_drc $drc -droute_end_iter 40 -verbose 1
-        check_antennas -report_file $::env(REPORTS)/route_antennas.txt
     }
+    check_antennas -report_file $::env(REPORTS)/route_antennas.txt
     global_connect
     write_db $::env(OUTPUT_DB)
 }

@@ -39,7 +39,8 @@ $(CHAINS_BAD_DB): $(STAMPS)/detail_place.sum tests/cases/chains_bad.tcl
 test-check-chains: $(CHAINS_BAD_DB)
 	@if openroad -python -exit scripts/check_floorplan.py $(DB)/floorplan.odb $(CHAINS_BAD_DB) > $(LOGS)/chains_bad_check.log 2>&1; then \
 	    echo "check_floorplan passed bad chains"; exit 1; fi
-	@grep -q "^FAIL lockup latches" $(LOGS)/chains_bad_check.log && grep -q "^FAIL scan enable" $(LOGS)/chains_bad_check.log
+	@grep -q "^FAIL lockup latches" $(LOGS)/chains_bad_check.log && grep -q "^FAIL scan enable" $(LOGS)/chains_bad_check.log \
+	    && grep -q "scan-in latch is not at its head" $(LOGS)/chains_bad_check.log
 	@echo "check_floorplan fails the bad chains as it should:"
 	@grep FAIL $(LOGS)/chains_bad_check.log
 

@@ -464,6 +464,8 @@ foreach inst $flops {
 # GATE_N takes the capturing flop's clock, so that the latch closes only at
 # the capturing edge, with stable data.
 set latch_master [[ord::get_db] findMaster sg13g2_dllrq_1]
+set input_latch_master [[ord::get_db] findMaster sg13g2_dlhq_1]
+set input_latches 0
 set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
 set report [open $::env(REPORTS)/scan_chains.txt w]
 set listing [open $::env(REPORTS)/scan_order.txt w]
@@ -478,6 +480,31 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lassign $in_location($chain) last_x last_y
     set path {}
     set elements {}
+
+    # Scan-in latch
+    # In shift the tester may change a scan input right after the clock edge,
+    # and the first flop's clock comes about 1.4 ns later at the fast corner.
+    # The delay cells for that hold check took more than the 8.333 ns bound
+    # that operation keeps on the scan inputs. A latch that is open while the
+    # first flop's clock is high holds the bit through the capturing edge
+    # instead. A chain that starts on a falling-edge tree needs none.
+    set first [lindex $order($chain) 0]
+    if {!$phase($tree($first))} {
+        set name u_scan_lockup_in_$chain
+        set clock [[$first findITerm CLK] getNet]
+        set latch [odb::dbInst_create $block $input_latch_master $name]
+        set latch_net [odb::dbNet_create $block ${name}_q]
+        [$latch findITerm GATE] connect $clock
+        [$latch findITerm D] connect $net
+        [$latch findITerm Q] connect $latch_net
+        $latch setLocation {*}[$first getLocation]
+        $latch setPlacementStatus PLACED
+        set net $latch_net
+        incr input_latches
+        lappend path [list input_latch $name [$clock getName]]
+        lappend elements "latch - $name"
+    }
+
     foreach inst $order($chain) {
         lassign [center $inst] x y
         if {$previous ne "" && $tree($previous) ne $tree($inst)} {
@@ -553,7 +580,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     puts $report "  from [$scan_in($chain) getName]"
     foreach step $path {
         lassign $step kind name detail
-        puts $report [expr {$kind eq "latch" ? "  $name, GATE_N on $detail" : "  $detail flops on $name"}]
+        switch $kind {
+            input_latch { puts $report "  $name, scan-in latch, GATE on $detail" }
+            latch { puts $report "  $name, GATE_N on $detail" }
+            default { puts $report "  $detail flops on $name" }
+        }
     }
     puts $report "  to [[$scan_out($chain) getInst] getName]/A1"
     puts $listing "chain $chain flops $length latches $latches depth $depth"
@@ -566,8 +597,8 @@ set spread 0.0
 foreach length $lengths {
     set spread [expr {max($spread, abs($length - $mean))}]
 }
-puts $report [format "balance: %d flops, mean %.1f, largest deviation %.1f (%.2f%%), %d lockup latches" \
-    $total $mean $spread [expr {100 * $spread / $mean}] $latch_count]
+puts $report [format "balance: %d flops, mean %.1f, largest deviation %.1f (%.2f%%), %d lockup latches, %d scan-in latches" \
+    $total $mean $spread [expr {100 * $spread / $mean}] $latch_count $input_latches]
 close $report
 puts [exec cat $::env(REPORTS)/scan_chains.txt]
 

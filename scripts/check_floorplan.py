@@ -270,7 +270,8 @@ def kind(inst):
         KINDS[name] = ("buffer" if pins == ["A", "X"] else "inverter" if pins == ["A", "Y"]
                        else "mux" if pins == ["A0", "A1", "S", "X"] else "gate" if "GCLK" in pins
                        else "scan_flop" if {"SCD", "SCE", "CLK"} <= set(pins)
-                       else "latch" if {"D", "GATE_N", "Q"} <= set(pins) else "other")
+                       else "latch" if {"D", "GATE_N", "Q"} <= set(pins)
+                       else "input_latch" if {"D", "GATE", "Q"} <= set(pins) else "other")
     return KINDS[name]
 
 
@@ -375,7 +376,7 @@ def check_scan(block):
             reached = loads(net)
             following = [iterm.getInst() for iterm in reached
                          if (kind(iterm.getInst()) == "scan_flop" and iterm.getMTerm().getName() == "SCD")
-                         or (kind(iterm.getInst()) == "latch" and iterm.getMTerm().getName() == "D")]
+                         or (kind(iterm.getInst()) in ("latch", "input_latch") and iterm.getMTerm().getName() == "D")]
             if len(following) != 1 or following[0].getName() in seen:
                 ends = [iterm for iterm in reached if kind(iterm.getInst()) == "mux" and iterm.getMTerm().getName() == "A1"
                         and re.search(rf"u_scan_out_mux_{chain}\b", unescape(iterm.getInst().getName()))]
@@ -403,7 +404,15 @@ def check_scan(block):
     edges = {}
     for chain, elements in enumerate(chains):
         previous, between = None, []
+        # A scan-in latch opens the chain only ahead of a rising-edge flop, on that flop's clock
+        heads = [inst for inst in elements if kind(inst) == "input_latch"]
+        if heads and (elements[0] != heads[0] or len(heads) > 1 or len(elements) < 2
+                      or kind(elements[1]) != "scan_flop"
+                      or not same_net(net_of(heads[0], "GATE"), net_of(elements[1], "CLK"))):
+            wrong.append(f"chain {chain}: a scan-in latch is not at its head on the first flop's clock")
         for inst in elements:
+            if kind(inst) == "input_latch":
+                continue
             if kind(inst) == "latch":
                 between.append(inst)
                 continue
@@ -433,7 +442,8 @@ def check_scan(block):
         if last_root is not None and edges.get(last_root.getName()):
             wrong.append(f"chain {chain} ends on a flop that shifts on the falling edge")
     latch_count = sum(kind(inst) == "latch" for elements in chains for inst in elements)
-    report(not wrong, "lockup latches", f"{latch_count} where chains change clock tree"
+    head_count = sum(kind(inst) == "input_latch" for elements in chains for inst in elements)
+    report(not wrong, "lockup latches", f"{latch_count} where chains change clock tree, {head_count} at scan inputs"
            + ("" if not wrong else ": " + "; ".join(wrong[:4])))
 
     # A synchronizer's first stage is followed by its own second stage

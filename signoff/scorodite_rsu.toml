@@ -67,3 +67,45 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift", "capture"]
 reason = "in test mode rst_n drives every domain reset directly, and the tester changes it only while core_clk is stopped"
+
+# Operation and BIST
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_core.u_cfg_ring.shadow_low_q"]
+to = ["u_core.u_clk_rst.u_core_reset_sync.u_sync.meta_q", "u_core.u_clk_rst.u_core_reset_sync.u_sync.sync_q", "u_core.u_clk_rst.u_dp_reset_sync.u_sync.meta_q", "u_core.u_clk_rst.u_dp_reset_sync.u_sync.sync_q", "u_core.u_clk_rst.u_adc_reset_sync.u_sync.meta_q", "u_core.u_clk_rst.u_adc_reset_sync.u_sync.sync_q", "u_core.u_clk_rst.u_adc_rd_reset_sync.u_sync.meta_q", "u_core.u_clk_rst.u_adc_rd_reset_sync.u_sync.sync_q", "u_core.u_clk_rst.u_ring_reset_sync.u_sync.meta_q", "u_core.u_clk_rst.u_ring_reset_sync.u_sync.sync_q", "u_core.u_clk_rst.u_rpt_reset_sync.u_sync.meta_q", "u_core.u_clk_rst.u_rpt_reset_sync.u_sync.sync_q", "u_core.u_clk_rst.u_tap_reset_sync.u_sync.meta_q", "u_core.u_clk_rst.u_tap_reset_sync.u_sync.sync_q"]
+reason = "rst_n and the ring's soft-reset bits (core datapath, ADC, report port) assert each domain reset asynchronously and are released through that domain's reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_adc_fifo.wr_gray_q", "u_core.u_adc_fifo.wr_bin_q[2]", "u_core.u_adc_fifo.rd_gray_q", "u_core.u_adc_fifo.drop_toggle_q", "u_core.u_cfg_ring.load_toggle_q", "u_core.u_cfg_ring.snap_ack_toggle_q", "u_core.u_tap_ctrl.start_tgl_q", "u_core.u_mbist_ctrl.done_q"]
+reason = "ADC FIFO Gray pointers (synthesis merges the write pointer's Gray and binary top bits into one register), the dropped-set toggle, the ring's load and snapshot toggles, and the BIST start toggle and done flag, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_adc_fifo.g_entry[*].data_q"]
+to = ["u_core.u_sample_bus.set_data_q"]
+reason = "FIFO words are written a set before the write pointer moves, and read only while the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_cfg_ring.shadow_low_q", "u_core.u_cfg_ring.shadow_high_q"]
+reason = "the core copies the stable shadow registers on the load pulse from the synchronized load toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_cfg_ring.snapshot_q"]
+to = ["u_core.u_cfg_ring.ring_q"]
+reason = "the status snapshot is frozen in the core on the load pulse, and the ring loads it only once the synchronized acknowledge toggle matches its request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.g_buf_tile[*].u_buf_tile.fail_q", "u_core.g_buf_tile[*].u_buf_tile.fail_addr_q", "u_core.g_buf_tile[*].u_buf_tile.fail_bit_q", "u_core.g_buf_tile[*].u_buf_tile.fail_count_q", "u_core.u_trk_tile_a.fail_q", "u_core.u_trk_tile_a.fail_addr_q", "u_core.u_trk_tile_a.fail_bit_q", "u_core.u_trk_tile_a.fail_count_q", "u_core.u_trk_tile_b.fail_q", "u_core.u_trk_tile_b.fail_addr_q", "u_core.u_trk_tile_b.fail_bit_q", "u_core.u_trk_tile_b.fail_count_q"]
+to = ["u_core.u_tap_ctrl.dr_q", "u_core.u_tap_ctrl.tdo_q"]
+reason = "the BIST fail logs hold still after BIST ends, and the TAP captures them only once the synchronized done flag is set"
+
+[[crossing]]
+scheme = "other"
+from = ["adc_data"]
+to = ["u_core.u_adc_capture.rise_data_q", "u_core.u_adc_capture.fall_data_q", "u_scan_lockup_in_*"]
+reason = "adc_data is timed against adc_clk by its input delay on both edges; the maximum delay on adc_data[0:7] bounds only their scan-in paths to the head of each chain (a scan-in latch or the first flop's scan data pin), which only shift mode uses, and makes the pins read as asynchronous here"

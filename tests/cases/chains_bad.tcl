@@ -1,4 +1,5 @@
-# Bad chains for check_floorplan: the first lockup latch taken out, one scan flop without scan_en
+# Bad chains for check_floorplan: the first lockup latch taken out, one scan flop without scan_en,
+# a scan-in latch on the wrong clock
 
 read_db $::env(INPUT_DB)
 set block [ord::get_db_block]
@@ -23,5 +24,9 @@ foreach inst [$block getInsts] {
         break
     }
 }
+
+set latch [$block findInst u_scan_lockup_in_0]
+[$latch findITerm GATE] disconnect
+[$latch findITerm GATE] connect [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]
 
 write_db $::env(OUTPUT_DB)

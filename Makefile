@@ -167,7 +167,7 @@ test: test-function ci-flow test-early test-checks
 SIGNOFF_CORES ?= 8
 
 test-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/function
 
 test-early: $(STAMPS)/detail_place.sum
 	signoff run $(SIGNOFF_CONFIG) --early $(DB)/detail_place.odb -j $(NUM_CORES) --out $(CI_OUT)/early
@@ -194,7 +194,8 @@ OWN_CHECKS := check-floorplan test-check-floorplan test-check-chains scan-shift-
 signoff: gds views backend-timing
 	@mkdir -p $(CHECK_BUILD)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) 2>&1 | tee $(CHECK_BUILD)/signoff_run.log || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) --record > $(CHECK_BUILD)/signoff_run.log 2>&1 || status=1; \
+	cat $(CHECK_BUILD)/signoff_run.log; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

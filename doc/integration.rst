@@ -144,7 +144,8 @@ On the board ``test_mode`` and ``scan_en`` are held low. On the tester they sele
    * - ``scan_en``
      - High to shift, low to capture.
    * - ``adc_data[0:7]``
-     - Scan-in of chains 0 to 7.
+     - Scan-in of chains 0 to 7, sampled while ``core_clk`` is high. The scan flush drives them 16 ns
+       after the rising edge.
    * - ``rpt_data[0:7]``
      - Scan-out of chains 0 to 7.
    * - ``rst_n``

@@ -364,7 +364,11 @@ global placement. Chain i enters at ``adc_data[i]`` on the west side and leaves 
 east side through ``u_scan_out_mux_<i>``, a mux on ``test_mode``, so every chain runs across the die along
 the data flow. A lockup latch (``sg13g2_dllrq_1``) is placed wherever a chain passes between the core_clk,
 adc_clk, inverted adc_clk, ring_clk and rpt_clk_div trees, and no chain ends on a synchronizer's first
-stage. Clock gates use ``sg13g2_slgcp_1`` behind a wrapper with their test enable on ``scan_en``, and sit
+stage. A chain whose first flop shifts on the rising edge opens with a scan-in latch (``sg13g2_dlhq_1``,
+open while that flop's clock is high). The tester may change a scan input right after the edge, and the
+first flop's clock comes about 1.4 ns later at the fast corner. Delay cells for that hold check would not fit
+in the 8.333 ns bound that operation keeps on ``adc_data[0:7]``, which already counts the ADC's 4.0 ns, so
+the latch holds the bit through the capturing edge instead. The latch adds no shift cycle. Clock gates use ``sg13g2_slgcp_1`` behind a wrapper with their test enable on ``scan_en``, and sit
 only on the BIST logic and the lane locator's accumulators.
 
 Pads and floorplan

@@ -71,6 +71,46 @@ $(DB)/route.odb: $(STAMPS)/groute.sum $(STAMPS)/route.script.sum $(STAMPS)/backe
 $(STAMPS)/route.sum: $(DB)/route.odb
 	$(call stamp,$<)
 
+# ECO on the routed database, one session a step: slew, capacitance and
+# fanout with both corners, capture setup at the slow corner alone, hold of
+# each mode at the fast corner alone (bist has the functional constraints),
+# then legalization of the changed cells and incremental routing
+$(STAMPS)/eco.script.sum: FORCE
+	$(call stamp,flow/eco.tcl flow/load.tcl flow/backend.tcl $(wildcard constraints/*.sdc))
+
+eco_steps := design setup_capture hold_func hold_shift hold_capture
+previous_eco_design := route
+previous_eco_setup_capture := eco_design
+previous_eco_hold_func := eco_setup_capture
+previous_eco_hold_shift := eco_hold_func
+previous_eco_hold_capture := eco_hold_shift
+eco_settings_design := ECO_STEP=design
+eco_settings_setup_capture := ECO_STEP=setup MODE=capture LOAD_CORNERS=slow
+eco_settings_hold_func := ECO_STEP=hold MODE=func LOAD_CORNERS=fast
+eco_settings_hold_shift := ECO_STEP=hold MODE=shift LOAD_CORNERS=fast
+eco_settings_hold_capture := ECO_STEP=hold MODE=capture LOAD_CORNERS=fast
+define eco_rules
+$(DB)/eco_$(1).odb: $(STAMPS)/$(previous_eco_$(1)).sum $(STAMPS)/eco.script.sum $(STAMPS)/backend.sum
+	@mkdir -p $(DB) $(LOGS) $(REPORTS)
+	$(eco_settings_$(1)) INPUT_DB=$(DB)/$(previous_eco_$(1)).odb OUTPUT_DB=$$@ $(OPENROAD) flow/eco.tcl 2>&1 \
+	    | tee $(LOGS)/eco_$(1).log > /dev/null || { tail -20 $(LOGS)/eco_$(1).log; exit 1; }
+
+$(STAMPS)/eco_$(1).sum: $(DB)/eco_$(1).odb
+	$$(call stamp,$$<)
+endef
+$(foreach step,$(eco_steps),$(eval $(call eco_rules,$(step))))
+
+$(DB)/eco.odb: $(STAMPS)/eco_hold_capture.sum $(STAMPS)/eco.script.sum
+	@mkdir -p $(DB) $(LOGS) $(REPORTS)
+	ECO_STEP=route INPUT_DB=$(DB)/eco_hold_capture.odb OUTPUT_DB=$@ $(OPENROAD) flow/eco.tcl 2>&1 \
+	    | tee $(LOGS)/eco.log > /dev/null || { tail -20 $(LOGS)/eco.log; exit 1; }
+
+$(STAMPS)/eco.sum: $(DB)/eco.odb
+	$(call stamp,$<)
+
+.PHONY: eco
+eco: $(DB)/eco.odb
+
 # Fill, checks and hand-off files into final.odb and $(RESULTS)
 $(STAMPS)/final.script.sum: FORCE
 	$(call stamp,flow/finish.tcl flow/load.tcl)
@@ -89,15 +129,16 @@ groute: $(DB)/groute.odb
 route: $(DB)/route.odb
 finish: $(DB)/final.odb
 
-# GDS: stream, seal ring, metal fill
-# The seal ring follows the die outline of the DEF. Activ and GatPoly fill is
-# left out: on this die the kit's script for it does not finish in half an hour.
+# GDS: stream, seal ring, the kit's metal fill, then our own fill
+# The seal ring follows the die outline of the DEF. The kit's Activ and
+# GatPoly fill does not finish in half an hour on this die, so flow/fill.py
+# places them, with cell outlines as keep-out, and tops up thin metal tiles.
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 GDS_WORK := $(BUILD)/gds
 
 gds: $(RESULTS)/final.gds
-$(RESULTS)/final.gds: $(STAMPS)/final.sum flow/gds.py
+$(RESULTS)/final.gds: $(STAMPS)/final.sum flow/gds.py flow/fill.py
 	@mkdir -p $(LOGS) $(GDS_WORK)
 	klayout -zz -r flow/gds.py -rd def_file=$(RESULTS)/final.def -rd gds_file=$(GDS_WORK)/stream.gds \
 	    -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
@@ -108,8 +149,10 @@ $(RESULTS)/final.gds: $(STAMPS)/final.sum flow/gds.py
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$side -rd height=$$side \
 	    -rd input=$(GDS_WORK)/stream.gds -rd output=$(GDS_WORK)/sealed.gds \
 	    >> $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(GDS_WORK)/filled.gds -rd no_activ \
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(GDS_WORK)/metal_fill.gds -rd no_activ \
 	    $(GDS_WORK)/sealed.gds >> $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+	klayout -zz -r flow/fill.py -rd input=$(GDS_WORK)/metal_fill.gds -rd output=$(GDS_WORK)/filled.gds \
+	    -rd threads=$(NUM_CORES) >> $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
 	mv $(GDS_WORK)/filled.gds $@
 
 # Routed timing in every mode at both corners, from the extracted SPEF

@@ -17,10 +17,24 @@
   integer     adc_rising_edges;
 
   // Idle adc_clk cycles after every adc_gap_every-th set (0: none), one and
-  // two in turn, and element 0's samples on every element
+  // two in turn, and element 0's samples on every element, on element 7 a
+  // quarter turn ahead when adc_quarter is set
   integer     adc_gap_every;
   integer     adc_gap_left;
   reg         adc_common;
+  reg         adc_quarter;
+
+  // Sample times j: I takes -Q (clipped to 511) and Q takes I
+  function automatic [19:0] quarter_turn(input [19:0] sample);
+    reg [9:0] negated;
+    negated = (sample[19:10] == 10'h200) ? 10'h1FF : 10'd0 - sample[19:10];
+    quarter_turn = {sample[9:0], negated};
+  endfunction
+
+  function automatic [159:0] common_word(input [19:0] sample);
+    common_word = {8{sample}};
+    if (adc_quarter) common_word[159:140] = quarter_turn(sample);
+  endfunction
 
   // Which set goes out next, at a launch ahead of a rising edge
   task automatic adc_choose_start(output reg starts);
@@ -60,7 +74,7 @@
     if (starts) begin
       adc_transfer = 0;
       if (adc_next_set < adc_set_count) begin
-        adc_word = adc_common ? {8{adc_sets[adc_next_set][19:0]}} : adc_sets[adc_next_set];
+        adc_word = adc_common ? common_word(adc_sets[adc_next_set][19:0]) : adc_sets[adc_next_set];
         adc_note_set(adc_next_set);
       end else begin
         adc_word = 160'h0;

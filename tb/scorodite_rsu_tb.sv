@@ -361,6 +361,7 @@ module scorodite_rsu_tb;
     adc_gap_every = 0;
     adc_gap_left = 0;
     adc_common = 1'b0;
+    adc_quarter = 1'b0;
     rx_record_count = 0;
     rx_byte_count = 0;
     rx_bytes_total = 0;

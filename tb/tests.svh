@@ -1,8 +1,10 @@
 // Runs of the testbench, one per +test= value
 
   function automatic real run_time_limit(input string name);
-    if (name == "workload" || name == "backpressure" || name == "frames" || name == "bist" || name == "faded"
-        || name == "reset_core")
+    if (name == "faded")
+      run_time_limit = 6.0e6;
+    else if (name == "workload" || name == "backpressure" || name == "frames" || name == "bist"
+             || name == "reset_core")
       run_time_limit = 4.0e6;
     else
       run_time_limit = 3.0e6;
@@ -96,6 +98,7 @@
   task automatic test_faded;
     run_case("faded", READY_HIGH);
     test_common_elements;
+    test_quarter_element;
   endtask
 
   // Element 0's samples on all eight elements, with one or two idle adc_clk
@@ -125,6 +128,29 @@
     adc_common = 1'b0;
     adc_gap_every = 0;
     adc_gap_left = 0;
+  endtask
+
+  // Element 0's samples again, with element 7 a quarter turn ahead. Pair 6
+  // then reads 16384 and the six other pairs stay real, so the mean is
+  // 16384 / 7 = 2341. Because one pair sum differs from the other six, a
+  // gather that mixes the pairs moves the mean by far more than the phase
+  // tolerance.
+  task automatic test_quarter_element;
+    integer i;
+    case_load("short");
+    expect_clear;
+    for (i = 0; i < case_record_count; i = i + 1) begin
+      expect_case_record(i);
+      expect_data[i][55:40] = QUARTER_PHASE;
+      expect_mask[i][7] = 1'b0;
+    end
+    adc_common = 1'b1;
+    adc_quarter = 1'b1;
+    chip_start(1'b1);
+    monitor_start;
+    final_checks(case_info[3], case_record_count, 0, case_info[4], case_info[5]);
+    adc_common = 1'b0;
+    adc_quarter = 1'b0;
   endtask
 
   // Memory BIST through the TAP

@@ -74,7 +74,8 @@ $(STAMPS)/route.sum: $(DB)/route.odb
 # ECO on the routed database, one session a step: slew, capacitance and
 # fanout with both corners, capture setup at the slow corner alone, hold of
 # each mode at the fast corner alone (bist has the functional constraints),
-# then legalization of the changed cells and incremental routing
+# then legalization of the changed cells and incremental routing. Each
+# repair step first extracts its input in a session that writes no database.
 $(STAMPS)/eco.script.sum: FORCE
 	$(call stamp,flow/eco.tcl flow/load.tcl flow/backend.tcl $(wildcard constraints/*.sdc))
 
@@ -92,6 +93,8 @@ eco_settings_hold_capture := ECO_STEP=hold MODE=capture LOAD_CORNERS=fast
 define eco_rules
 $(DB)/eco_$(1).odb: $(STAMPS)/$(previous_eco_$(1)).sum $(STAMPS)/eco.script.sum $(STAMPS)/backend.sum
 	@mkdir -p $(DB) $(LOGS) $(REPORTS)
+	$(eco_settings_$(1)) ECO_STEP=extract INPUT_DB=$(DB)/$(previous_eco_$(1)).odb OUTPUT_DB=$$@ $(OPENROAD) flow/eco.tcl 2>&1 \
+	    | tee $(LOGS)/eco_$(1)_extract.log > /dev/null || { tail -20 $(LOGS)/eco_$(1)_extract.log; exit 1; }
 	$(eco_settings_$(1)) INPUT_DB=$(DB)/$(previous_eco_$(1)).odb OUTPUT_DB=$$@ $(OPENROAD) flow/eco.tcl 2>&1 \
 	    | tee $(LOGS)/eco_$(1).log > /dev/null || { tail -20 $(LOGS)/eco_$(1).log; exit 1; }
 

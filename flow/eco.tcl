@@ -1,0 +1,330 @@
+# ECO on the routed database, one step a session (ECO_STEP): extract, design, setup, hold, route
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] backend.tcl]
+set step $::env(ECO_STEP)
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set ::clock_tree_built 1
+read_constraints [file join [file dirname [info script]] .. constraints $mode.sdc]
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Parasitics of the routed nets, from the rules that the finish stage uses
+# Extraction rewrites the router's patches into wires that detailed_route
+# then rejects (DRT-1010), so it runs in a session of its own (ECO_STEP
+# extract) that writes no database. The repair session reads its SPEF, in
+# which nets that an earlier step added have no wires and carry only pin loads.
+proc spef_file {corner} {
+    return [file rootname $::env(OUTPUT_DB)]_$corner.spef
+}
+
+proc read_extracted_parasitics {} {
+    foreach corner $::loaded_corners {
+        read_spef -corner $corner [spef_file $corner]
+    }
+}
+
+# Every instance that a step adds or resizes is tagged with the step, so
+# that the routing step knows which cells may move and which nets to rewire
+proc netlist_masters {} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+proc tag_changes {before tag} {
+    set added 0
+    set resized 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set inst_name [$inst getName]
+        if {![dict exists $before $inst_name]} {
+            incr added
+        } elseif {[dict get $before $inst_name] ne [[$inst getMaster] getName]} {
+            incr resized
+        } else {
+            continue
+        }
+        if {[odb::dbStringProperty_find $inst eco] eq "NULL"} {
+            odb::dbStringProperty_create $inst eco $tag
+        }
+    }
+    set removed [expr {[dict size $before] + $added - [llength [[ord::get_db_block] getInsts]]}]
+    if {$removed} {
+        utl::error FLW 630 "$tag removed $removed cells, whose nets the routing step cannot find"
+    }
+    puts "$tag: $added cells added, $resized resized"
+    return [list $added $resized]
+}
+
+# Loads of a net, antenna diodes apart, and its diodes
+proc net_loads {net} {
+    set loads [llength [$net getBTerms]]
+    set diodes 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+            incr diodes
+        } else {
+            incr loads
+        }
+    }
+    return [list $loads $diodes]
+}
+
+# Nets above a fanout limit when antenna diodes are counted
+proc fanout_violators {limit} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        lassign [net_loads $net] loads diodes
+        if {$loads + $diodes > $limit} {
+            lappend found [list [$net getName] $loads $diodes]
+        }
+    }
+    return $found
+}
+
+# Pins that break a limit (-max_slew or -max_capacitance), from the timer's own report
+proc limit_violators {check} {
+    sta::redirect_string_begin
+    report_check_types $check -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
+        lappend pins $pin
+    }
+    return [lsort -unique $pins]
+}
+
+proc net_of_pin {pin} {
+    return [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+}
+
+# A net on a cell that this session added or resized
+proc net_changed {net before} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne [[$inst getMaster] getName]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc report_electrical {file} {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+    set report [open $file a]
+    puts $report "\nNets over 8 loads with antenna diodes counted"
+    set real 0
+    foreach entry [fanout_violators 8] {
+        lassign $entry net_name loads diodes
+        puts $report [format "%-70s %3d loads %3d diodes" $net_name $loads $diodes]
+        if {$loads > 8} {
+            incr real
+        }
+    }
+    puts $report "nets over 8 loads without antenna diodes: $real"
+    close $report
+}
+
+proc report_eco_figures {name} {
+    set file $::env(REPORTS)/$name.txt
+    set report [open $file w]
+    foreach corner $::loaded_corners {
+        puts $report [format "setup_wns_%s_ns %.3f" $corner [sta::worst_slack -max -scene $corner]]
+        puts $report [format "setup_tns_%s_ns %.3f" $corner [sta::total_negative_slack -max -scene $corner]]
+        puts $report [format "hold_wns_%s_ns %.3f" $corner [sta::worst_slack -min -scene $corner]]
+        puts $report [format "hold_tns_%s_ns %.3f" $corner [sta::total_negative_slack -min -scene $corner]]
+    }
+    close $report
+    report_checks -path_delay max -group_path_count 10 -format end >> $file
+    report_checks -path_delay min -group_path_count 10 -format end >> $file
+    puts [exec head -4 $file]
+}
+
+switch $step {
+    extract {
+        define_process_corner -ext_model_index 0 rcx
+        foreach corner $::loaded_corners {
+            extract_parasitics -ext_model_file $::env(RCX_[string toupper $corner])
+            write_spef [spef_file $corner]
+        }
+        exit
+    }
+    design {
+        read_extracted_parasitics
+        report_electrical $::env(REPORTS)/eco_electrical_before.txt
+        set before [netlist_masters]
+
+        # Fanout over the limit only through antenna diodes
+        # The timer counts the diodes as loads and sign-off does not, so such
+        # nets are held out of the repair unless they break a slew or
+        # capacitance limit too.
+        set electrical_nets [dict create]
+        foreach pin [concat [limit_violators -max_slew] [limit_violators -max_capacitance]] {
+            dict set electrical_nets [[net_of_pin $pin] getName] 1
+        }
+        set held {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+            lassign [net_loads $net] loads diodes
+            if {$loads <= 8 && $loads + $diodes > 8 && ![dict exists $electrical_nets [$net getName]]} {
+                $net setDoNotTouch 1
+                lappend held $net
+            }
+        }
+        puts "nets over the fanout limit through diodes alone: [llength $held]"
+
+        repair_design -verbose
+        foreach net $held {
+            $net setDoNotTouch 0
+        }
+
+        # Slew that repair_design leaves
+        # A one-size gate (o21ai_1 into an SRAM data pin) on a short net gets
+        # no buffer from the repair, though the extracted load still breaks the
+        # pin's limit. Such a net gets a buffer beside its driver, which takes
+        # over every load.
+        set dbu [$block getDbUnitsPerMicron]
+        set buffered [dict create]
+        foreach pin [limit_violators -max_slew] {
+            set net [net_of_pin $pin]
+            if {[dict exists $buffered [$net getName]] || [net_changed $net $before]} continue
+            if {[catch {driver_of $net} driver] || [string match PAD* [[$driver getMaster] getType]]} continue
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                }
+            }
+            lassign [$driver getLocation] x y
+            insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name [get_nets -of_objects [get_pins $pin]]] \
+                -load_pins $loads -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name slew_buffer -net_name slew_buffer_net
+            dict set buffered [$net getName] 1
+            puts "slew buffer on [$net getName] ([llength $loads] loads)"
+        }
+        tag_changes $before design
+        report_electrical $::env(REPORTS)/eco_electrical.txt
+    }
+    setup {
+        read_extracted_parasitics
+        report_eco_figures eco_setup_${mode}_before
+
+        # Sizing first, then buffering for what sizing leaves
+        # Pin swaps, cloning and buffer removal change nets without adding a
+        # cell, so the routing step would not see them: they are left out.
+        set before [netlist_masters]
+        repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_pin_swap -skip_gate_cloning \
+            -skip_buffer_removal -verbose
+        repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning \
+            -skip_buffer_removal -verbose
+        tag_changes $before setup_$mode
+        report_eco_figures eco_setup_$mode
+    }
+    hold {
+        read_extracted_parasitics
+        report_eco_figures eco_hold_${mode}_before
+
+        set before [netlist_masters]
+        delay_endpoints $mode 0.03
+        tag_changes $before hold_$mode
+        report_eco_figures eco_hold_$mode
+    }
+    route {
+        set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+        set_routing_layers -signal $layers -clock $layers
+        # Layer adjustments of the route stage
+        set_global_routing_layer_adjustment Metal2 0.65
+        set_global_routing_layer_adjustment Metal3 0.5
+        set_global_routing_layer_adjustment Metal4 0.15
+        set_global_routing_layer_adjustment Metal5 0.15
+
+        # Antenna diodes at SRAM inputs on new nets
+        # A cell put in front of an SRAM pin leaves the route stage's diode on
+        # the driver's side. The pin gets its own again, since check_antennas
+        # cannot see the macro's gate area.
+        set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+        set diodes 0
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock] || ![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} continue
+                if {[[$iterm getMTerm] getName] eq "A_CLK"} continue
+                lassign [net_loads $net] loads net_diodes
+                if {$net_diodes} continue
+                lassign [$iterm getAvgXY] - x y
+                set diode [odb::dbInst_create $block $diode_master eco_diode_$diodes]
+                incr diodes
+                $diode setLocation $x $y
+                $diode setPlacementStatus PLACED
+                [$diode findITerm A] connect $net
+                odb::dbStringProperty_create $diode eco route
+            }
+        }
+        puts "SRAM antenna diodes added: $diodes"
+
+        set changed {}
+        foreach inst [$block getInsts] {
+            if {[odb::dbStringProperty_find $inst eco] ne "NULL"} {
+                lappend changed $inst
+            }
+        }
+        puts "ECO cells: [llength $changed]"
+
+        # Legalize the new and resized cells alone
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && [odb::dbStringProperty_find $inst eco] eq "NULL"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        global_route -start_incremental
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        check_placement -verbose
+
+        # Rewire every net on a changed cell
+        # A cell that legalization left in place is moved onto its own
+        # location again, so that the incremental router takes its nets too.
+        set nets [dict create]
+        foreach inst $changed {
+            $inst setLocation {*}[$inst getLocation]
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                    dict set nets [$net getName] $net
+                }
+            }
+        }
+        dict for {net_name net} $nets {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        puts "nets to rewire: [dict size $nets]"
+        global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_eco.rpt
+
+        set drc $::env(REPORTS)/eco_drc.rpt
+        detailed_route -output_drc $drc -droute_end_iter 40 -verbose 1
+
+        # Antennas: up to three rounds of diodes and routing, as in the route stage
+        for {set round 1} {$round <= 3 && [check_antennas -report_file $::env(REPORTS)/eco_antennas.txt]} {incr round} {
+            repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
+            detailed_route -output_drc $drc -droute_end_iter 40 -verbose 1
+        }
+        set antenna_nets [check_antennas -report_file $::env(REPORTS)/eco_antennas.txt]
+        global_connect
+        check_supply_pins
+        set markers [regexp -all -line {^\s*violation type:} [exec cat $drc]]
+        puts "antenna nets $antenna_nets, router markers $markers"
+    }
+}
+
+write_db $::env(OUTPUT_DB)

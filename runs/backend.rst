@@ -171,3 +171,130 @@ Routed results:
 Open after B3: capture-mode setup (fewer hold cells on the TAP and ring inputs, chains that end near the
 east pads), the core_clk skew at the slow corner, the small fast-corner hold misses, the antenna net, and
 the sign-off command's whole run on this layout. The routed picture is ``runs/routed_layout.png``.
+
+B4: clock feeds, scan-in latches, Activ fill
+--------------------------------------------
+
+Run B4 rebuilt the layout from synthesis in an empty build folder (commit 85b160c for the back end, 8
+threads) after the constraints of commits 5f55cae and 4cdec36, and with three changes found on its own
+post-hold database. Figures are from the flow's own scripts with extracted parasitics, one mode and one
+corner a session. The sign-off command's run on this layout is in runs/signoff.rst.
+
+What the post-hold timing showed, and what changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seen
+     - Change
+   * - capture setup -3.36 ns at first look, -0.94 ns with propagated clocks; ring_load into the ring
+       went through eight delay cells, and ``u_ring_clk_mux`` took 1.196 ns even at the fast corner
+     - the adc and ring clock muxes had been pulled towards the die centre, on one ``sg13g2_buf_8`` feed
+       carrying 0.57 pF. Each mux now sits at its clock pad and is fixed through the tree, and each
+       mux has its own ``sg13g2_buf_16`` line from the core_clk pad (3 to 5 repeaters, at most 400 um
+       apart). Capture -0.61 ns, hold cells 0.96% of cell area (was 2.24%)
+   * - the same mux moves, first tried without fixing the cells, were undone by the tree builder
+     - the muxes and the report divider are FIRM before ``clock_tree_synthesis``
+   * - report outputs in capture missed by up to 0.61 ns through a 1.1 ns delay cell that func hold at
+       the fast corner put ahead of each pad; the rpt_clk pad came 0.45 ns after the data because the
+       tree builder gave the one-sink rpt_clk net two buffers
+     - rpt_clk is fed straight from its mux; output delay cells go on the scan-out mux's functional
+       input even with placement buffers between. rpt_last and rpt_valid met, rpt_data[0] and [7] at
+       -0.27 and -0.32 ns
+   * - func setup -1.32 ns on the operation-mode bound of the scan inputs (8.333 ns from adc_data[0:7],
+       which already counts the ADC's 4.0 ns input delay) after shift hold put six delay cells on each
+     - a scan-in latch (``sg13g2_dlhq_1``, open while the first flop's clock is high) opens each chain
+       that starts on a rising-edge tree, 7 of the 8; shift needs no delay cells there. Func met
+
+Routed results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - B3
+     - B4
+   * - global route
+     - no overflow
+     - no overflow; setup into core_clk registers +2.245 ns after repair
+   * - detailed route
+     - 0 router markers, 1 antenna net
+     - 0 router markers, 0 antenna nets by check_antennas after three post-route rounds (54 diodes)
+   * - core_clk insertion, slow / typical / fast
+     - 2.759 / 1.909 / 1.410 ns
+     - 2.832 / 1.941 / 1.421 ns (limit 3.5)
+   * - core_clk skew, slow / typical / fast
+     - 0.690 / 0.530 / 0.446 ns
+     - 0.705 / 0.529 / 0.436 ns (limit 0.6); earliest sink lane_locator ``im_low_ring_q[63]`` on a
+       gated branch, latest ``u_trk_tile_b`` ``rdata_q[49]`` in the south-east
+   * - hold-buffer area, all modes
+     - 2.50%
+     - 1.33% (flow figure at the final stage)
+   * - func and bist setup, slow
+     - met
+     - met
+   * - hold, fast
+     - -0.054 ns func, -0.068 ns test
+     - -0.077 ns in every mode (track-table ``A_DIN`` in func and bist; tap_ctrl ``dr_q`` SCD and
+       rpt_valid in shift and capture)
+   * - capture setup, slow
+     - -1.279 ns, TNS -47.0
+     - -0.228 ns, TNS -0.390 (rpt_data[7], rpt_data[0], one ADC falling-edge flop)
+   * - electrical (flow report)
+     - not read
+     - slew up to 0.81 ns at track-table ``A_DIN`` against 0.60; fanout above 8 on about 20 nets, some
+       of it antenna diodes, which OpenSTA counts and sign-off does not
+   * - GDS fill
+     - metal only
+     - Activ 39.18%, GatPoly 18.06%, Metal1 to Metal5 43.9 to 50.6% by the kit's density deck on a copy
+       of this layout, no density markers
+
+Open after B4: the ECO stage for the slew, fanout, hold and capture misses above; the core_clk skew at the
+slow corner (two runs at 0.690 and 0.705 ns with the same gated-branch outlier); capture outputs, whose
+5 pF pad alone takes 3.57 ns of the cycle.
+
+E1: ECO trial on the B4 route
+-----------------------------
+
+The ECO stage (commit b3c543b, ``make eco``, 4 threads, 28.5 minutes) ran on a copy of B4's route.odb in
+a build folder of its own. Figures are from flow/routed_timing.tcl on the result, re-extracted with the
+same rules; the sign-off command has not been run on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Change
+   * - design
+     - 12 cells: 5 buffers from repair_design (track-table A_DIN[8], [9], [10], a loop_prompt net, a
+       tap_ctrl net) and 7 ``sg13g2_buf_4`` beside drivers whose nets still broke a slew limit
+   * - capture setup
+     - 5 resized: ``dlygate4sd3_1`` to ``buf_1`` on the ADC capture hold chains
+   * - hold
+     - 12 ``dlygate4sd3_1``: func 10 (8 track-table A_DIN, tap_ctrl dr_q[105] SCD, rpt_valid), shift 1,
+       capture 1
+   * - route
+     - 8 SRAM input diodes, 3 diodes and 1 jumper from the antenna rounds; 0 markers
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup before / after (WNS, TNS)
+     - Hold before / after (WNS, TNS)
+   * - func and bist, fast
+     - met / met
+     - -0.077, -0.217 / +0.034, 0
+   * - shift and capture, fast
+     - met / met
+     - -0.077, -0.198 / +0.025, 0
+   * - capture, slow
+     - -0.228, -0.390 / -0.078, -0.312
+     - +0.009 / +0.153
+
+Slew misses went from 11 pins to none, capacitance from 6 to 4 (each 0.31 pF against 0.30). The capture
+miss moved to other ADC falling-edge flops (``fall_data_q[5]``, [6], [9] to [11]): their clock now comes
+0.16 ns earlier because the antenna rounds rerouted the adc_clk feed line, which no ECO step touched.
+That is the next thing to hold fixed. Extraction in the same session as a database write made the
+detailed router reject 36 untouched nets near SRAM pins (DRT-1010), so extraction has a session of its
+own.

@@ -72,3 +72,21 @@ Area is standard-cell area without fill.
      - 0
      - 0 router markers; 1 antenna net
      - 1,337,483
+   * - B4 (backend.rst)
+     - 85b160c
+     - detailed route, Activ, GatPoly and metal fill, GDS with seal ring
+     - flow: func and bist met, capture -0.228; sign-off S1: -0.388 func, bist and capture slow
+     - flow: capture -0.390; S1: func -5.5
+     - flow: -0.077 fast; S1: -0.080 fast, -0.060 typical
+     - 0
+     - 0 router markers, 0 antenna nets; S1 drc and lvs pass
+     - 1,322,384
+   * - E1 (backend.rst, signoff.rst)
+     - b3c543b, trial on B4's route
+     - ECO: repair, incremental route; not yet feeding finish
+     - flow: capture -0.078, func met
+     - flow: capture -0.312
+     - flow: +0.025 (met)
+     - 0
+     - 0 router markers, 0 antenna nets
+     - B4 + 35 cells

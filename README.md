@@ -10,35 +10,38 @@ IEEE 1149.1 TAP.
 
 ![Routed layout](runs/routed_layout.png)
 
-The picture is the routed design (run B3 in runs/runs.rst, commit ce338b7): pads, the eight element buffers in two
+The picture is the routed design (run B4 in runs/runs.rst, commit 85b160c): pads, the eight element buffers in two
 columns on the east side, the two track tables in the south-east, and the logic in the west.
 
-**Status: not signed off.** The current RTL has been taken through the clock tree, hold repair in every
-mode, detailed routing, fill and a GDS with seal ring and metal fill (run B3, runs/backend.rst). The
-sign-off command's whole run on that layout has not been recorded yet, and capture-mode setup and the
-slow-corner clock skew miss. B3 was built with the test-mode exceptions of commit ce338b7; commits
-5f55cae and 4cdec36 narrowed them to hold-only cuts and a crossing bound, which the sign-off rules require,
-and the layout has not been rebuilt with them. Each figure below names the run and commit that gave it.
+**Status: not signed off.** Layout B4 was rebuilt from synthesis by the Makefile and taken to a GDS with seal
+ring, Activ, GatPoly and metal fill. `make signoff` ran the sign-off command's whole run on it in all four
+modes at the slow, typical and fast corners (run S1, runs/signoff.rst): 25 checks pass, among them DRC,
+LVS, antenna, IR drop, equivalence, gate-level simulation, crossings, coverage and mutants; slack,
+electrical, clocks and routing fail, and each miss stands in signoff/pending. An ECO stage closes the
+hold and slew misses in a trial on the B4 route but does not yet feed the finish stage. Each figure below
+names the run and commit that gave it.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock | 120 MHz (8.333 ns) at slow 1.08 V 125 C | placed, ideal clocks: flop setup slack +1.02 ns in func and bist; -0.08 ns in capture (one ADC input into a falling-edge flop) | P2, 56120fc |
-| sign-off timing, every mode and corner | setup and hold met | flow's own routed timing (not the sign-off command): func and bist setup met at slow, hold -0.054 ns at fast; capture setup -1.279 ns (TNS -47.0); shift and capture hold -0.068 ns at fast | B3, ce338b7 |
-| uncertainty | 0.25 ns setup, 50 ps hold | in every mode's SDC (constraints/margins.sdc) | `signoff --early`, CI |
-| ADC input delay | 4.0 ns per edge, of 10 ns | in the SDC; placed slack +3.76 ns at the falling-edge capture | P2, 56120fc |
-| report output and ready | 14 ns of 33.3 ns | in the SDC; placed slack +13.08 ns on rpt_data | P2, 56120fc |
-| ring and TAP ports | 20 ns of 50 ns | in the SDC; placed slack ring_out +24.45 ns, tap_tdo +24.84 ns (launched on the rising edge since review R20) | P2, 56120fc |
-| insertion delay and skew of core_clk | at most 3.5 ns, skew at most 0.6 ns | `make clock-tree` on the routed layout: insertion 2.759 ns slow, 1.909 typical, 1.410 fast; skew 0.690 ns slow (misses), 0.530 typical, 0.446 fast | B3, ce338b7 |
-| hold buffers | under 8% of cell area in every mode | `make hold-buffers`: func and bist 0.83%, shift 0.05%, capture 1.62%, all modes together 2.50% | B3, ce338b7 |
-| starting utilization | 54% in a square core, 16 pads a side | 53.25% of a 1,844.64 um square core; pads 16 a side in the plan's order | P2, 56120fc |
-| static IR drop | 2% per rail at 1.25 x parallel-BIST power (1.6% at that power) | not run | open |
+| core clock | 120 MHz (8.333 ns) at slow 1.08 V 125 C | sign-off setup -0.388 ns at slow in func, bist and capture (report store select, 23 endpoints); met at fast and typical; flow's own timing at nominal RC met in func and bist | S1 on B4, 85b160c |
+| hold in every mode | met at every corner | sign-off -0.080 ns fast, -0.060 ns typical (track-table data inputs, one TAP register), rpt_valid output hold -0.039 ns; ECO trial on the same route: met | S1 on B4; E1, b3c543b |
+| uncertainty | 0.25 ns setup, 50 ps hold | in every mode's SDC; sign-off sdc check passes | S1 |
+| ADC input delay | 4.0 ns per edge, of 10 ns | in the SDC; sign-off sdc and constrained pass | S1 |
+| report output and ready | 14 ns of 33.3 ns | in the SDC; output setup slack +16.6 ns at slow | S1 |
+| ring and TAP ports | 20 ns of 50 ns | in the SDC; sign-off sdc passes | S1 |
+| insertion delay and skew of core_clk | at most 3.5 ns, skew at most 0.6 ns | `make clock-tree` on the routed layout: insertion 2.832 ns slow, 1.941 typical, 1.421 fast; skew 0.705 ns slow (misses), 0.529 typical, 0.436 fast | B4, 85b160c |
+| hold buffers | under 8% of cell area in every mode | 1.33% of cell area for all modes together (flow figure at the final stage) | B4, 85b160c |
+| starting utilization | 54% in a square core, 16 pads a side | 53.25% of a 1,844.64 um square core; pads 16 a side in the plan's order (`make check-floorplan`) | P2, 56120fc; B4 |
+| static IR drop | 2% per rail at 1.25 x parallel-BIST power (1.6% at that power) | VDD 0.824%, VSS 0.849% at 132.7 mW (sign-off ir) | S1 on B4 |
 | latency, ADC pin to mixer output | at most 24 core cycles, identical in all eight elements | worst 21 cycles, identical in all eight; 20 for the first set after a core soft reset with the FIFO full | `make latency` in CI, c15876c |
-| throughput | one set every 12 core cycles, none dropped | 12.001 cycles a set, 0 dropped | bench `+test=workload` in CI, c15876c |
-| scan | eight chains balanced within 1%, lockups at tree crossings | 8 x 1,254 flops (0.00%), 6 lockup latches; flush passes on the placed netlist | P2, `make scan-shift`, 56120fc |
-| memory BIST | passes on clean models, logs an injected stuck-at bit | RTL: bench `+test=bist`. Netlist (`make bist-netlist`): passes clean and logs the stuck address and bit in each of the ten macros on the placed netlist; not yet run on the routed final netlist | ce338b7 |
-| cells | about 32,000 (estimate); ceiling 64,000 | 68,369 synthesized, 63,520 without buffers | P2, 56120fc |
+| throughput | one set every 12 core cycles, none dropped | 12.001 cycles a set, 0 dropped | S1 goals |
+| scan | eight chains balanced within 1%, lockups at tree crossings | 8 x 1,254 flops (0.00%), 6 lockup latches and 7 scan-in latches; flush passes on the placed netlist | B4, `make scan-shift`, 85b160c |
+| memory BIST | passes on clean models, logs an injected stuck-at bit | RTL: bench `+test=bist`; gate-level bench on the final netlist passes (S1 gatesim). `make bist-netlist` (clean models and a stuck bit in each of the ten macros) passed on the placed and tree netlists (ce338b7); its run on the B4 final netlist has not finished | S1 |
+| DRC, LVS, antenna | clean | sign-off drc (kit deck and density), lvs and antenna pass | S1 on B4 |
+| coverage | 90% of lines and branches | lines 99.18%, branches 98.08% | S1 |
+| cells | about 32,000 (estimate); ceiling 64,000 | 68,411 synthesized, 63,472 without buffers and ties | S1 |
 
 ## What is closed and what is open
 
@@ -46,26 +49,30 @@ Closed, with the run that shows it:
 - Specification, interface, review table (R1 to R20) and integration notes in doc/.
 - Reference model and test cases (`make cases-check`).
 - RTL of every unit at full size; `FRONTEND_DATAPATHS = 4` from the first synthesis (runs/first_synthesis.rst).
-- Bench: twelve runs pass under `signoff run --only lock,design,bench` (CI); +test=bist also cuts a BIST
-  run with rst_n while table words read all ones and checks that the case then gives new tracks (R17).
-- Flow through detailed placement with scan stitched, every mode's SDC read strictly and `check_setup`
-  clean, `signoff run --early` on the placed database (CI).
-- Own checks: latency, four-state reset, floorplan and scan rules, scan flush, each with a bad input
-  shown failing.
+- Bench: twelve runs pass on the RTL and, from four starting states each, on the synthesized and the final
+  netlist (S1); coverage 99.18% of lines and 98.08% of branches; mutants 26 of 30 and 18 of 20 (S1).
+- Layout from synthesis to a filled GDS with seal ring by the Makefile (B4), DRC, LVS and antenna clean,
+  IR drop within the limit, every crossing listed by scheme, every endpoint constrained (S1).
+- Own checks, each with a bad input shown failing: floorplan and scan rules (B4), scan flush (placed B4
+  netlist), BIST on the netlist (placed netlist, ce338b7), four-state reset and latency (CI), clock
+  insertion and skew (B4, misses at slow), hold-buffer area. The own checks that `make signoff` runs on the
+  final netlist (scan flush, BIST, reset) had not finished when this was written.
 
-Open (each a next work item):
-- Mutation check: 24 of 30 caught over all modules, bar 26; the control draw passes (signoff/pending).
-- The sign-off command's whole run on the B3 layout (all modes, corners, power and IR on the BIST
-  window, DRC and LVS), recorded in runs/signoff.csv, with every miss in signoff/pending.
-- Capture-mode setup on the routed layout (-1.279 ns): hold cells on the TAP and ring inputs, report
-  data into rpt_clk_div, and scan chains 1 and 2 that end at the TAP in the south-west, far from their
-  scan-out pads. The ECO stage for these and for the small fast-corner hold misses is not written yet.
-- core_clk skew at the slow corner, 0.690 ns against 0.6 (own script, signoff/pending).
-- One antenna net after routing; Activ and GatPoly fill in the GDS (only metal fill so far).
-- Own checks on the routed netlist (`make netlist-checks`, `make scan-shift-final`) and `make signoff`
-  as a whole have not been run end to end; coverage is not yet in CI; RTL freeze is not declared.
-- The cell count is about twice the plan's estimate (68,369); the loop engine and the lane locator are
-  the largest units.
+Open (each a next work item, and each sign-off miss a row in signoff/pending):
+- Setup at the slow corner with the sign-off command's max-RC extraction (-0.388 ns); the flow repairs at
+  nominal RC and must use the same corners.
+- Hold (-0.080 ns), output hold of rpt_valid, slew and capacitance: the ECO stage closes hold and slew on
+  the B4 route (E1) but is not yet part of the build, and capture setup moved to -0.078 ns there.
+- Clock port skew of the ADC's falling-edge capture flops (0.702 ns against 0.6), clock slew at one SRAM
+  leaf (336 ps against 150), and core_clk skew at the slow corner (0.705 ns against 0.6; B3 0.690).
+- Bond-pad wires on TopMetal2 (sign-off routing top_layer, 42 port nets).
+- Mutants: 26 of 30 is exactly the bar. Survivors 1, 2 and 7 change no record byte in any run (an
+  interior element's decimation step, one LSB of a pair product, one accumulator bit near zero), 30 and 93
+  change nothing at the ports (a BIST clock gate's test enable, the tables' March element without a
+  faulty macro), and 98 only the phase of records that the bench does not check. The draw passes only
+  if the proofs of two other mutants end in time, so a slower run can fall to 24.
+- The bench takes 20 to 25 minutes to compile, which keeps CI over its 20-minute aim.
+- RTL freeze is not declared; the cell count is about twice the plan's estimate (68,411).
 - TAP deviations from IEEE 1149.1 (rising-edge updates, TDO launched on the rising edge, no
   boundary-scan register) are listed in doc/interface.rst.
 
@@ -75,13 +82,16 @@ The test command, which CI runs:
 
     make -j 3 test
 
-It runs `signoff run signoff/scorodite_rsu.toml --only lock,design,bench,mutants`, the flow through global and
+It runs `signoff run signoff/scorodite_rsu.toml --only lock,design,bench,coverage,mutants`, the flow through global and
 detailed placement (`make ci-flow`: synthesis, pads, floorplan, macros, scan replacement, grid, placement,
 timing in every mode, the floorplan and scan check and its bad case), `signoff run --early` on the placed
 database, the reference model's case check, the latency check and the four-state reset check, with the
 bad inputs of the own checks shown failing.
 
-It took 25 minutes on this machine from a fresh clone (commit 4cdec36), most of it the mutation check. Other targets: `make synth`, `make place`,
+It took 25 minutes on this machine from a fresh clone at commit 4cdec36, before coverage joined it. `make signoff`
+builds the layout and the hand-off views, runs the whole sign-off with `--record` and then every own check;
+on this machine the layout took about 75 minutes at 8 threads and the sign-off run 97 minutes (S1). `make eco`
+runs the ECO stage on the routed database. Other targets: `make synth`, `make place`,
 `make timing`, `make picture`, `make latency`, `make reset-x`, `make scan-shift` (about 8 minutes, not in
 CI), `make cases` (regenerates tests/cases/ from the model).
 

@@ -689,6 +689,17 @@ Scripts of our own cover the rest. ``make latency`` measures the latency of ever
 cycles, identical in all eight). ``make reset-x`` runs a short four-state simulation in Icarus in which no
 control output may be unknown after ``rst_n``. ``make check-floorplan`` holds the floorplan and the placed
 design to the utilization, the square core and die, the pad order and cells, macro orientation, channels
-and keep-outs, the routing layers, and the scan flops and chains. The scan shift through every chain, BIST
-on the final netlist with clean models and with a stuck-at bit in each macro, insertion delay and skew,
-and hold-buffer area per mode are still open. Figures that rest on an estimate are marked as such above.
+and keep-outs, the routing layers, and the scan flops and chains. ``make scan-shift`` and
+``make scan-shift-final`` shift through every chain of a netlist, ``make bist-netlist`` runs the BIST on a
+netlist with the kit's clean macro models and with a stuck-at bit in each macro in turn,
+``make clock-tree`` measures insertion delay and skew at every corner, and ``make hold-buffers`` the
+hold-cell area of each mode. Figures that rest on an estimate are marked as such above.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit c15876c, the last commit that changed rtl/. Its synthesis gives 68,369
+standard cells with 1,034,677 um2 (63,520 cells and 978,177 um2 without the synthesis buffers), 10,032
+flip-flops, and ten macros with 824,120 um2. The core is 1,844.64 um square (53.25% starting utilization
+of the floorplan's 987,921 um2 of cells and the macros) and the die 2,570.40 um square, as derived under Core and die. Later RTL changes
+need a reason from a report, a review or a failing test, and each names it in its commit.

@@ -43,6 +43,12 @@ names the run and commit that gave it.
 | coverage | 90% of lines and branches | lines 99.18%, branches 98.08% | S1 |
 | cells | about 32,000 (estimate); ceiling 64,000 | 68,411 synthesized, 63,472 without buffers and ties | S1 |
 
+## RTL freeze
+
+The RTL is frozen at commit c15876c: 68,369 synthesized standard cells with 1,034,677 um2, ten macros
+with 824,120 um2, a 1,844.64 um square core and a 2,570.40 um square die (doc/plan.rst, RTL freeze).
+Later RTL changes need a reason from a report, a review or a failing test.
+
 ## What is closed and what is open
 
 Closed, with the run that shows it:
@@ -72,7 +78,7 @@ Open (each a next work item, and each sign-off miss a row in signoff/pending):
   faulty macro), and 98 only the phase of records that the bench does not check. The draw passes only
   if the proofs of two other mutants end in time, so a slower run can fall to 24.
 - The bench takes 20 to 25 minutes to compile, which keeps CI over its 20-minute aim.
-- RTL freeze is not declared; the cell count is about twice the plan's estimate (68,411).
+- The cell count is about twice the plan's estimate (68,411).
 - TAP deviations from IEEE 1149.1 (rising-edge updates, TDO launched on the rising edge, no
   boundary-scan register) are listed in doc/interface.rst.
 

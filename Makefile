@@ -108,7 +108,13 @@ $(BUILD)/layout.png: $(STAMPS)/detail_place.sum flow/picture.tcl flow/picture.py
 check-floorplan: $(STAMPS)/detail_place.sum
 	openroad -python -exit scripts/check_floorplan.py $(DB)/floorplan.odb $(DB)/detail_place.odb
 
-# The same check on a placement with a rotated macro and two pads swapped
+# The same check on the routed layout: chains and latches after the tree, and
+# no signal wire above Metal5
+check-final-layout: $(STAMPS)/final.sum
+	openroad -python -exit scripts/check_floorplan.py $(DB)/floorplan.odb $(RESULTS)/final.odb
+
+# The same check on a placement with a rotated macro, two pads swapped and a
+# signal wire on TopMetal1
 BAD_DB := $(BUILD)/bad_case.odb
 $(BAD_DB): $(STAMPS)/detail_place.sum tests/cases/floorplan_bad.tcl
 	INPUT_DB=$(DB)/detail_place.odb OUTPUT_DB=$@ $(OPENROAD) tests/cases/floorplan_bad.tcl > $(LOGS)/bad_case.log 2>&1
@@ -117,7 +123,8 @@ check-floorplan-bad: $(BAD_DB)
 test-check-floorplan: $(BAD_DB)
 	@if openroad -python -exit scripts/check_floorplan.py $(DB)/floorplan.odb $(BAD_DB) > $(LOGS)/bad_case_check.log 2>&1; then \
 	    echo "check_floorplan passed a bad placement"; exit 1; fi
-	@grep -q "^FAIL macro orientation" $(LOGS)/bad_case_check.log && grep -q "^FAIL pad order south" $(LOGS)/bad_case_check.log
+	@grep -q "^FAIL macro orientation" $(LOGS)/bad_case_check.log && grep -q "^FAIL pad order south" $(LOGS)/bad_case_check.log \
+	    && grep -q "^FAIL signal wires" $(LOGS)/bad_case_check.log
 	@echo "check_floorplan fails the bad placement as it should:"
 	@grep FAIL $(LOGS)/bad_case_check.log
 
@@ -186,7 +193,7 @@ test-checks: cases-check latency reset-x test-latency-bad test-reset-x-bad
 # sign-off command, then every own check. Each check runs even when one
 # before it failed, and the target fails if any did.
 SIGNOFF_OUT := build/signoff/full
-OWN_CHECKS := check-floorplan test-check-floorplan test-check-chains scan-shift-final test-scan-shift-bad \
+OWN_CHECKS := check-floorplan test-check-floorplan test-check-chains check-final-layout scan-shift-final test-scan-shift-bad \
               netlist-checks clock-tree test-clock-tree-bad hold-buffers test-hold-buffers-bad \
               latency test-latency-bad reset-x test-reset-x-bad cases-check
 

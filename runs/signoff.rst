@@ -84,7 +84,10 @@ Failed
      - the register leaf in buffer tile 7 that also carries its SRAM's clock pin
    * - routing top_layer
      - 42 port nets on TopMetal2
-     - the wire from each I/O cell's pad pin to its bond pad
+     - the chip's signal ports, whose pins lie on their bond pads in TopMetal2; no wire of these nets is
+       above Metal5 (the DEF's adc_clk, for one, has no routing, only the port pin at 105, 2168 um). Listed
+       as a fault of the check ('tool:'), with the own check of signal wires on the routed layout
+       (``make check-final-layout``) standing in
 
 Next
 ----
@@ -94,5 +97,4 @@ miss and every slew miss seen by the flow's timing, left capture setup at -0.078
 marker. It does not yet feed the finish stage, and the sign-off command has not been run on its
 result. The setup miss needs the sign-off command's max-RC corner in the flow's own repair, and the
 report store's select register split. The port skew needs the inverted adc_clk branch balanced with the
-main one, the clock slew a buffer for each SRAM clock pin, and the top-layer item bond pads placed over
-the I/O cells' pad pins.
+main one, and the clock slew a buffer for each SRAM clock pin.

@@ -304,10 +304,26 @@ def source(net):
     return net
 
 
+INVERTED_TREES = {}
+
+
 def tree_root(net):
-    """Clock tree of a clock net: buffers and clock gates stay in their tree, muxes, inverters and pads start one."""
+    """Clock tree of a clock net: buffers and clock gates stay in their tree, muxes, inverters and pads start one.
+
+    The tree builder clones a clock inverter for each of its leaves. Clones fed from one tree form one
+    inverted tree, named by the output net of the clone whose name sorts first.
+    """
     while net is not None and driver(net) is not None and kind(driver(net)) in ("buffer", "gate"):
         net = net_of(driver(net), "A" if kind(driver(net)) == "buffer" else "CLK")
+    if net is not None and driver(net) is not None and kind(driver(net)) == "inverter":
+        source = tree_root(net_of(driver(net), "A"))
+        if source is not None:
+            key = source.getName()
+            if key not in INVERTED_TREES:
+                inverters = [iterm.getInst() for iterm in loads(source) if kind(iterm.getInst()) == "inverter"]
+                first = min(inverters, key=lambda inst: inst.getName()) if inverters else driver(net)
+                INVERTED_TREES[key] = net_of(first, "Y")
+            return INVERTED_TREES[key]
     return net
 
 
@@ -404,11 +420,11 @@ def check_scan(block):
     edges = {}
     for chain, elements in enumerate(chains):
         previous, between = None, []
-        # A scan-in latch opens the chain only ahead of a rising-edge flop, on that flop's clock
+        # A scan-in latch opens the chain only ahead of a flop, on that flop's clock tree
         heads = [inst for inst in elements if kind(inst) == "input_latch"]
         if heads and (elements[0] != heads[0] or len(heads) > 1 or len(elements) < 2
                       or kind(elements[1]) != "scan_flop"
-                      or not same_net(net_of(heads[0], "GATE"), net_of(elements[1], "CLK"))):
+                      or not same_net(tree_root(net_of(heads[0], "GATE")), tree_root(net_of(elements[1], "CLK")))):
             wrong.append(f"chain {chain}: a scan-in latch is not at its head on the first flop's clock")
         for inst in elements:
             if kind(inst) == "input_latch":

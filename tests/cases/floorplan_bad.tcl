@@ -20,4 +20,13 @@ $second setPlacementStatus PLACED
 $first setLocation {*}$second_location
 $second setLocation {*}$first_location
 
+# A signal wire on TopMetal1
+set net [$block findNet rst_n_p2c]
+set encoder [odb::dbWireEncoder]
+$encoder begin [odb::dbWire_create $net]
+$encoder newPath [[ord::get_db_tech] findLayer TopMetal1] ROUTED
+$encoder addPoint 500000 500000
+$encoder addPoint 600000 500000
+$encoder end
+
 write_db $::env(OUTPUT_DB)

@@ -71,7 +71,10 @@ Open (each a next work item, and each sign-off miss a row in signoff/pending):
   the B4 route (E1) but is not yet part of the build, and capture setup moved to -0.078 ns there.
 - Clock port skew of the ADC's falling-edge capture flops (0.702 ns against 0.6), clock slew at one SRAM
   leaf (336 ps against 150), and core_clk skew at the slow corner (0.705 ns against 0.6; B3 0.690).
-- Bond-pad wires on TopMetal2 (sign-off routing top_layer, 42 port nets).
+- Sign-off routing top_layer counts the 42 signal ports as nets above Metal5, at their pins on the bond
+  pads (TopMetal2); no wire of theirs is above Metal5. This is listed as a fault of the command (a
+  'tool:' row in signoff/pending), and the own check of signal wires on the routed layout
+  (`make check-final-layout`: none above Metal5 on B4; seen failing on a bad case) stands in.
 - Mutants: 26 of 30 is exactly the bar. Survivors 1, 2 and 7 change no record byte in any run (an
   interior element's decimation step, one LSB of a pair product, one accumulator bit near zero), 30 and 93
   change nothing at the ports (a BIST clock gate's test enable, the tables' March element without a

@@ -72,20 +72,23 @@ $(STAMPS)/route.sum: $(DB)/route.odb
 	$(call stamp,$<)
 
 # ECO on the routed database, one session a step: slew, capacitance and
-# fanout with both corners, capture setup at the slow corner alone, hold of
+# fanout with both corners, func and capture setup at the slow corner alone, hold of
 # each mode at the fast corner alone (bist has the functional constraints),
 # then legalization of the changed cells and incremental routing. Each
 # repair step first extracts its input in a session that writes no database.
 $(STAMPS)/eco.script.sum: FORCE
 	$(call stamp,flow/eco.tcl flow/load.tcl flow/backend.tcl $(wildcard constraints/*.sdc))
 
-eco_steps := design setup_capture hold_func hold_shift hold_capture
+export RCX_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+eco_steps := design setup_func setup_capture hold_func hold_shift hold_capture
 previous_eco_design := route
-previous_eco_setup_capture := eco_design
+previous_eco_setup_func := eco_design
+previous_eco_setup_capture := eco_setup_func
 previous_eco_hold_func := eco_setup_capture
 previous_eco_hold_shift := eco_hold_func
 previous_eco_hold_capture := eco_hold_shift
 eco_settings_design := ECO_STEP=design
+eco_settings_setup_func := ECO_STEP=setup MODE=func LOAD_CORNERS=slow
 eco_settings_setup_capture := ECO_STEP=setup MODE=capture LOAD_CORNERS=slow
 eco_settings_hold_func := ECO_STEP=hold MODE=func LOAD_CORNERS=fast
 eco_settings_hold_shift := ECO_STEP=hold MODE=shift LOAD_CORNERS=fast

@@ -146,10 +146,18 @@ proc report_eco_figures {name} {
 
 switch $step {
     extract {
+        # The kit's OpenRCX rules with the cut resistances and the capacitance
+        # scale of each corner that sign-off extraction uses: the platform's
+        # nominal rules left a 0.39 ns setup miss at the slow corner unseen.
+        foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+        }
         define_process_corner -ext_model_index 0 rcx
+        extract_parasitics -ext_model_file $::env(RCX_KIT)
         foreach corner $::loaded_corners {
-            extract_parasitics -ext_model_file $::env(RCX_[string toupper $corner])
             write_spef [spef_file $corner]
+            set scale [dict get {slow 1.12 fast 0.88} $corner]
+            exec sed -i "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" [spef_file $corner]
         }
         exit
     }

@@ -37,7 +37,7 @@ names the run and commit that gave it.
 | static IR drop | 2% per rail at 1.25 x parallel-BIST power (1.6% at that power) | VDD 0.824%, VSS 0.849% at 132.7 mW (sign-off ir) | S1 on B4 |
 | latency, ADC pin to mixer output | at most 24 core cycles, identical in all eight elements | worst 21 cycles, identical in all eight; 20 for the first set after a core soft reset with the FIFO full | `make latency` in CI, c15876c |
 | throughput | one set every 12 core cycles, none dropped | 12.001 cycles a set, 0 dropped | S1 goals |
-| scan | eight chains balanced within 1%, lockups at tree crossings | 8 x 1,254 flops (0.00%), 6 lockup latches and 7 scan-in latches; flush passes on the placed netlist | B4, `make scan-shift`, 85b160c |
+| scan | eight chains balanced within 1%, lockups at tree crossings | 8 x 1,254 flops (0.00%), 6 lockup latches and 7 scan-in latches; flush passes on the placed and on the final netlist (`make scan-shift-final`, 220 s) | B4, 85b160c |
 | memory BIST | passes on clean models, logs an injected stuck-at bit | RTL: bench `+test=bist`; gate-level bench on the final netlist passes (S1 gatesim). `make bist-netlist` (clean models and a stuck bit in each of the ten macros) passed on the placed and tree netlists (ce338b7); its run on the B4 final netlist has not finished | S1 |
 | DRC, LVS, antenna | clean | sign-off drc (kit deck and density), lvs and antenna pass | S1 on B4 |
 | coverage | 90% of lines and branches | lines 99.18%, branches 98.08% | S1 |
@@ -61,8 +61,10 @@ Closed, with the run that shows it:
   IR drop within the limit, every crossing listed by scheme, every endpoint constrained (S1).
 - Own checks, each with a bad input shown failing: floorplan and scan rules (B4), scan flush (placed B4
   netlist), BIST on the netlist (placed netlist, ce338b7), four-state reset and latency (CI), clock
-  insertion and skew (B4, misses at slow), hold-buffer area. The own checks that `make signoff` runs on the
-  final netlist (scan flush, BIST, reset) had not finished when this was written.
+  insertion and skew (B4, misses at slow), hold-buffer area. `make signoff` ran the own checks after the
+  sign-off run; a later source edit made it rebuild the layout from the tree on, which reproduced B4
+  exactly (final.def and final.v byte for byte). Of those checks the floorplan, chain and final-netlist
+  scan flush passed; the BIST netlist runs had not finished when this was written.
 
 Open (each a next work item, and each sign-off miss a row in signoff/pending):
 - Setup at the slow corner with the sign-off command's max-RC extraction (-0.388 ns); the flow repairs at

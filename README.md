@@ -32,13 +32,13 @@ names the run and commit that gave it.
 | report output and ready | 14 ns of 33.3 ns | in the SDC; output setup slack +16.6 ns at slow | S1 |
 | ring and TAP ports | 20 ns of 50 ns | in the SDC; sign-off sdc passes | S1 |
 | insertion delay and skew of core_clk | at most 3.5 ns, skew at most 0.6 ns | `make clock-tree` on the routed layout: insertion 2.832 ns slow, 1.941 typical, 1.421 fast; skew 0.705 ns slow (misses), 0.529 typical, 0.436 fast | B4, 85b160c |
-| hold buffers | under 8% of cell area in every mode | 1.33% of cell area for all modes together (flow figure at the final stage) | B4, 85b160c |
+| hold buffers | under 8% of cell area in every mode | `make hold-buffers` on the final layout: func and bist 1.10%, shift 0.00%, capture 0.24%, all modes 1.34% | B4, 85b160c |
 | starting utilization | 54% in a square core, 16 pads a side | 53.25% of a 1,844.64 um square core; pads 16 a side in the plan's order (`make check-floorplan`) | P2, 56120fc; B4 |
 | static IR drop | 2% per rail at 1.25 x parallel-BIST power (1.6% at that power) | VDD 0.824%, VSS 0.849% at 132.7 mW (sign-off ir) | S1 on B4 |
 | latency, ADC pin to mixer output | at most 24 core cycles, identical in all eight elements | worst 21 cycles, identical in all eight; 20 for the first set after a core soft reset with the FIFO full | `make latency` in CI, c15876c |
 | throughput | one set every 12 core cycles, none dropped | 12.001 cycles a set, 0 dropped | S1 goals |
 | scan | eight chains balanced within 1%, lockups at tree crossings | 8 x 1,254 flops (0.00%), 6 lockup latches and 7 scan-in latches; flush passes on the placed and on the final netlist (`make scan-shift-final`, 220 s) | B4, 85b160c |
-| memory BIST | passes on clean models, logs an injected stuck-at bit | RTL: bench `+test=bist`; gate-level bench on the final netlist passes (S1 gatesim). `make bist-netlist` (clean models and a stuck bit in each of the ten macros) passed on the placed and tree netlists (ce338b7); its run on the B4 final netlist has not finished | S1 |
+| memory BIST | passes on clean models, logs an injected stuck-at bit | RTL: bench `+test=bist`; gate-level bench on the final netlist passes (S1 gatesim). `make bist-netlist` on the B4 final netlist: clean models pass, and a stuck bit in each of the ten macros in turn is logged with its address and bit (11 runs, 92 s) | S1; B4, `make signoff` |
 | DRC, LVS, antenna | clean | sign-off drc (kit deck and density), lvs and antenna pass | S1 on B4 |
 | coverage | 90% of lines and branches | lines 99.18%, branches 98.08% | S1 |
 | cells | about 32,000 (estimate); ceiling 64,000 | 68,411 synthesized, 63,472 without buffers and ties | S1 |
@@ -63,8 +63,10 @@ Closed, with the run that shows it:
   netlist), BIST on the netlist (placed netlist, ce338b7), four-state reset and latency (CI), clock
   insertion and skew (B4, misses at slow), hold-buffer area. `make signoff` ran the own checks after the
   sign-off run; a later source edit made it rebuild the layout from the tree on, which reproduced B4
-  exactly (final.def and final.v byte for byte). Of those checks the floorplan, chain and final-netlist
-  scan flush passed; the BIST netlist runs had not finished when this was written.
+  exactly (final.def and final.v byte for byte). On that final netlist every own check passed but the
+  core_clk skew: floorplan and chain rules, scan flush, BIST (clean, and a stuck bit in each of the ten
+  macros logged with its address and bit), four-state reset, latency, hold-buffer area, and each check's
+  bad input failing as it should.
 
 Open (each a next work item, and each sign-off miss a row in signoff/pending):
 - Setup at the slow corner with the sign-off command's max-RC extraction (-0.388 ns); the flow repairs at
@@ -82,7 +84,9 @@ Open (each a next work item, and each sign-off miss a row in signoff/pending):
   change nothing at the ports (a BIST clock gate's test enable, the tables' March element without a
   faulty macro), and 98 only the phase of records that the bench does not check. The draw passes only
   if the proofs of two other mutants end in time, so a slower run can fall to 24.
-- The bench takes 20 to 25 minutes to compile, which keeps CI over its 20-minute aim.
+- The bench takes 20 to 25 minutes to compile, which keeps CI over its 20-minute aim: from a fresh clone
+  at commit fe5c9ff, CI passed, and its function checks (bench, coverage, mutants) alone took 51 minutes
+  on a machine busy with a layout run.
 - The cell count is about twice the plan's estimate (68,411).
 - TAP deviations from IEEE 1149.1 (rising-edge updates, TDO launched on the rising edge, no
   boundary-scan register) are listed in doc/interface.rst.

@@ -298,3 +298,33 @@ miss moved to other ADC falling-edge flops (``fall_data_q[5]``, [6], [9] to [11]
 That is the next thing to hold fixed. Extraction in the same session as a database write made the
 detailed router reject 36 untouched nets near SRAM pins (DRT-1010), so extraction has a session of its
 own.
+
+E2: ECO trial with sign-off's extraction
+----------------------------------------
+
+Run E2 repeated the ECO on a copy of B4's route with the stage of commit 49b018c: extraction with the
+kit's OpenRCX rules, the sign-off cut resistances and capacitance scaled by 1.12 at slow and 0.88 at fast,
+and a func setup step. Its first extraction gave func setup -0.388 ns, TNS -5.495 ns at the slow corner,
+the sign-off run's figures exactly. Steps: design 17 cells added and 2 resized, func setup 3 resized,
+capture setup 8 resized, hold 17 delay cells (func 15, shift 1, capture 1); routing ended with 0 markers
+and 0 antenna nets. Measured on the result, extracted the same way, one mode and one corner a session
+(own session, not the sign-off command):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup, slow (WNS, TNS)
+     - Hold, fast
+   * - func, bist
+     - met (was -0.388, -5.495)
+     - +0.023 ns (was -0.080)
+   * - shift
+     - met
+     - +0.023 ns
+   * - capture
+     - -0.105, -0.334
+     - +0.023 ns
+
+Seven output pins still load more than 0.30 pF at the slow corner (up to 0.35 pF). The ECO has not yet been
+wired into the finish stage, and the sign-off command has not been run on its result.

@@ -90,3 +90,12 @@ Area is standard-cell area without fill.
      - 0
      - 0 router markers, 0 antenna nets
      - B4 + 35 cells
+   * - E2 (backend.rst)
+     - 49b018c, trial on B4's route
+     - ECO with sign-off extraction; not yet feeding finish
+     - func, bist, shift met; capture -0.105
+     - capture -0.334
+     - +0.023 fast (met)
+     - 0
+     - 0 router markers, 0 antenna nets
+     - B4 + 34 cells and the routing diodes

@@ -69,10 +69,12 @@ Closed, with the run that shows it:
   bad input failing as it should.
 
 Open (each a next work item, and each sign-off miss a row in signoff/pending):
-- Setup at the slow corner with the sign-off command's max-RC extraction (-0.388 ns); the flow repairs at
-  nominal RC and must use the same corners.
-- Hold (-0.080 ns), output hold of rpt_valid, slew and capacitance: the ECO stage closes hold and slew on
-  the B4 route (E1) but is not yet part of the build, and capture setup moved to -0.078 ns there.
+- Setup at the slow corner with the sign-off command's extraction (-0.388 ns); the flow's own stages
+  extract with the platform's nominal rules and must move to the sign-off corners, as the ECO stage has.
+- Hold (-0.080 ns), output hold of rpt_valid, slew and capacitance: the ECO stage, extracting as sign-off
+  does, closed setup in func, bist and shift and hold in every mode on the B4 route (trial E2, own
+  timing), leaving capture setup at -0.105 ns and seven pins up to 0.35 pF against 0.30. It is not yet
+  wired into the finish stage, and sign-off has not been run on its result.
 - Clock port skew of the ADC's falling-edge capture flops (0.702 ns against 0.6), clock slew at one SRAM
   leaf (336 ps against 150), and core_clk skew at the slow corner (0.705 ns against 0.6; B3 0.690).
 - Sign-off routing top_layer counts the 42 signal ports as nets above Metal5, at their pins on the bond

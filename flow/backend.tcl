@@ -177,3 +177,17 @@ proc delay_endpoints {mode margin} {
     }
     puts "delay cells for $mode: $added"
 }
+
+# Routing layers and global-route adjustments, shared by routing and the ECO
+# Clock nets go on the signal layers too: held to Metal4 and Metal5, they made
+# global routing four times slower and its antenna check did not end in 15
+# minutes. Crowding Metal2 slows detailed routing most, so Metal2 keeps a third
+# of its tracks for pin access, Metal3 half.
+proc route_layer_settings {} {
+    set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    set_routing_layers -signal $layers -clock $layers
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.5
+    set_global_routing_layer_adjustment Metal4 0.15
+    set_global_routing_layer_adjustment Metal5 0.15
+}

@@ -242,13 +242,7 @@ switch $step {
         report_eco_figures eco_hold_$mode
     }
     route {
-        set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-        set_routing_layers -signal $layers -clock $layers
-        # Layer adjustments of the route stage
-        set_global_routing_layer_adjustment Metal2 0.65
-        set_global_routing_layer_adjustment Metal3 0.5
-        set_global_routing_layer_adjustment Metal4 0.15
-        set_global_routing_layer_adjustment Metal5 0.15
+        route_layer_settings
 
         # Antenna diodes at SRAM inputs on new nets
         # A cell put in front of an SRAM pin leaves the route stage's diode on

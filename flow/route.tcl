@@ -8,18 +8,7 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Clock nets on the signal layers too: held to Metal4 and Metal5, they made
-# global routing four times slower and its antenna check did not end in 15 minutes.
-set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_routing_layers -signal $layers -clock $layers
-
-# Layer adjustments
-# Crowding Metal2 slows detailed routing most, so Metal2 keeps a third of its
-# tracks for pin access, Metal3 half.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+route_layer_settings
 
 if {$::env(ROUTE_STEP) eq "global"} {
     # Antenna diodes at the SRAMs

@@ -158,6 +158,39 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
     -distance_between_buffers 400 -balance_levels -root_buf sg13g2_buf_16 \
     -buf_list {sg13g2_buf_8 sg13g2_buf_16} -dont_use_dummy_load
 
+# Registers left on branch nets
+# Now and then the tree builder leaves a register on a net that otherwise
+# drives leaf buffers (38 in run B5). That register is clocked a level
+# early and sees the slow edge of a long branch net: track table A's
+# rdata_q[34], 520 um from its driver, had 201 ps of clock slew at typical
+# (run S3). Each such register gets a leaf buffer of its own beside it, of
+# the size of its neighbours.
+set lone_registers 0
+foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]]} continue
+    set buffer_master ""
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master_name [[[$iterm getInst] getMaster] getName]
+        if {[string match sg13g2_buf_* $master_name]} {
+            set buffer_master $master_name
+        } elseif {[[$iterm getMTerm] getName] in {CLK GATE GATE_N} && ![string match *lgcp* $master_name]} {
+            lappend registers $iterm
+        }
+    }
+    if {$buffer_master eq ""} continue
+    foreach iterm $registers {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        lassign [[$iterm getInst] getLocation] x y
+        insert_buffer -buffer_cell $buffer_master -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name clkbuf_lone -net_name clknet_lone
+        incr lone_registers
+    }
+}
+puts "registers on branch nets given a leaf buffer: $lone_registers"
+
 # Clock muxes back on the pad net
 # Each mux gets a line of sg13g2_buf_16 repeaters of its own from the pad, at
 # most 400 um apart. The report line ends at the report clock mux and also

@@ -316,16 +316,20 @@ switch $step {
                 lappend locked $inst
             }
         }
-        # Clock nets at double width without their rule
-        # With the tree's non-default rule on, the ECO's detailed route left
-        # 185 of those clock nets open (partial parasitics at sign-off, run B5)
-        # while the route stage's result was whole. Their wires are kept as
-        # they are, and the router judges them by the default rule.
+        # Clock nets with the tree's double-width rule are routed afresh
+        # Where the ECO's detailed route ripped up such a net to clear a
+        # marker, it wrote back only part of the old wire: clknet_4_10_0 lost
+        # 32 um of Metal2 beside a leaf buffer, and 70 to 185 tree nets were
+        # open at sign-off's extraction in run B5. Nets that the router
+        # builds in this session come out whole (none open in trial E3), so
+        # these nets lose their wires and keep their rule.
+        set tree_nets {}
         foreach net [$block getNets] {
             if {[$net getNonDefaultRule] ne "NULL"} {
-                $net setNonDefaultRule NULL
+                lappend tree_nets $net
             }
         }
+        puts "clock nets with a non-default rule: [llength $tree_nets]"
 
         global_route -start_incremental
         detailed_placement
@@ -338,6 +342,9 @@ switch $step {
         # A cell that legalization left in place is moved onto its own
         # location again, so that the incremental router takes its nets too.
         set nets [dict create]
+        foreach net $tree_nets {
+            dict set nets [$net getName] $net
+        }
         foreach inst $changed {
             $inst setLocation {*}[$inst getLocation]
             foreach iterm [$inst getITerms] {

@@ -18,11 +18,13 @@
 
   // Idle adc_clk cycles after every adc_gap_every-th set (0: none), one and
   // two in turn. With adc_common set, every element carries element 0's
-  // samples, shifted right by adc_shift, and element k turned by
-  // adc_turns[2k+1:2k] quarter turns, or zero where adc_blocked[k] is set.
+  // samples, times adc_gain and shifted right by adc_shift, and element k
+  // turned by adc_turns[2k+1:2k] quarter turns, or zero where adc_blocked[k]
+  // is set.
   integer     adc_gap_every;
   integer     adc_gap_left;
   reg         adc_common;
+  integer     adc_gain;
   integer     adc_shift;
   reg [15:0]  adc_turns;
   reg [7:0]   adc_blocked;
@@ -40,10 +42,14 @@
     reg [19:0] element;
     reg signed [9:0] i_part;
     reg signed [9:0] q_part;
+    reg signed [19:0] i_scaled;
+    reg signed [19:0] q_scaled;
     i_part = sample[9:0];
     q_part = sample[19:10];
-    i_part = i_part >>> adc_shift;
-    q_part = q_part >>> adc_shift;
+    i_scaled = i_part;
+    q_scaled = q_part;
+    i_part = (i_scaled * adc_gain) >>> adc_shift;
+    q_part = (q_scaled * adc_gain) >>> adc_shift;
     for (k = 0; k < 8; k = k + 1) begin
       element = {q_part, i_part};
       for (t = 0; t < adc_turns[2 * k +: 2]; t = t + 1)

@@ -372,6 +372,7 @@ module scorodite_rsu_tb;
     adc_gap_every = 0;
     adc_gap_left = 0;
     adc_common = 1'b0;
+    adc_gain = 1;
     adc_shift = 0;
     adc_turns = 16'h0;
     adc_blocked = 8'h0;

@@ -198,6 +198,7 @@
     test_quarter_element;
     test_quarter_steps;
     test_middle_elements;
+    test_opposed_pair;
   endtask
 
   // The short case with element 0's samples on every element, arranged by
@@ -222,6 +223,7 @@
     monitor_start;
     final_checks(case_info[3], case_record_count, 0, case_info[4], case_info[5]);
     adc_common = 1'b0;
+    adc_gain = 1;
     adc_shift = 0;
     adc_turns = 16'h0;
     adc_blocked = 8'h0;
@@ -269,6 +271,23 @@
   // is checked from the reported phase.
   task automatic test_middle_elements;
     adc_blocked = 8'hC3;
+    run_common(1'b0, 16'h0, PHASE_TOLERANCE, 0, CONFIG_RESET);
+  endtask
+
+  // Element 0's samples on elements 0 and 1 alone, at 3/32 of the amplitude,
+  // with element 1 turned by half a turn. In the first burst the two carrier
+  // loops lock half a turn apart, so element 1's prompt is element 0's
+  // negated, 272 to 401 LSB, and element 0 stays the reference. Element 1's
+  // alignment share (its prompt over 256, rounded down, against the
+  // reference's sign) is then -1 or -2 in every bit, and its accumulator must
+  // settle between -32 and -1: with a positive sign the two prompts cancel in
+  // the bit sum and the first frame is lost. The loops lock in step in the
+  // second burst. The phase is not defined with six silent elements.
+  task automatic test_opposed_pair;
+    adc_gain = 3;
+    adc_shift = 5;
+    adc_turns[3:2] = 2'd2;
+    adc_blocked = 8'hFC;
     run_common(1'b0, 16'h0, PHASE_TOLERANCE, 0, CONFIG_RESET);
   endtask
 

@@ -41,7 +41,6 @@ proc tag_changes {before tag} {
         set inst_name [$inst getName]
         if {![dict exists $before $inst_name]} {
             incr added
-            odb::dbStringProperty_create $inst eco_added $tag
         } elseif {[dict get $before $inst_name] ne [[$inst getMaster] getName]} {
             incr resized
         } else {
@@ -147,15 +146,16 @@ proc report_eco_figures {name} {
 
 switch $step {
     extract {
-        # Nets of the cells that earlier steps added
-        # insert_buffer leaves the old wire on the driver's net, over pins
-        # that now belong to the new net, and extraction then stops
-        # (ODB-0390 on the report store's byte_q[1] after repair_design split
-        # it, run B6). These nets lose their wires in this session, which
-        # writes no database, and carry only pin loads until the routing step.
+        # Nets of the cells that earlier steps added or resized
+        # insert_buffer leaves the old wire on the driver's net over pins that
+        # now belong to the new net, and a resized cell's new pins can touch
+        # a wire of another of its nets. Extraction then stops (ODB-0390 on
+        # the report store's byte_q[1] at a resized nor2b, run B6). These nets
+        # lose their wires in this session, which writes no database, and
+        # carry only pin loads until the routing step.
         set unwired 0
         foreach inst [$block getInsts] {
-            if {[odb::dbStringProperty_find $inst eco_added] eq "NULL"} continue
+            if {[odb::dbStringProperty_find $inst eco] eq "NULL"} continue
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
                 if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
@@ -164,7 +164,7 @@ switch $step {
                 }
             }
         }
-        puts "nets of added cells taken out of the extraction: $unwired"
+        puts "nets of changed cells taken out of the extraction: $unwired"
         extract_signoff_corners [file rootname $::env(OUTPUT_DB)] $::loaded_corners
         exit
     }

@@ -240,9 +240,25 @@ switch $step {
         # pin's limit, and a march address register's net to eight macros kept
         # 0.36 pF against 0.30 (run B5). Such a net gets a buffer beside its
         # driver, which takes over every load.
+        # SRAM inputs within the repair's slew margin
+        # An SRAM data pin left just under its 0.595 ns limit went 5 ps over
+        # once the ECO's routing had rerouted its neighbours (run B6). SRAM
+        # input pins above 0.9 of the limit get the buffer below too, which
+        # is the margin that repair_design keeps.
+        set sram_slew_limit 0.5952
+        set_max_transition [expr {0.9 * $sram_slew_limit}] [current_design]
+        set near_limit {}
+        foreach pin [limit_violators -max_slew] {
+            if {[[[[sta::sta_to_db_pin [get_pins $pin]] getInst] getMaster] isBlock]} {
+                lappend near_limit $pin
+            }
+        }
+        set_max_transition 100 [current_design]
+        puts "SRAM inputs within the slew margin: [llength $near_limit]"
+
         set dbu [$block getDbUnitsPerMicron]
         set buffered [dict create]
-        foreach pin [concat [limit_violators -max_slew] [limit_violators -max_capacitance]] {
+        foreach pin [concat [limit_violators -max_slew] [limit_violators -max_capacitance] $near_limit] {
             set net [net_of_pin $pin]
             if {[dict exists $buffered [$net getName]] || [net_changed $net $before]} continue
             if {[catch {driver_of $net} driver] || [string match PAD* [[$driver getMaster] getType]]} continue

@@ -249,7 +249,8 @@ switch $step {
         set_max_transition [expr {0.9 * $sram_slew_limit}] [current_design]
         set near_limit {}
         foreach pin [limit_violators -max_slew] {
-            if {[[[[sta::sta_to_db_pin [get_pins $pin]] getInst] getMaster] isBlock]} {
+            set sta_pin [get_pins -quiet $pin]
+            if {[llength $sta_pin] && [[[[sta::sta_to_db_pin $sta_pin] getInst] getMaster] isBlock]} {
                 lappend near_limit $pin
             }
         }

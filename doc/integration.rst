@@ -45,7 +45,7 @@ pads are connected.
 Pads
 ====
 
-The table below lists every pad of the final layout B4 in the order in which it sits on its side, with
+The table below lists every pad of the final layout B6 in the order in which it sits on its side, with
 the centres of its I/O cell and of its 70 um bond pad. Every signal output is an ``sg13g2_IOPadOut16mA``
 fed by a core-side buffer that the table names. The table is generated from the final database by
 ``make pad-table``, so it changes only with the layout.
@@ -298,11 +298,12 @@ Sign-off status
 .. The figures in this section come from one sign-off run and the own checks on the same layout. For a
    later run, replace the run line and both tables from that run's record.
 
-**Run: sign-off run S1 on layout B4** (back end at commit 85b160c; bench, fill and sign-off target at
-commit 2160102). The verdict was ``SIGNOFF FAIL``, so the design is not signed off: 25 checks passed, and
-routing, slack, clocks and electrical failed. Each miss stands in the pending list of the sign-off
-configuration. The figures below are those of the sign-off run record (Sign-off run S1 on layout B4) and
-the back-end run records, each with its run.
+**Run: sign-off run S4 on layout B6, release 1.0** (commit b79957a, ``make signoff`` from an empty
+build folder). The verdict was ``SIGNOFF FAIL``, so the design is not signed off. Every item of timing,
+clocks and parasitics passed, and those checks failed only on pending rows that no longer had a miss
+under them. One SRAM data pin misses its slew limit by 5 ps, and the routing top-layer item is a fault of
+the check. The figures below are those of the sign-off run record (S4: the release run) and the back-end
+run record of B6.
 
 .. list-table:: Passed
    :header-rows: 1
@@ -311,29 +312,40 @@ the back-end run records, each with its run.
    * - Check
      - Result
      - Run
-   * - drc, lvs, antenna
+   * - setup and hold, every mode and corner
+     - setup met (0 ns at the scan lockup latches, which borrow); hold +0.045 ns fast, +0.123 ns typical,
+       +0.250 ns slow; output hold met
+     - S4 on B6
+   * - clocks
+     - clock slew 109.9 ps at typical; port skew 0.403 ns (``adc_clk``, slow) against 0.6
+     - S4 on B6
+   * - parasitics
+     - every loaded net extracted whole at every corner
+     - S4 on B6
+   * - drc, lvs, antenna, routing rules
      - no marker of the kit's deck or the density deck outside the black-boxed macro and pad cells;
-       189,022 instances, 77,146 nets and 46 ports compared with no open, short or port fault; 0 antenna
-       nets
-     - S1 on B4
-   * - equiv, rtl, gatesim, bench
-     - 10,032 registers of the final netlist proved equal to the synthesized netlist; the 12 bench runs
-       pass on the RTL, the synthesized and the final netlist
-     - S1 on B4
+       189,312 instances, 77,248 nets and 46 ports compared with no open, short or port fault; 0 antenna
+       nets; 0 router rule violations, opens or shorts
+     - S4 on B6
+   * - equiv, rtl, gatesim, bench, coverage, mutants
+     - the 12 bench runs pass on the RTL, the synthesized and the final netlist; lines 99.51%, branches
+       98.35%; mutants 28 of 30 and 20 of 20
+     - S4 on B6
    * - crossings, constrained, exceptions, sdc
      - 14 of 14 crossings listed; every endpoint constrained in every mode; 28 exceptions, each with a
        reason
-     - S1 on B4
+     - S4 on B6
    * - power, ir
-     - 132.7 mW at the typical corner over the parallel-BIST window; VDD 0.824%, VSS 0.849% against 1.6%
-     - S1 on B4
+     - 132.4 mW at the typical corner over the parallel-BIST window; VSS 0.818%, VDD 0.805% against 1.6%
+     - S4 on B6
    * - goals
-     - 12.001 core cycles a set, 0 sets dropped
-     - S1 on B4
-   * - scan flush, BIST on the netlist
-     - flush through every chain of the final netlist passes; BIST passes on clean models and logs a
-       stuck bit in each of the ten macros with its address and bit
-     - own checks on B4, ``make signoff``
+     - 12.001 core cycles a set, 0 sets dropped, die 6,606,956 um2
+     - S4 on B6
+   * - own checks
+     - ``core_clk`` insertion 2.879 ns and skew 0.574 ns at slow; hold buffers under 1% of the cell
+       area in every mode; scan flush and the scan table's replay through every chain; BIST on clean
+       models and with a stuck bit in each of the ten macros, logged with its address and bit
+     - ``make signoff``, S4's build
 
 .. list-table:: Open
    :header-rows: 1
@@ -342,33 +354,10 @@ the back-end run records, each with its run.
    * - Item
      - Figure
      - Run
-   * - setup, slow corner, func, bist and capture
-     - -0.388 ns, 23 endpoints, TNS -5.5 ns in func (report store select)
-     - S1 on B4
-   * - hold, fast and typical corners, every mode
-     - -0.080 ns fast, -0.060 ns typical
-     - S1 on B4
-   * - output hold of ``rpt_valid``, fast corner
-     - -0.039 ns
-     - S1 on B4
-   * - slew and capacitance, slow corner
-     - 37 pins, worst 2.87 ns against 2.507; 11 pins, worst 423 fF against 300
-     - S1 on B4
-   * - clock port skew, slow corner
-     - ``adc_clk`` port registers 0.702 ns against 0.6; ``core_clk`` in capture 0.642 ns against 0.5
-     - S1 on B4
-   * - clock slew, typical corner
-     - 336 ps against 150 on 7 pins
-     - S1 on B4
+   * - slew, slow corner, every mode
+     - buffer tile 4's ``A_DIN[5]`` 0.6004 ns against 0.5952
+     - S4 on B6
    * - routing top layer
      - the 42 signal ports counted above Metal5 at their TopMetal2 bond-pad pins, with no wire above
        Metal5; listed as a fault of the check, with the own layout check standing in
-     - S1 on B4
-   * - ``core_clk`` skew, slow corner (own check)
-     - 0.705 ns against 0.6; insertion 2.832 ns against 3.5
-     - B4, 85b160c
-
-In a trial on the B4 route with the sign-off extraction (E2, commit 49b018c), the ECO stage closed setup
-in func, bist and shift and hold in every mode by the flow's own timing, leaving capture setup at
--0.105 ns and seven pins up to 0.35 pF against 0.30. It does not feed the finish stage yet, and the
-sign-off command has not been run on its result.
+     - S4 on B6

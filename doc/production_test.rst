@@ -11,7 +11,8 @@ Port timing and the TAP registers are specified in the interface specification, 
 follow it and the shift and capture constraints.
 
 Make writes each procedure as a plain cycle table from the final database (see Cycle tables), and the
-final-netlist simulations replay exactly these tables. The figures in this document are from layout B4.
+final-netlist simulations replay exactly these tables. The figures in this document are from layout B6,
+the layout of release 1.0.
 
 Scan
 ====
@@ -112,7 +113,7 @@ depth and the inversion from scan-in to scan-out, then one line for each element
 kind (``flop``, ``lockup`` or ``scanin``), the edge on which a flop shifts (``rise`` or ``fall`` of
 ``core_clk``), the inversion from the scan-in pad to its input, and its instance name.
 
-.. list-table:: Chains of layout B4
+.. list-table:: Chains of layout B6
    :header-rows: 1
    :widths: 6 10 10 7 8 17 21 21
 
@@ -130,64 +131,64 @@ kind (``flop``, ``lockup`` or ``scanin``), the edge on which a flop shifts (``ri
      - 1,254
      - 1,254
      - scan-in
-     - ``u_sample_bus/taken_q[5]``
+     - ``u_cfg_ring/snapshot_q[40]``
      - ``u_trk_tile_b/rdata_q[60]``
    * - 1
      - W2
      - E5
      - 1,254
      - 1,254
-     - scan-in, lockup after flop 636
-     - ``u_loop_engine/frequency_q[47]``
-     - ``u_tap_ctrl/dr_q[36]``
+     - scan-in, lockup after flop 558
+     - ``u_cfg_ring/ring_q[169]``
+     - ``u_lane_locator/read_addr_q[5]``
    * - 2
      - W3
      - E6
      - 1,254
      - 1,254
-     - scan-in, lockup after flop 1,217
-     - ``g_frontend[3].u_frontend/u_nco/g_element[0].phase_q[5]``
-     - ``u_tap_ctrl/dr_q[65]``
+     - scan-in, lockups after flops 966 and 1,063
+     - ``g_frontend[3].u_frontend/u_nco/g_element[1].phase_q[8]``
+     - ``g_buf_tile[7].u_buf_tile/rdata_q[30]``
    * - 3
      - W4
      - E7
      - 1,254
      - 1,254
      - scan-in, lockup after flop 1,233
-     - ``g_frontend[3].u_frontend/u_nco/table_value_q[4]``
-     - ``u_report_tx/data_q[6]``
+     - ``g_frontend[2].u_frontend/u_nco/g_element[0].phase_q[16]``
+     - ``u_report_tx/run_q``
    * - 4
      - W6
      - E10
      - 1,254
      - 1,254
      - scan-in
-     - ``g_frontend[2].u_frontend/u_nco/table_value_q[7]``
-     - ``u_lane_locator/im_low_ring_q[10]``
+     - ``g_frontend[2].u_frontend/u_nco/table_value_q[3]``
+     - ``u_lane_locator/im_low_ring_q[42]``
    * - 5
      - W7
      - E11
      - 1,254
      - 1,254
      - scan-in
-     - ``u_adc_fifo/rd_bin_q[1]``
-     - ``u_lane_locator/im_low_ring_q[38]``
+     - ``u_adc_fifo/rd_gray_q[1]``
+     - ``u_lane_locator/im_low_ring_q[25]``
    * - 6
      - W8
      - E12
      - 1,254
      - 1,254
-     - scan-in, lockup after flop 419
-     - ``u_adc_fifo/drop_toggle_q``
-     - ``u_lane_locator/re_low_ring_q[5]``
+     - scan-in, lockup after flop 554
+     - ``u_adc_fifo/g_entry[0].data_q[88]``
+     - ``u_lane_locator/re_prod_q[4]``
    * - 7
      - W9
      - E13
      - 1,254
      - 1,253
-     - lockups after flops 16 and 400
+     - lockups after flops 16 and 265
      - ``u_adc_capture/fall_data_q[0]``
-     - ``g_buf_tile[1].u_buf_tile/rdata_q[31]``
+     - ``g_buf_tile[3].u_buf_tile/rdata_q[31]``
 
 Instance names are shortened by their common ``u_core/`` prefix and the synthesis suffix (for example
 ``$_DFFE_PN0P_``), both of which the chain-order view keeps. The 10,032 scan flops are all on a chain, and
@@ -539,7 +540,7 @@ decode into the stuck bit's macro, address and bit and the count given above. Ea
 a table with one wrong expected bit, which must fail at exactly that strobe. ``make signoff`` runs all of
 them.
 
-.. list-table:: Layout B4, ``FINAL_RESULTS`` = the B4 results
+.. list-table:: Layout B6, in the release run S4
    :header-rows: 1
    :widths: 34 14 52
 
@@ -548,14 +549,14 @@ them.
      - Figures
    * - ``scan-shift-final``
      - pass
-     - 6,341 cycles, every chain at its depth, 3,826 strobes a chain (3,828 on chain 7), none wrong, 420 s
+     - every chain at its depth, 3,826 strobes a chain (3,828 on chain 7), none wrong, 304 s
    * - ``test-scan-shift-final-bad``
      - fails as it should
-     - one expected bit of chain 5 inverted in ``unload``: chain 5 fails at that strobe alone, 374 s
+     - one expected bit of chain 5 inverted in ``unload``: chain 5 fails at that strobe alone, 285 s
    * - ``bist-netlist``
      - pass
      - 1,220 TCK cycles, clean models 0 failing strobes, each of the ten stuck bits decoded with its
-       macro, address, bit and count (8 to 18 failing strobes), 11 runs four at a time in 69 s
+       macro, address, bit and count, 11 runs four at a time in 69 s
    * - ``test-bist-netlist-bad``
      - fails as it should
      - a bit stuck in buffer 6 against the clean expectation: 10 strobes fail

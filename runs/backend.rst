@@ -437,3 +437,54 @@ The ECO's routing was then made anew with every non-default rule taken off befor
 nets routed (0 markers, 0 antenna nets), and sign-off's extraction found 70 clock nets partly open
 instead of 185 (runs/signoff.rst, S2 and S3). Final B5: 79,038 cells, 1,319,056 um2 of cell area,
 hold buffers 0.76% of it. The picture of the B5 final layout is runs/routed_layout_b5.png.
+
+B6: the release layout
+----------------------
+
+Layout B6 is the layout of release 1.0, built by ``make signoff`` from an empty build folder at commit
+b79957a (159 minutes at 8 threads, sign-off included). Three causes were fixed on the way.
+
+Open clock nets after the ECO's routing. On B5's ECO database, ``clknet_4_10_0_u_core/clk_core_regs``
+had lost a 32 um Metal2 segment between a leaf buffer's input and the rest of its wire, which the route
+stage's database still held. The detailed router had ripped the net up near the buffer to clear a
+marker and written back only part of the old double-width wire. Trial E3 routed every net with the
+tree's non-default rule afresh in the ECO (283 nets, 651 nets rewired in all): 0 router markers, 0
+antenna nets, and 0 partly annotated nets in an extraction with sign-off's rules, against 70 in S3.
+
+Registers left on branch nets. The tree builder had left 38 registers on nets that otherwise drive leaf
+buffers (``clknet_8_42`` drove four leaf buffers and track table A's ``rdata_q[34]``, 520 um from its
+driver). Such a register is clocked a level early and sees the slow edge of a long net: it was the 201 ps
+clock-slew pin of S3, and a register of the same kind on a gated lane-locator branch was the earliest
+core_clk sink. The tree stage now gives each of them a leaf buffer of its own (41 on B6). Estimated at the
+tree stage (slow corner, scaled placement estimate), core_clk skew fell from 0.693 to 0.498 ns and
+ring_clk skew from 0.288 to 0.171 ns.
+
+ECO extraction on changed nets. The first release attempt stopped in the ECO's setup step, whose
+extraction failed on the report store's ``byte_q[1]``::
+
+    [ERROR ODB-0390] order_wires failed: net u_core/u_report_tx/byte_q\[1\], shorts to another term at wire point (1508160 950880)
+
+The design step had resized a nor2b on that net, and its new pins touched the old wire. Every net of a
+cell that an ECO step added or resized now loses its wire in the extraction session (15 after the
+design step, up to 260 after the hold steps) and carries only pin loads until the ECO's routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of B6
+     - Figure
+   * - global route
+     - 0 overflow; func setup -0.002 ns at slow, 78,902 cells
+   * - detailed route
+     - 0 markers, 0 antenna nets
+   * - ECO repairs
+     - design 10 cells added and 2 resized, capture setup 7 resized, hold 97 (func), 139 (shift), 2 (capture) delay cells
+   * - ECO routing
+     - 306 tree nets routed afresh, 813 nets rewired, 0 markers, 0 antenna nets
+   * - final
+     - 79,279 cells, 1,324,224 um2 of cell area, hold buffers 1.22% of it in any mode
+
+A second build of the same commit in the build folder of the stopped first attempt (its stages up to
+detailed routing reused by content) gave byte-identical final.def and final.v, so the flow repeats
+exactly at 8 threads. The picture of B6 is
+runs/routed_layout.png.

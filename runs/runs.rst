@@ -108,3 +108,21 @@ Area is standard-cell area without fill.
      - 0
      - 0 router markers, 0 antenna nets
      - 1,319,056 final
+   * - E3 (backend.rst)
+     - 2381551, trial on B5's ECO database
+     - ECO routing with the tree's double-width nets routed afresh
+     -
+     -
+     -
+     - 0
+     - 0 router markers, 0 antenna nets; 0 partly extracted nets (70 before)
+     - B5
+   * - B6, release 1.0 (backend.rst, signoff.rst S4)
+     - b79957a, from an empty build folder
+     - GDS, views, whole sign-off and own checks
+     - sign-off S4: met in every mode and corner (0 at borrowing lockup latches)
+     - 0
+     - +0.045 fast (S4), flow within 1 ps
+     - 0
+     - 0 router markers, 0 antenna nets; S4 drc, lvs, antenna pass
+     - 1,324,224 final

@@ -180,3 +180,98 @@ insertion 2.543 ns, with the same 70 nets partly annotated.
 
 Next: keep the ECO's detailed route off the clock nets (the tree's nets held as special wires in a
 scratch DEF, or the ECO routed before the double-width rule is applied), then a whole ``make signoff``.
+
+S4: the release run (release 1.0, layout B6)
+--------------------------------------------
+
+``make NUM_CORES=8 SIGNOFF_CORES=8 signoff`` from a fresh clone of commit b79957a with an empty build
+folder: the layout, the hand-off views, ``signoff run signoff/scorodite_rsu.toml -j 8 --record``, then
+every own check. The verdict::
+
+    SIGNOFF FAIL scorodite_rsu (not signed off): 24 passed; failed: parasitics, slack, clocks, electrical;
+    open: routing; not applicable: frozen, rebuilt, levels, faults, record
+
+Parasitics, slack and clocks failed only on rows of signoff/pending under which nothing failed any more,
+which the command asks to remove. Every item under them passed. The one real miss is the slew of one SRAM
+data pin, and routing is open on the 'tool:' row. All 18 own checks passed. The figures went to
+runs/signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - S3 on B5
+     - S4 on B6
+   * - parasitics
+     - 70 clock nets partly extracted
+     - 0 of 77,202 loaded nets at every corner
+   * - setup, every mode and corner
+     - capture -0.075 ns
+     - met; worst 0 ns at the scan lockup latches, which borrow
+   * - hold
+     - +0.003 ns fast
+     - +0.045 ns fast (shift, capture), +0.123 typical, +0.250 slow
+   * - electrical
+     - none over
+     - slew 0.6004 ns against 0.5952 at buffer tile 4's ``A_DIN[5]`` (slow, every mode); capacitance and fanout clean
+   * - clock slew, typical
+     - 200.9 ps
+     - 109.9 ps
+   * - port skew
+     - 0.406 ns
+     - 0.403 ns (adc_clk, slow) against 0.6
+   * - routing
+     - not run
+     - 0 opens, shorts and rule violations; top_layer counts the 42 bond-pad ports ('tool:' row)
+   * - drc, lvs, antenna
+     - not run
+     - pass (863 deck rules, 189,312 instances compared), 0 antenna nets
+   * - power and IR drop
+     - not run
+     - 132.4 mW on the BIST window; VSS 0.818%, VDD 0.805% against 1.6%
+   * - bench, gatesim, equiv, rtl, crossings
+     - not run
+     - pass; 12 bench runs on the synthesized and final netlists from four starts each
+   * - coverage, mutants
+     - not run
+     - lines 99.51%, branches 98.35%; 28 of 30 and 20 of 20
+
+Own checks on the same build: core_clk insertion 2.879 ns and skew 0.574 ns at slow (0.455 typical, 0.383
+fast), every routed clock net annotated; hold buffers 0.99% of the cell area in func and bist, 0.17% in
+shift, 0.06% in capture; scan flush through all eight chains and the scan cycle table's replay, BIST
+on clean models and with a stuck bit in each macro, views read back, latency, four-state reset and the
+bad case of each check failing as it should.
+
+The flow's own routed timing (one mode and one corner a session, from the finish stage's extraction)
+against sign-off's, worst slack in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup slow, flow / sign-off
+     - Hold fast, flow / sign-off
+     - Hold typical, flow / sign-off
+     - Hold slow, flow / sign-off
+   * - func, bist
+     - 0.000 / 0.000
+     - 0.051 / 0.051
+     - 0.123 / 0.123
+     - 0.250 / 0.250
+   * - shift
+     - 0.000 / 0.000
+     - 0.045 / 0.045
+     - 0.123 / 0.123
+     - 0.250 / 0.250
+   * - capture
+     - 0.000 / 0.000
+     - 0.045 / 0.045
+     - 0.123 / 0.123
+     - 0.250 / 0.250
+
+They agree within 1 ps in every mode and corner. The setup figures are the lockup latches' borrowing
+on both sides; below them the flow reports ``fall_data_q[14]`` at +0.15 ns in capture.
+
+The slew miss: the ECO's design step found the pin just under its limit and left it, and the ECO's routing
+of its neighbours added 5 ps. The design step now buffers every SRAM input above 0.9 of its limit
+(commits 8eb0d6a and d5da791). That change came after the release and has not been through a whole run.

@@ -126,3 +126,12 @@ Area is standard-cell area without fill.
      - 0
      - 0 router markers, 0 antenna nets; S4 drc, lvs, antenna pass
      - 1,324,224 final
+   * - E4 (signoff.rst)
+     - d5da791, trial on B6's routed database
+     - ECO and finish with the SRAM slew margin; sign-off timing, electrical and clocks
+     - met in every mode and corner
+     - 0
+     - +0.051 fast
+     - 0
+     - 0 router markers, 0 antenna nets; no slew miss
+     - 1,324,390 final

@@ -275,3 +275,16 @@ on both sides; below them the flow reports ``fall_data_q[14]`` at +0.15 ns in ca
 The slew miss: the ECO's design step found the pin just under its limit and left it, and the ECO's routing
 of its neighbours added 5 ps. The design step now buffers every SRAM input above 0.9 of its limit
 (commits 8eb0d6a and d5da791). That change came after the release and has not been through a whole run.
+
+Trial E4: the SRAM slew margin on B6
+------------------------------------
+
+The ECO stages and the finish stage with the design step's SRAM margin (commits 8eb0d6a and d5da791) were
+run by ``make finish`` on a copy of B6's build folder, which reused every stage up to detailed routing,
+then ``signoff run --only timing,electrical,clocks``. The design step found 9 SRAM inputs above 0.9 of
+their limit and buffered them. The ECO's routing ended with 0 markers and 0 antenna nets (79,292 cells,
+1,324,390 um2). Sign-off: parasitics, slack, clocks, corners, constrained, exceptions and sdc pass;
+electrical passes every item, with no slew miss at any corner (``A_DIN[5]`` was 0.6004 ns in S4), and
+failed only on the pending row that no longer had a miss under it, which is now removed. Hold +0.051 ns
+at fast, clock slew 109.8 ps, port skew 0.403 ns. DRC, LVS, IR drop, the benches and the own checks were
+not run on this layout.

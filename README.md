@@ -17,11 +17,14 @@ west.
 **Status: release 1.0 is commit b79957a (tag v1.0). It is not signed off.** Its release run S4
 (runs/signoff.rst), `make signoff` from an empty build folder, passed every item of timing, clocks,
 parasitics, DRC, LVS, antenna, power, IR drop, the benches, equivalence, coverage and mutants, and all 18
-own checks. Two items stand open in signoff/pending: the slew of one SRAM data pin, 0.6004 ns against
-0.5952 (5 ps over), and the routing top-layer item, which the sign-off command cannot judge for this die
-('tool:' row). The verdict of S4 reads FAIL, because the pending file of the release commit still held
+own checks. Two items were open in it: the slew of one SRAM data pin, 0.6004 ns against 0.5952 (5 ps
+over), and the routing top-layer item, which the sign-off command cannot judge for this die ('tool:' row,
+the one row left in signoff/pending). The verdict of S4 reads FAIL, because the pending file of the release commit still held
 rows under which nothing failed any more and did not yet hold the slew row. A fix of the slew miss is in
-the ECO's design step after the release (commits 8eb0d6a and d5da791); no whole run has shown it yet.
+the ECO's design step after the release (commits 8eb0d6a and d5da791). Trial E4, the ECO and finish
+stages with that fix on B6's routed database and the sign-off command's timing, electrical and clock
+checks on the result, found no slew miss and every timing, clock and parasitics item passing, so the row
+is gone from signoff/pending; no whole `make signoff` has been run after the release.
 
 ## Targets and results
 
@@ -82,10 +85,12 @@ Closed, with the run that shows it:
 - Release 1.0: commit b79957a, release run S4.
 
 Open (each sign-off miss a row in signoff/pending):
-- Slew of buffer tile 4's `A_DIN[5]`: 0.6004 ns against 0.5952 at slow, in every mode (S4). The ECO's
-  design step had left it just under the limit, and the ECO's routing of its neighbours added 5 ps. After
-  the release the design step buffers every SRAM input above 0.9 of its limit (commits 8eb0d6a and d5da791); a whole
-  `make signoff` on it has not been run.
+- Release 1.0 misses the slew limit on buffer tile 4's `A_DIN[5]`: 0.6004 ns against 0.5952 at slow, in
+  every mode (S4). The ECO's design step had left it just under the limit, and the ECO's routing of its
+  neighbours added 5 ps. After the release the design step buffers every SRAM input above 0.9 of its
+  limit (commits 8eb0d6a and d5da791), and trial E4 on B6's routed database shows no slew miss (sign-off's
+  timing, electrical and clock checks only). A whole `make signoff` at the current commit has not been
+  run, so DRC, LVS, IR drop and the own checks of that layout are not yet shown.
 - Routing top_layer is the one item that the sign-off command cannot judge for this die: it counts a
   port's pins, and each of the 42 signal ports is a bond pad on TopMetal2, while no signal wire lies above
   Metal5. Tried again with signoff 1.6d in S4, with the same result. It stays a 'tool:' row in
@@ -119,7 +124,7 @@ timing in every mode, the floorplan and scan check and its bad case), `signoff r
 database, the reference model's case check, the latency check and the four-state reset check, with the
 bad inputs of the own checks shown failing.
 
-From a fresh clone at commit 8917c98 it took 9 minutes 28 seconds on this machine with a layout run beside it; the bench now compiles in seconds, after its ring, TAP and verdict tasks each moved into a process of their own (Verilator had copied them into every caller, 167,215 lines in one coroutine). `make signoff`
+From a fresh clone at commit f9c8de0 it took 7 minutes 56 seconds on this machine with a layout run beside it (9 minutes 28 seconds at 8917c98); the bench now compiles in seconds, after its ring, TAP and verdict tasks each moved into a process of their own (Verilator had copied them into every caller, 167,215 lines in one coroutine). `make signoff`
 builds the layout and the hand-off views, runs the whole sign-off with `--record` and then every own check;
 from an empty build folder the whole target took 159 minutes at 8 threads (S4). `make eco`
 runs the ECO stage on the routed database, and the finish stage takes its result. `make views` writes the hand-off views (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of every mode) from the final database and reads each back (`make test-view-checks-bad` shows each read-back failing on a cut copy); `make pad-table` writes doc/pads.rst; `make chain-order` and `make procedures` write the chain order and the tester's scan and BIST cycle tables (doc/production_test.rst), which `make scan-shift-final` and `make bist-netlist` replay on the final netlist. Other targets: `make synth`, `make place`,

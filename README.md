@@ -47,7 +47,7 @@ Figures are from S4 on layout B6 (commit b79957a) unless named otherwise.
 | throughput | one set every 12 core cycles, none dropped | 12.001 cycles a set, 0 dropped | S4 goals |
 | scan | eight chains balanced within 1%, lockups at tree crossings | 8 x 1,254 flops (0.00%), 7 lockup latches and 7 scan-in latches; flush and the scan cycle table's replay pass on the final netlist | S4's build |
 | memory BIST | passes on clean models, logs an injected stuck-at bit | gate-level bench on the final netlist passes (S4 gatesim); the BIST cycle table's replay on the final netlist passes on clean models and logs a stuck bit in each of the ten macros with its address and bit | S4 |
-| slew, capacitance, fanout | Liberty's limits | one SRAM data pin 0.6004 ns against 0.5952 (misses, pending); capacitance and fanout clean | S4 |
+| slew, capacitance, fanout | Liberty's limits | release 1.0: one SRAM data pin 0.6004 ns against 0.5952 (misses); capacitance and fanout clean. After the release: no slew miss (trial E4, sign-off electrical only) | S4, b79957a; E4, d5da791 |
 | DRC, LVS, antenna | clean | sign-off drc (kit deck and density), lvs and antenna pass | S4 |
 | coverage | 90% of lines and branches | lines 99.51%, branches 98.35% | S4 |
 | mutants | sign-off's bars (85% and 70%) | 28 of 30, 20 of 20 | S4 |

@@ -78,3 +78,49 @@ test-hold-buffers-bad: $(HOLD_LISTS_BAD)/hold_cells_capture.txt
 	        echo "hold-buffers-bad lacks $$line:"; grep -E "^(PASS|FAIL)" $(LOGS)/hold_buffers_bad_check.log; exit 1; fi; done
 	@echo "hold-buffers fails the doctored lists as it should:"
 	@grep -E "^(PASS|FAIL)" $(LOGS)/hold_buffers_bad_check.log
+
+# Strict antenna check of the final GDS
+# The kit's antenna deck lets a net pass when any diode is found on it, even one
+# that only a higher metal joins to the gate, and the sign-off command's antenna
+# check reads the router's view, in which the SRAMs' pins carry no antenna
+# values. The strict deck is derived at run time from the kit's deck (nothing of
+# the kit is kept in the repository): a net is protected only by a diode of
+# more than 0.16 um2 on the net itself, and the diode flag of the relaxed rules
+# is never set. scripts/antenna_strict.py fails on any marker, on a missing
+# rule and on a report it cannot read.
+.PHONY: antenna-strict test-antenna-strict-bad
+KIT_ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_BUILD := $(BUILD)/antenna
+STRICT_DECK := $(ANTENNA_BUILD)/strict.drc
+
+$(STRICT_DECK): $(KIT_ANTENNA_DECK)
+	@mkdir -p $(ANTENNA_BUILD)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	    -e "s|^ *script_dir = .*|script_dir = '$(dir $(KIT_ANTENNA_DECK))'|" $< > $@.tmp
+	@for edit in "put('has_diode', 0)" '"d" => diode, var =>' 'area(d) > 0.16 ? 0 : area(' "script_dir = '/"; do \
+	    grep -qF "$$edit" $@.tmp || { echo "the kit's antenna deck no longer takes the strict edit: $$edit"; exit 1; }; done
+	mv $@.tmp $@
+
+antenna-strict: $(RESULTS)/final.gds $(STRICT_DECK) scripts/antenna_strict.py
+	@mkdir -p $(REPORTS) $(LOGS)
+	rm -f $(REPORTS)/antenna_strict.lyrdb
+	klayout -b -r $(STRICT_DECK) -rd input=$(abspath $(RESULTS)/final.gds) -rd topcell=$(DESIGN_NAME) \
+	    -rd report=$(abspath $(REPORTS)/antenna_strict.lyrdb) -rd threads=$(NUM_CORES) > $(LOGS)/antenna_strict.log 2>&1 \
+	    || { tail -20 $(LOGS)/antenna_strict.log; exit 1; }
+	python3 scripts/antenna_strict.py $(REPORTS)/antenna_strict.lyrdb | tee $(REPORTS)/antenna_strict.txt
+
+# The same check on a 400 um square of the final GDS with its antenna diodes
+# taken out: it must find ratio markers
+ANTENNA_BAD_GDS := $(ANTENNA_BUILD)/antenna_bad.gds
+$(ANTENNA_BAD_GDS): $(RESULTS)/final.gds tests/cases/antenna_bad.py
+	@mkdir -p $(ANTENNA_BUILD) $(LOGS)
+	klayout -b -r tests/cases/antenna_bad.py -rd input=$(RESULTS)/final.gds -rd output=$@ \
+	    > $(LOGS)/antenna_bad.log 2>&1 || { tail -20 $(LOGS)/antenna_bad.log; exit 1; }
+
+test-antenna-strict-bad: $(ANTENNA_BAD_GDS) $(STRICT_DECK) scripts/antenna_strict.py
+	@mkdir -p $(REPORTS) $(LOGS)
+	rm -f $(REPORTS)/antenna_strict_bad.lyrdb
+	klayout -b -r $(STRICT_DECK) -rd input=$(abspath $(ANTENNA_BAD_GDS)) -rd topcell=$(DESIGN_NAME)_bad \
+	    -rd report=$(abspath $(REPORTS)/antenna_strict_bad.lyrdb) -rd threads=$(NUM_CORES) > $(LOGS)/antenna_strict_bad.log 2>&1 \
+	    || { tail -20 $(LOGS)/antenna_strict_bad.log; exit 1; }
+	python3 scripts/antenna_strict.py $(REPORTS)/antenna_strict_bad.lyrdb --expect-fail

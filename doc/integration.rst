@@ -45,7 +45,7 @@ pads are connected.
 Pads
 ====
 
-The table below lists every pad of the final layout B6 in the order in which it sits on its side, with
+The table below lists every pad of the final layout B7 (the same as B6) in the order in which it sits on its side, with
 the centres of its I/O cell and of its 70 um bond pad. Every signal output is an ``sg13g2_IOPadOut16mA``
 fed by a core-side buffer that the table names. The table is generated from the final database by
 ``make pad-table``, so it changes only with the layout.
@@ -298,12 +298,11 @@ Sign-off status
 .. The figures in this section come from one sign-off run and the own checks on the same layout. For a
    later run, replace the run line and both tables from that run's record.
 
-**Run: sign-off run S4 on layout B6, release 1.0** (commit b79957a, ``make signoff`` from an empty
-build folder). The verdict was ``SIGNOFF FAIL``, so the design is not signed off. Every item of timing,
-clocks and parasitics passed, and those checks failed only on pending rows that no longer had a miss
-under them. One SRAM data pin misses its slew limit by 5 ps, and the routing top-layer item is a fault of
-the check. The figures below are those of the sign-off run record (S4: the release run) and the back-end
-run record of B6.
+**Run: sign-off run S5 on layout B7, release 1.1** (commit f5cef3e, ``make signoff`` from an empty
+build folder). The verdict was ``SIGNOFF OPEN``, so the design is not signed off: every check passed
+except one item of routing, the top layer, which the sign-off command cannot judge for this die and which
+stands as a fault of the check. The figures below are those of the sign-off run record (S5: the release
+run of release 1.1) and the back-end run record of B7.
 
 .. list-table:: Passed
    :header-rows: 1
@@ -313,39 +312,45 @@ run record of B6.
      - Result
      - Run
    * - setup and hold, every mode and corner
-     - setup met (0 ns at the scan lockup latches, which borrow); hold +0.045 ns fast, +0.123 ns typical,
+     - setup met (0 ns at the scan lockup latches, which borrow); hold +0.051 ns fast, +0.124 ns typical,
        +0.250 ns slow; output hold met
-     - S4 on B6
+     - S5 on B7
+   * - electrical
+     - no slew, capacitance or fanout over Liberty's limits at any corner in any mode
+     - S5 on B7
    * - clocks
-     - clock slew 109.9 ps at typical; port skew 0.403 ns (``adc_clk``, slow) against 0.6
-     - S4 on B6
+     - clock slew 109.8 ps at typical; port skew 0.403 ns (``adc_clk``, slow) against 0.6
+     - S5 on B7
    * - parasitics
      - every loaded net extracted whole at every corner
-     - S4 on B6
+     - S5 on B7
    * - drc, lvs, antenna, routing rules
      - no marker of the kit's deck or the density deck outside the black-boxed macro and pad cells;
-       189,312 instances, 77,248 nets and 46 ports compared with no open, short or port fault; 0 antenna
+       189,313 instances, 77,258 nets and 46 ports compared with no open, short or port fault; 0 antenna
        nets; 0 router rule violations, opens or shorts
-     - S4 on B6
+     - S5 on B7
+   * - strict antenna deck (own)
+     - 0 markers in 31 rules; a diode counts only on its own net
+     - ``make antenna-strict`` on S5's GDS, commit 3796c33
    * - equiv, rtl, gatesim, bench, coverage, mutants
      - the 12 bench runs pass on the RTL, the synthesized and the final netlist; lines 99.51%, branches
        98.35%; mutants 28 of 30 and 20 of 20
-     - S4 on B6
+     - S5 on B7
    * - crossings, constrained, exceptions, sdc
      - 14 of 14 crossings listed; every endpoint constrained in every mode; 28 exceptions, each with a
        reason
-     - S4 on B6
+     - S5 on B7
    * - power, ir
      - 132.4 mW at the typical corner over the parallel-BIST window; VSS 0.818%, VDD 0.805% against 1.6%
-     - S4 on B6
+     - S5 on B7
    * - goals
      - 12.001 core cycles a set, 0 sets dropped, die 6,606,956 um2
-     - S4 on B6
+     - S5 on B7
    * - own checks
-     - ``core_clk`` insertion 2.879 ns and skew 0.574 ns at slow; hold buffers under 1% of the cell
+     - ``core_clk`` insertion 2.874 ns and skew 0.576 ns at slow; hold buffers under 1% of the cell
        area in every mode; scan flush and the scan table's replay through every chain; BIST on clean
        models and with a stuck bit in each of the ten macros, logged with its address and bit
-     - ``make signoff``, S4's build
+     - ``make signoff``, S5's build
 
 .. list-table:: Open
    :header-rows: 1
@@ -354,10 +359,7 @@ run record of B6.
    * - Item
      - Figure
      - Run
-   * - slew, slow corner, every mode
-     - buffer tile 4's ``A_DIN[5]`` 0.6004 ns against 0.5952
-     - S4 on B6
    * - routing top layer
      - the 42 signal ports counted above Metal5 at their TopMetal2 bond-pad pins, with no wire above
        Metal5; listed as a fault of the check, with the own layout check standing in
-     - S4 on B6
+     - S5 on B7

@@ -11,8 +11,8 @@ Port timing and the TAP registers are specified in the interface specification, 
 follow it and the shift and capture constraints.
 
 Make writes each procedure as a plain cycle table from the final database (see Cycle tables), and the
-final-netlist simulations replay exactly these tables. The figures in this document are from layout B6,
-the layout of release 1.0.
+final-netlist simulations replay exactly these tables. The figures in this document are from layout B7,
+the layout of release 1.1, whose pads and chains are those of B6 (release 1.0).
 
 Scan
 ====
@@ -113,7 +113,7 @@ depth and the inversion from scan-in to scan-out, then one line for each element
 kind (``flop``, ``lockup`` or ``scanin``), the edge on which a flop shifts (``rise`` or ``fall`` of
 ``core_clk``), the inversion from the scan-in pad to its input, and its instance name.
 
-.. list-table:: Chains of layout B6
+.. list-table:: Chains of layouts B6 and B7
    :header-rows: 1
    :widths: 6 10 10 7 8 17 21 21
 
@@ -540,7 +540,7 @@ decode into the stuck bit's macro, address and bit and the count given above. Ea
 a table with one wrong expected bit, which must fail at exactly that strobe. ``make signoff`` runs all of
 them.
 
-.. list-table:: Layout B6, in the release run S4
+.. list-table:: Layout B7, in the release run S5
    :header-rows: 1
    :widths: 34 14 52
 
@@ -549,14 +549,14 @@ them.
      - Figures
    * - ``scan-shift-final``
      - pass
-     - every chain at its depth, 3,826 strobes a chain (3,828 on chain 7), none wrong, 304 s
+     - every chain at its depth, 3,826 strobes a chain (3,828 on chain 7), none wrong, 496 s
    * - ``test-scan-shift-final-bad``
      - fails as it should
-     - one expected bit of chain 5 inverted in ``unload``: chain 5 fails at that strobe alone, 285 s
+     - one expected bit of chain 5 inverted in ``unload``: chain 5 fails at that strobe alone, 623 s
    * - ``bist-netlist``
      - pass
      - 1,220 TCK cycles, clean models 0 failing strobes, each of the ten stuck bits decoded with its
-       macro, address, bit and count, 11 runs four at a time in 69 s
+       macro, address, bit and count, 11 runs four at a time in 125 s
    * - ``test-bist-netlist-bad``
      - fails as it should
      - a bit stuck in buffer 6 against the clean expectation: 10 strobes fail

@@ -488,3 +488,32 @@ A second build of the same commit in the build folder of the stopped first attem
 detailed routing reused by content) gave byte-identical final.def and final.v, so the flow repeats
 exactly at 8 threads. The picture of B6 is
 runs/routed_layout.png.
+
+B7: the layout of release 1.1
+-----------------------------
+
+Layout B7 was built by ``make signoff`` from a fresh clone of commit f5cef3e with an empty build folder
+(the release run S5 in runs/signoff.rst). Its one change from B6 is the ECO's design step, which buffers
+every SRAM input above 0.9 of its slew limit (commits 8eb0d6a and d5da791). Every stage up to detailed
+routing repeated B6 exactly (global route: 0 overflow, func setup -0.002 ns at slow, 78,902 cells, the
+same figures as B6), so this run is also a second check that the flow repeats at 8 threads from an empty
+folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of B7
+     - Figure
+   * - ECO design step
+     - 9 SRAM inputs within the slew margin; 17 cells added and 2 resized (10 and 2 on B6)
+   * - ECO repairs
+     - capture setup 7 resized; hold 100 (func), 139 (shift), 2 (capture) delay cells
+   * - ECO routing
+     - 306 tree nets routed afresh, 830 nets rewired, 0 markers, 0 antenna nets
+   * - final
+     - 79,292 cells, 1,324,390 um2 of cell area (the same as trial E4)
+
+Pads and scan chains are those of B6 (the chain file written from the final database is identical). The
+strict antenna deck (``make antenna-strict``, added after the run at commit 3796c33 and run on S5's GDS)
+found 0 markers in 31 rules, and its bad case, a 400 um square of the same GDS with its 2,493 top-level
+antenna diodes taken out, 242 ratio markers. The picture of B7 is runs/routed_layout.png.

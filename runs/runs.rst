@@ -135,3 +135,12 @@ Area is standard-cell area without fill.
      - 0
      - 0 router markers, 0 antenna nets; no slew miss
      - 1,324,390 final
+   * - B7, release 1.1 (backend.rst, signoff.rst S5)
+     - f5cef3e, from an empty build folder
+     - GDS, views, whole sign-off and own checks
+     - sign-off S5: met in every mode and corner (0 at borrowing lockup latches)
+     - 0
+     - +0.051 fast (S5), flow within 1 ps
+     - 0
+     - 0 router markers, 0 antenna nets; S5 drc, lvs, antenna pass; strict antenna deck 0 markers
+     - 1,324,390 final

@@ -288,3 +288,97 @@ electrical passes every item, with no slew miss at any corner (``A_DIN[5]`` was 
 failed only on the pending row that no longer had a miss under it, which is now removed. Hold +0.051 ns
 at fast, clock slew 109.8 ps, port skew 0.403 ns. DRC, LVS, IR drop, the benches and the own checks were
 not run on this layout.
+
+S5: the release run of release 1.1 (layout B7)
+----------------------------------------------
+
+``make NUM_CORES=8 SIGNOFF_CORES=8 signoff`` from a fresh clone of commit f5cef3e with an empty build
+folder (176 minutes: 86 for the layout and views, 57 for the sign-off command, 33 for the own checks).
+The verdict::
+
+    SIGNOFF OPEN scorodite_rsu (not signed off): 28 passed; open: routing; not applicable: frozen,
+    rebuilt, levels, faults, record
+
+The one item open is routing's top_layer, on its 'tool:' row in signoff/pending (the 42 bond-pad ports
+counted above Metal5; unchanged with signoff 1.6d). Every other check passed, with no pending row left
+unused, and all 18 own checks passed. The figures went to runs/signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - S4 on B6
+     - S5 on B7
+   * - parasitics
+     - 0 of 77,202 loaded nets partly extracted
+     - 0 of 77,212 at every corner
+   * - setup, every mode and corner
+     - met; 0 ns at the borrowing lockup latches
+     - met; 0 ns at the borrowing lockup latches
+   * - hold
+     - +0.045 ns fast, +0.123 typical, +0.250 slow
+     - +0.051 ns fast (shift), +0.124 typical, +0.250 slow
+   * - electrical
+     - slew 0.6004 ns against 0.5952 at buffer tile 4's ``A_DIN[5]``
+     - 0 pins over at every corner in every mode; worst at fast 0.2305 ns against 0.38 (tile 4 ``A_DIN[18]``)
+   * - clock slew, typical
+     - 109.9 ps
+     - 109.8 ps against 150
+   * - port skew
+     - 0.403 ns (adc_clk, slow)
+     - 0.403 ns (adc_clk, slow) against 0.6; core_clk 0.332 ns in capture against 0.5
+   * - routing
+     - top_layer 'tool:' row
+     - 0 opens, shorts and rule violations; top_layer 'tool:' row
+   * - drc, lvs, antenna
+     - pass
+     - pass (863 deck rules and density; 189,313 instances, 77,258 nets and 46 ports compared), 0 antenna nets
+   * - power and IR drop
+     - 132.4 mW; 0.818% and 0.805%
+     - 132.4 mW on the BIST window; VSS 0.818%, VDD 0.805% against 1.6%
+   * - bench, gatesim, equiv, rtl, crossings
+     - pass
+     - pass; 12 bench runs on the synthesized and final netlists from four starts each
+   * - coverage, mutants
+     - 99.51%, 98.35%; 28 of 30, 20 of 20
+     - lines 99.51%, branches 98.35%; 28 of 30 (survivors 1 and 30) and 20 of 20
+
+Own checks on the same build: core_clk insertion 2.874 ns and skew 0.576 ns at slow (0.456 typical, 0.384
+fast), every routed clock net annotated; hold buffers 0.99% of the cell area in func and bist, 0.17% in
+shift, 0.06% in capture; latency 21 of 24 core cycles, identical in all eight elements; scan flush
+through all eight chains and the scan cycle table's replay; BIST on clean models and with a stuck bit in
+each of the ten macros; views read back; four-state reset; and the bad case of each check failing as it
+should.
+
+The flow's routed timing (one mode and one corner a session) against sign-off's, worst slack in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup slow, flow / sign-off
+     - Hold fast, flow / sign-off
+     - Hold typical, flow / sign-off
+     - Hold slow, flow / sign-off
+   * - func, bist
+     - 0.000 / 0.000
+     - 0.052 / 0.052
+     - 0.124 / 0.124
+     - 0.250 / 0.2505
+   * - shift
+     - 0.000 / 0.000
+     - 0.051 / 0.051
+     - 0.124 / 0.124
+     - 0.250 / 0.250
+   * - capture
+     - 0.000 / 0.000
+     - 0.051 / 0.051
+     - 0.124 / 0.124
+     - 0.250 / 0.2505
+
+They agree within 1 ps in every mode and corner.
+
+Not in S5: the strict antenna check (``make antenna-strict``) was added after the run (commit 3796c33)
+and run by hand on S5's GDS with that commit's Makefile: 0 markers in 31 rules (25 minutes at 4 threads),
+and its bad case 242 ratio markers. The kit's own antenna deck, which sign-off's drc runs, passes a net
+on any diode that a higher metal joins; the strict deck counts only a diode on the net itself.

@@ -10,48 +10,47 @@ IEEE 1149.1 TAP.
 
 ![Routed layout](runs/routed_layout.png)
 
-The picture is the released layout (B6 in runs/runs.rst, commit b79957a): pads, the eight element
-buffers in two columns on the east side, the two track tables in the south-east, and the logic in the
-west.
+The picture is the layout of release 1.1 (B7 in runs/runs.rst, commit f5cef3e): pads, the eight
+element buffers in two columns on the east side, the two track tables in the south-east, and the logic
+in the west.
 
-**Status: release 1.0 is commit b79957a (tag v1.0). It is not signed off.** Its release run S4
-(runs/signoff.rst), `make signoff` from an empty build folder, passed every item of timing, clocks,
+**Status: release 1.1 is commit f5cef3e (tag v1.1). It is not signed off: its verdict is SIGNOFF OPEN on
+one item that the sign-off command cannot judge for this die.** Its release run S5 (runs/signoff.rst),
+`make signoff` from an empty build folder, passed every item of timing, electrical limits, clocks,
 parasitics, DRC, LVS, antenna, power, IR drop, the benches, equivalence, coverage and mutants, and all 18
-own checks. Two items were open in it: the slew of one SRAM data pin, 0.6004 ns against 0.5952 (5 ps
-over), and the routing top-layer item, which the sign-off command cannot judge for this die ('tool:' row,
-the one row left in signoff/pending). The verdict of S4 reads FAIL, because the pending file of the release commit still held
-rows under which nothing failed any more and did not yet hold the slew row. A fix of the slew miss is in
-the ECO's design step after the release (commits 8eb0d6a and d5da791). Trial E4, the ECO and finish
-stages with that fix on B6's routed database and the sign-off command's timing, electrical and clock
-checks on the result, found no slew miss and every timing, clock and parasitics item passing, so the row
-is gone from signoff/pending; no whole `make signoff` has been run after the release.
+own checks. The one open item is routing's top layer: the command counts the 42 signal ports, whose pins
+are bond pads on TopMetal2, as nets above Metal5, while no signal wire lies above Metal5. It stays a
+'tool:' row, the only row in signoff/pending, with `make check-final-layout` standing in (see below).
+Release 1.0 (commit b79957a, run S4) missed one SRAM data pin's slew limit by 5 ps; release 1.1 fixes
+that in the ECO's design step. The strict antenna check (`make antenna-strict`) came after S5, at commit
+3796c33, and passed on S5's GDS.
 
 ## Targets and results
 
-Figures are from S4 on layout B6 (commit b79957a) unless named otherwise.
+Figures are from S5 on layout B7 (commit f5cef3e) unless named otherwise.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock | 120 MHz (8.333 ns) at slow 1.08 V 125 C | sign-off setup met in every mode at every corner; worst 0 ns at the scan lockup latches, which borrow | S4, b79957a |
-| hold in every mode | met at every corner | sign-off +0.045 ns fast, +0.123 typical, +0.250 slow; output hold met; the flow's figures within 1 ps of sign-off's in every mode and corner | S4, b79957a |
-| uncertainty | 0.25 ns setup, 50 ps hold | in every mode's SDC; sign-off sdc check passes | S4 |
-| ADC input delay | 4.0 ns per edge, of 10 ns | in the SDC; sign-off sdc and constrained pass | S4 |
-| report output and ready | 14 ns of 33.3 ns | in the SDC; sign-off sdc and constrained pass | S4 |
-| ring and TAP ports | 20 ns of 50 ns | in the SDC; sign-off sdc passes | S4 |
-| insertion delay and skew of core_clk | at most 3.5 ns, skew at most 0.6 ns | own clock-tree script: insertion 2.879 ns, skew 0.574 ns at slow (0.455 typical, 0.383 fast), every clock net annotated | S4's build, b79957a |
-| clock slew and port skew | sign-off's limits (150 ps; 0.6 and 0.5 ns) | clock slew 109.9 ps at typical; port skew 0.403 ns (adc_clk, slow) | S4 |
-| hold buffers | under 8% of cell area in every mode | `make hold-buffers`: func and bist 0.99%, shift 0.17%, capture 0.06% | S4's build, b79957a |
-| starting utilization | 54% in a square core, 16 pads a side | 53.25% of a 1,844.64 um square core; pads 16 a side in the plan's order (`make check-floorplan`) | S4's build |
-| static IR drop | 2% per rail at 1.25 x parallel-BIST power (1.6% at that power) | VSS 0.818%, VDD 0.805% at 132.4 mW (sign-off ir) | S4 |
-| latency, ADC pin to mixer output | at most 24 core cycles, identical in all eight elements | worst 21 cycles, identical in all eight; 20 for the first set after a core soft reset with the FIFO full | `make latency`, S4's build |
-| throughput | one set every 12 core cycles, none dropped | 12.001 cycles a set, 0 dropped | S4 goals |
-| scan | eight chains balanced within 1%, lockups at tree crossings | 8 x 1,254 flops (0.00%), 7 lockup latches and 7 scan-in latches; flush and the scan cycle table's replay pass on the final netlist | S4's build |
-| memory BIST | passes on clean models, logs an injected stuck-at bit | gate-level bench on the final netlist passes (S4 gatesim); the BIST cycle table's replay on the final netlist passes on clean models and logs a stuck bit in each of the ten macros with its address and bit | S4 |
-| slew, capacitance, fanout | Liberty's limits | release 1.0: one SRAM data pin 0.6004 ns against 0.5952 (misses); capacitance and fanout clean. After the release: no slew miss (trial E4, sign-off electrical only) | S4, b79957a; E4, d5da791 |
-| DRC, LVS, antenna | clean | sign-off drc (kit deck and density), lvs and antenna pass | S4 |
-| coverage | 90% of lines and branches | lines 99.51%, branches 98.35% | S4 |
-| mutants | sign-off's bars (85% and 70%) | 28 of 30, 20 of 20 | S4 |
-| cells | about 32,000 (estimate); ceiling 64,000 | 68,411 synthesized, 63,472 without buffers and ties | S4 |
+| core clock | 120 MHz (8.333 ns) at slow 1.08 V 125 C | sign-off setup met in every mode at every corner; worst 0 ns at the scan lockup latches, which borrow | S5, f5cef3e |
+| hold in every mode | met at every corner | sign-off +0.051 ns fast, +0.124 typical, +0.250 slow; output hold met; the flow's figures within 1 ps of sign-off's in every mode and corner | S5, f5cef3e |
+| uncertainty | 0.25 ns setup, 50 ps hold | in every mode's SDC; sign-off sdc check passes | S5 |
+| ADC input delay | 4.0 ns per edge, of 10 ns | in the SDC; sign-off sdc and constrained pass | S5 |
+| report output and ready | 14 ns of 33.3 ns | in the SDC; sign-off sdc and constrained pass | S5 |
+| ring and TAP ports | 20 ns of 50 ns | in the SDC; sign-off sdc passes | S5 |
+| insertion delay and skew of core_clk | at most 3.5 ns, skew at most 0.6 ns | own clock-tree script: insertion 2.874 ns, skew 0.576 ns at slow (0.456 typical, 0.384 fast), every clock net annotated | S5's build, f5cef3e |
+| clock slew and port skew | sign-off's limits (150 ps; 0.6 and 0.5 ns) | clock slew 109.8 ps at typical; port skew 0.403 ns (adc_clk, slow) | S5 |
+| hold buffers | under 8% of cell area in every mode | `make hold-buffers`: func and bist 0.99%, shift 0.17%, capture 0.06% | S5's build, f5cef3e |
+| starting utilization | 54% in a square core, 16 pads a side | 53.25% of a 1,844.64 um square core; pads 16 a side in the plan's order (`make check-floorplan`) | S5's build |
+| static IR drop | 2% per rail at 1.25 x parallel-BIST power (1.6% at that power) | VSS 0.818%, VDD 0.805% at 132.4 mW (sign-off ir) | S5 |
+| latency, ADC pin to mixer output | at most 24 core cycles, identical in all eight elements | worst 21 cycles, identical in all eight; 20 for the first set after a core soft reset with the FIFO full | `make latency`, S5's build |
+| throughput | one set every 12 core cycles, none dropped | 12.001 cycles a set, 0 dropped | S5 goals |
+| scan | eight chains balanced within 1%, lockups at tree crossings | 8 x 1,254 flops (0.00%), 7 lockup latches and 7 scan-in latches; flush and the scan cycle table's replay pass on the final netlist | S5's build |
+| memory BIST | passes on clean models, logs an injected stuck-at bit | gate-level bench on the final netlist passes (S5 gatesim); the BIST cycle table's replay on the final netlist passes on clean models and logs a stuck bit in each of the ten macros with its address and bit | S5 |
+| slew, capacitance, fanout | Liberty's limits | none over at any corner in any mode (release 1.0 missed one SRAM data pin, 0.6004 ns against 0.5952, in S4) | S5, f5cef3e |
+| DRC, LVS, antenna | clean | sign-off drc (kit deck and density), lvs and antenna pass (S5); strict antenna deck on S5's GDS: 0 markers (`make antenna-strict`, commit 3796c33) | S5 |
+| coverage | 90% of lines and branches | lines 99.51%, branches 98.35% | S5 |
+| mutants | sign-off's bars (85% and 70%) | 28 of 30, 20 of 20 | S5 |
+| cells | about 32,000 (estimate); ceiling 64,000 | 68,411 synthesized, 63,472 without buffers and ties; 79,292 in the final layout | S5 |
 
 ## RTL freeze
 
@@ -66,15 +65,19 @@ Closed, with the run that shows it:
 - Reference model and test cases (`make cases-check`).
 - RTL of every unit at full size; `FRONTEND_DATAPATHS = 4` from the first synthesis (runs/first_synthesis.rst).
 - Bench: twelve runs pass on the RTL and, from four starting states each, on the synthesized and the final
-  netlist; coverage 99.51% of lines and 98.35% of branches; mutants 28 of 30 and 20 of 20 (S4).
-- Layout from synthesis to a filled GDS with seal ring by the Makefile from an empty build folder (B6),
-  timing in every mode and corner, clock slew, port skew, parasitics, DRC, LVS, antenna and IR drop (S4).
+  netlist; coverage 99.51% of lines and 98.35% of branches; mutants 28 of 30 and 20 of 20 (S5).
+- Layout from synthesis to a filled GDS with seal ring by the Makefile from an empty build folder (B7),
+  timing in every mode and corner, slew, capacitance and fanout, clock slew, port skew, parasitics, DRC,
+  LVS, antenna and IR drop (S5). The strict antenna deck finds 0 markers on S5's GDS.
 - Closure: the flow times every stage at sign-off's corners, and its routed figures agree with sign-off's
-  within 1 ps (runs/signoff.rst, S4). core_clk skew is met at 0.574 ns, after 0.690 (B3), 0.705 (B4) and
-  0.623 ns (B5), once the registers that the tree builder had left on branch nets got leaf buffers.
+  within 1 ps (runs/signoff.rst, S4 and S5). core_clk skew is met at 0.576 ns (S5; 0.574 in S4), after
+  0.690 (B3), 0.705 (B4) and 0.623 ns (B5), once the registers that the tree builder had left on branch
+  nets got leaf buffers. Its margin is 24 ps.
 - Own checks, each with a bad input shown failing: floorplan and scan rules, scan flush and the scan
   cycle table's replay, BIST on the netlist and the BIST table's replay, four-state reset, latency, clock
-  insertion and skew, hold-buffer area, the views' read-back. All 18 passed in S4.
+  insertion and skew, hold-buffer area, the views' read-back. All 18 passed in S5. The strict antenna
+  check and its bad case (a clip of the GDS without its diodes, 242 markers) were added after S5 and run
+  on S5's GDS; `make signoff` now runs 20.
 - Production test procedures (doc/production_test.rst) with the chain order written from the final
   database, and the scan and BIST cycle tables written by tests/procedures/write_procedures.py and
   replayed by the final-netlist simulations. The capture cycle's unload is not strobed, since no ATPG run
@@ -82,25 +85,22 @@ Closed, with the run that shows it:
 - Hand-off views by `make views`, each read back by the tool that uses it, and doc/integration.rst with
   the pad table (doc/pads.rst, written from the final database), supplies, board requirements and port
   budgets.
-- Release 1.0: commit b79957a, release run S4.
+- Release 1.0: commit b79957a, release run S4 (SIGNOFF FAIL on one SRAM pin's slew).
+- Release 1.1: commit f5cef3e, release run S5 (SIGNOFF OPEN on the 'tool:' row alone).
 
-Open (each sign-off miss a row in signoff/pending):
-- Release 1.0 misses the slew limit on buffer tile 4's `A_DIN[5]`: 0.6004 ns against 0.5952 at slow, in
-  every mode (S4). The ECO's design step had left it just under the limit, and the ECO's routing of its
-  neighbours added 5 ps. After the release the design step buffers every SRAM input above 0.9 of its
-  limit (commits 8eb0d6a and d5da791), and trial E4 on B6's routed database shows no slew miss (sign-off's
-  timing, electrical and clock checks only). A whole `make signoff` at the current commit has not been
-  run, so DRC, LVS, IR drop and the own checks of that layout are not yet shown.
+Open (each sign-off miss a row in signoff/pending; S5 has none but the first):
 - Routing top_layer is the one item that the sign-off command cannot judge for this die: it counts a
   port's pins, and each of the 42 signal ports is a bond pad on TopMetal2, while no signal wire lies above
-  Metal5. Tried again with signoff 1.6d in S4, with the same result. It stays a 'tool:' row in
+  Metal5. Tried again with signoff 1.6d in S4 and S5, with the same result. It stays a 'tool:' row in
   signoff/pending, and `make check-final-layout` (own, signal wires on the routed layout; seen failing on
   a bad case with a TopMetal1 wire) stands in.
 - Mutants: 1 and 30 change no output, which doc/design_review.rst argues; the command's proofs of 15 and
   16 must finish for the draw to stay two above its bar of 26. Mutant 7 (bit 1 of element 1's alignment
   accumulator) is caught by the opposed-pair run in `faded` only because the two carrier loops lock half a
   turn apart in its first burst; at other amplitudes (5/64, 7/64, 13/128) they lock in step and the mutant
-  survives, and at 11/128 the unmutated RTL loses the second frame. Both are listed as weaknesses.
+  survives, and at 11/128 the unmutated RTL loses the second frame. Both are listed as weaknesses. The
+  aim of three mutants over the bar is not reached: with 1 and 30 unable to change an output, 28 of 30 is
+  the most that this draw allows.
 - The bench does not compare the phase field of a record with a blocked or inverted element against the
   reference model, whose receiver is not bit-exact there (13,844 against the RTL's 13,515 for the faded
   case's first record). With only elements 2 and 3 carrying the short case and the other six silent, the
@@ -126,8 +126,9 @@ bad inputs of the own checks shown failing.
 
 From a fresh clone at commit f9c8de0 it took 7 minutes 56 seconds on this machine with a layout run beside it (9 minutes 28 seconds at 8917c98); the bench now compiles in seconds, after its ring, TAP and verdict tasks each moved into a process of their own (Verilator had copied them into every caller, 167,215 lines in one coroutine). `make signoff`
 builds the layout and the hand-off views, runs the whole sign-off with `--record` and then every own check;
-from an empty build folder the whole target took 159 minutes at 8 threads (S4). `make eco`
-runs the ECO stage on the routed database, and the finish stage takes its result. `make views` writes the hand-off views (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of every mode) from the final database and reads each back (`make test-view-checks-bad` shows each read-back failing on a cut copy); `make pad-table` writes doc/pads.rst; `make chain-order` and `make procedures` write the chain order and the tester's scan and BIST cycle tables (doc/production_test.rst), which `make scan-shift-final` and `make bist-netlist` replay on the final netlist. Other targets: `make synth`, `make place`,
+from an empty build folder the whole target took 176 minutes at 8 threads (S5), before the strict
+antenna check added about 25 more. `make eco`
+runs the ECO stage on the routed database, and the finish stage takes its result. `make views` writes the hand-off views (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of every mode) from the final database and reads each back (`make test-view-checks-bad` shows each read-back failing on a cut copy); `make antenna-strict` runs the kit's antenna deck, made strict at run time, on the final GDS (`make test-antenna-strict-bad` shows it failing on a clip without diodes); `make pad-table` writes doc/pads.rst; `make chain-order` and `make procedures` write the chain order and the tester's scan and BIST cycle tables (doc/production_test.rst), which `make scan-shift-final` and `make bist-netlist` replay on the final netlist. Other targets: `make synth`, `make place`,
 `make timing`, `make picture`, `make latency`, `make reset-x`, `make scan-shift` (about 8 minutes, not in
 CI), `make cases` (regenerates tests/cases/ from the model).
 

@@ -379,6 +379,7 @@ The flow's routed timing (one mode and one corner a session) against sign-off's,
 They agree within 1 ps in every mode and corner.
 
 Not in S5: the strict antenna check (``make antenna-strict``) was added after the run (commit 3796c33)
-and run by hand on S5's GDS with that commit's Makefile: 0 markers in 31 rules (25 minutes at 4 threads),
-and its bad case 242 ratio markers. The kit's own antenna deck, which sign-off's drc runs, passes a net
+and run on S5's GDS: first by hand with that commit's Makefile (0 markers in 31 rules, 25 minutes), then as
+``make antenna-strict test-antenna-strict-bad`` in S5's own build folder at commit 9b23139, which rebuilt
+nothing else (0 markers in 31 rules, 32 minutes; the bad case 242 ratio markers). The kit's own antenna deck, which sign-off's drc runs, passes a net
 on any diode that a higher metal joins; the strict deck counts only a diode on the net itself.

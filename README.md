@@ -124,10 +124,10 @@ timing in every mode, the floorplan and scan check and its bad case), `signoff r
 database, the reference model's case check, the latency check and the four-state reset check, with the
 bad inputs of the own checks shown failing.
 
-From a fresh clone at commit f9c8de0 it took 7 minutes 56 seconds on this machine with a layout run beside it (9 minutes 28 seconds at 8917c98); the bench now compiles in seconds, after its ring, TAP and verdict tasks each moved into a process of their own (Verilator had copied them into every caller, 167,215 lines in one coroutine). `make signoff`
+From a fresh clone at commit 9b23139 it took 9 minutes 8 seconds on this machine with an antenna deck run beside it (7 minutes 56 seconds at f9c8de0, 9 minutes 28 seconds at 8917c98); the bench now compiles in seconds, after its ring, TAP and verdict tasks each moved into a process of their own (Verilator had copied them into every caller, 167,215 lines in one coroutine). `make signoff`
 builds the layout and the hand-off views, runs the whole sign-off with `--record` and then every own check;
 from an empty build folder the whole target took 176 minutes at 8 threads (S5), before the strict
-antenna check added about 25 more. `make eco`
+antenna check added about 32 more (its deck runs mostly on one thread). `make eco`
 runs the ECO stage on the routed database, and the finish stage takes its result. `make views` writes the hand-off views (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of every mode) from the final database and reads each back (`make test-view-checks-bad` shows each read-back failing on a cut copy); `make antenna-strict` runs the kit's antenna deck, made strict at run time, on the final GDS (`make test-antenna-strict-bad` shows it failing on a clip without diodes); `make pad-table` writes doc/pads.rst; `make chain-order` and `make procedures` write the chain order and the tester's scan and BIST cycle tables (doc/production_test.rst), which `make scan-shift-final` and `make bist-netlist` replay on the final netlist. Other targets: `make synth`, `make place`,
 `make timing`, `make picture`, `make latency`, `make reset-x`, `make scan-shift` (about 8 minutes, not in
 CI), `make cases` (regenerates tests/cases/ from the model).

@@ -108,6 +108,8 @@ Open (each sign-off miss a row in signoff/pending; S5 has none but the first):
   here as a weakness.
 - Sign-off simulates the SRAMs with the bench's own behavioural models (tb/sram_models.sv, named under
   [[macro]]), which can hold one bit stuck; `make bist-netlist` uses the kit's models.
+- `make signoff` with the strict antenna check in its list of own checks has not yet run end to end: the
+  two new targets ran in S5's build folder after the run (runs/signoff.rst, S5), not inside it.
 - The cell count is about twice the plan's estimate (68,411).
 - TAP deviations from IEEE 1149.1 (rising-edge updates, TDO launched on the rising edge, no
   boundary-scan register) are listed in doc/interface.rst.

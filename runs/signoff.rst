@@ -381,5 +381,7 @@ They agree within 1 ps in every mode and corner.
 Not in S5: the strict antenna check (``make antenna-strict``) was added after the run (commit 3796c33)
 and run on S5's GDS: first by hand with that commit's Makefile (0 markers in 31 rules, 25 minutes), then as
 ``make antenna-strict test-antenna-strict-bad`` in S5's own build folder at commit 9b23139, which rebuilt
-nothing else (0 markers in 31 rules, 32 minutes; the bad case 242 ratio markers). The kit's own antenna deck, which sign-off's drc runs, passes a net
+nothing else (0 markers in 31 rules, 32 minutes; the bad case 242 ratio markers). Last, ``make own-checks`` at commit
+a99f1b4 in the same build folder ran the whole list of 20 own checks, the two new ones included, and
+each passed (60 minutes at 8 threads). The layout and the sign-off command were not run again. The kit's own antenna deck, which sign-off's drc runs, passes a net
 on any diode that a higher metal joins; the strict deck counts only a diode on the net itself.

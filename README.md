@@ -77,7 +77,7 @@ Closed, with the run that shows it:
   cycle table's replay, BIST on the netlist and the BIST table's replay, four-state reset, latency, clock
   insertion and skew, hold-buffer area, the views' read-back. All 18 passed in S5. The strict antenna
   check and its bad case (a clip of the GDS without its diodes, 242 markers) were added after S5 and run
-  on S5's GDS; `make signoff` now runs 20.
+  on S5's GDS; `make signoff` now runs 20, and all 20 passed by `make own-checks` on S5's build.
 - Production test procedures (doc/production_test.rst) with the chain order written from the final
   database, and the scan and BIST cycle tables written by tests/procedures/write_procedures.py and
   replayed by the final-netlist simulations. The capture cycle's unload is not strobed, since no ATPG run
@@ -108,8 +108,9 @@ Open (each sign-off miss a row in signoff/pending; S5 has none but the first):
   here as a weakness.
 - Sign-off simulates the SRAMs with the bench's own behavioural models (tb/sram_models.sv, named under
   [[macro]]), which can hold one bit stuck; `make bist-netlist` uses the kit's models.
-- `make signoff` with the strict antenna check in its list of own checks has not yet run end to end: the
-  two new targets ran in S5's build folder after the run (runs/signoff.rst, S5), not inside it.
+- `make signoff` with the strict antenna check in its list of own checks has not yet run end to end. After
+  S5, `make own-checks` at commit a99f1b4 in S5's build folder ran all 20 own checks and passed each
+  (60 minutes; runs/signoff.rst, S5), but the layout and the sign-off command were not run again with it.
 - The cell count is about twice the plan's estimate (68,411).
 - TAP deviations from IEEE 1149.1 (rising-edge updates, TDO launched on the rising edge, no
   boundary-scan register) are listed in doc/interface.rst.

@@ -191,6 +191,162 @@ foreach net [$block getNets] {
 }
 puts "registers on branch nets given a leaf buffer: $lone_registers"
 
+# Leaf groups across two places
+# The tree builder groups a branch's registers by its H-tree's quadrants, and
+# where a branch's registers lie in two places a leaf can take some of each.
+# In layout B8, a leaf of track table B's BIST tree drove one register beside
+# the table and four fail counters 210 um away; its 450 um of routed wire gave
+# 256 ps of clock slew at typical (run S6). Where a leaf's registers lie more
+# than 100 um from their centre, the registers of that leaf and of its sibling
+# leaves (the leaves on the same net) are grouped again: at most eight to a
+# leaf, each to the nearest centre with room, nearest pairs first, from the
+# present groups until the groups stay the same. Each leaf buffer whose group
+# changed moves to its group's centre. The number of leaves on each net, and
+# so the tree's depth and fanout, stays as built.
+proc flop_clock_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[$iterm getMTerm] getName] ne "CLK" || ![string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
+            return {}
+        }
+        lappend pins $iterm
+    }
+    return $pins
+}
+proc pins_centre {pins} {
+    set xs {}
+    set ys {}
+    foreach iterm $pins {
+        lassign [$iterm getAvgXY] - x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [list [mean $xs] [mean $ys]]
+}
+proc pins_spread {pins} {
+    lassign [pins_centre $pins] centre_x centre_y
+    set spread 0
+    foreach iterm $pins {
+        lassign [$iterm getAvgXY] - x y
+        set spread [expr {max($spread, abs($x - $centre_x) + abs($y - $centre_y))}]
+    }
+    return $spread
+}
+set parents {}
+foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]]} continue
+    set pins [flop_clock_pins $net]
+    if {![llength $pins] || [pins_spread $pins] <= 100 * $dbu} continue
+    set leaf [driver_of $net]
+    if {![string match sg13g2_buf_* [[$leaf getMaster] getName]]} continue
+    set parent [[$leaf findITerm A] getNet]
+    if {$parent ni $parents} {
+        lappend parents $parent
+    }
+}
+set regrouped_pins 0
+foreach parent $parents {
+    set leaves {}
+    foreach iterm [$parent getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set output [$inst findITerm X]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL"
+            || ![llength [flop_clock_pins [$output getNet]]]} {
+            set leaves {}
+            break
+        }
+        lappend leaves $inst
+    }
+    if {[llength $leaves] < 2} {
+        puts "leaf groups on [$parent getName] left as built: the net drives other than leaf buffers"
+        continue
+    }
+    set sinks {}
+    set owner {}
+    set centres {}
+    foreach leaf $leaves {
+        set pins [flop_clock_pins [[$leaf findITerm X] getNet]]
+        foreach iterm $pins {
+            lappend sinks $iterm
+            lappend owner [llength $centres]
+        }
+        lappend centres [pins_centre $pins]
+    }
+    set start $owner
+    for {set round 0} {$round < 20} {incr round} {
+        set pairs {}
+        for {set s 0} {$s < [llength $sinks]} {incr s} {
+            lassign [[lindex $sinks $s] getAvgXY] - x y
+            for {set c 0} {$c < [llength $centres]} {incr c} {
+                lassign [lindex $centres $c] centre_x centre_y
+                lappend pairs [list [expr {abs($x - $centre_x) + abs($y - $centre_y)}] $s $c]
+            }
+        }
+        set assigned [lrepeat [llength $sinks] -1]
+        set room [lrepeat [llength $centres] 8]
+        foreach pair [lsort -real -index 0 $pairs] {
+            lassign $pair - s c
+            if {[lindex $assigned $s] >= 0 || [lindex $room $c] == 0} continue
+            lset assigned $s $c
+            lset room $c [expr {[lindex $room $c] - 1}]
+        }
+        set empty 0
+        set new_centres {}
+        for {set c 0} {$c < [llength $centres]} {incr c} {
+            set members {}
+            for {set s 0} {$s < [llength $sinks]} {incr s} {
+                if {[lindex $assigned $s] == $c} {
+                    lappend members [lindex $sinks $s]
+                }
+            }
+            if {![llength $members]} {
+                set empty 1
+                lappend new_centres [lindex $centres $c]
+            } else {
+                lappend new_centres [pins_centre $members]
+            }
+        }
+        set centres $new_centres
+        if {$assigned eq $owner} break
+        set owner $assigned
+    }
+    if {$empty || [llength [lsearch -all -exact $owner -1]]} {
+        puts "leaf groups on [$parent getName] left as built: a leaf would be left without registers"
+        continue
+    }
+    set before_spread 0
+    set after_spread 0
+    set changed {}
+    for {set s 0} {$s < [llength $sinks]} {incr s} {
+        if {[lindex $owner $s] != [lindex $start $s]} {
+            set iterm [lindex $sinks $s]
+            $iterm disconnect
+            $iterm connect [[[lindex $leaves [lindex $owner $s]] findITerm X] getNet]
+            incr regrouped_pins
+            foreach c [list [lindex $owner $s] [lindex $start $s]] {
+                if {$c ni $changed} {
+                    lappend changed $c
+                }
+            }
+        }
+    }
+    foreach c $changed {
+        lassign [lindex $centres $c] x y
+        set leaf [lindex $leaves $c]
+        $leaf setLocation [expr {round($x)}] [expr {round($y)}]
+        $leaf setPlacementStatus PLACED
+    }
+    foreach leaf $leaves {
+        set after_spread [expr {max($after_spread, [pins_spread [flop_clock_pins [[$leaf findITerm X] getNet]]])}]
+    }
+    puts [format "leaf groups on %s: %d leaves, %d registers, %d moved to another leaf, widest group now %.0f um from its centre" \
+        [$parent getName] [llength $leaves] [llength $sinks] [llength [lmap a $owner b $start {if {$a != $b} {set a} else continue}]] \
+        [expr {$after_spread / double($dbu)}]]
+}
+puts "registers moved to another leaf: $regrouped_pins"
+
 # Clock muxes back on the pad net
 # Each mux gets a line of sg13g2_buf_16 repeaters of its own from the pad, at
 # most 400 um apart. The report line ends at the report clock mux and also
@@ -342,6 +498,40 @@ foreach entry [lsort -dictionary -index 0 $tree_buffers] {
 }
 puts "tree buffers moved: $moved"
 detailed_placement
+
+# Clock gates beside their branches
+# Each clock gate (sg13g2_slgcp_1, the kit's only size) drives the first
+# buffer of its branch. The gates stay where the placer put them, next to
+# their enable logic, while the tree builder puts that buffer among the
+# branch's registers, up to 555 um away (run B11). In layout B10 track table
+# A's gate drove 220 um of wire, which cost 0.9 ns at the slow corner once
+# routed while the placement estimate, on which the gated branches are
+# balanced below, saw little of it, and that table's BIST registers became
+# the core tree's latest sinks (core_clk skew 0.712 ns). Each gate more than
+# 30 um from its one load moves beside it, so that a tree buffer drives the
+# long wire.
+set moved_gates 0
+foreach gate [$block getInsts] {
+    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set output [$gate findITerm GCLK]
+    set loads [lmap iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal]} { set iterm } else continue
+    }]
+    if {[llength $loads] != 1} {
+        puts "[$gate getName] left in place: [llength $loads] loads"
+        continue
+    }
+    lassign [[lindex $loads 0] getAvgXY] - load_x load_y
+    lassign [$output getAvgXY] - x y
+    set distance [expr {(abs($load_x - $x) + abs($load_y - $y)) / double($dbu)}]
+    if {$distance <= 30} continue
+    lassign [[[lindex $loads 0] getInst] getLocation] buffer_x buffer_y
+    $gate setLocation [expr {$buffer_x - [[$gate getMaster] getWidth]}] $buffer_y
+    $gate setPlacementStatus PLACED
+    incr moved_gates
+    puts [format "%s moved beside its branch's first buffer, %.0f um away" [$gate getName] $distance]
+}
+puts "clock gates moved: $moved_gates"
 
 # Long tree nets at double width
 # The router takes clock nets on Metal2 and Metal3 too, whose resistance per

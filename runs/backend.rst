@@ -568,3 +568,58 @@ The build stopped in the views' read-back::
 The netlist writer gives each open output of a spare or unused revision cell a net of its own, which has
 no wire to extract. The read-back now counts such single-pin nets apart (commit 1151c7d) and still fails
 on any driver with loads and no parasitics. Sign-off then ran by hand on B8 (S6 below).
+
+B11: the clock tree stage again, on B9's placement
+--------------------------------------------------
+
+S6 and the own clock-tree check on B10 missed clock slew (256 ps at typical) and core_clk skew (0.712 ns
+at slow), both at track table BIST registers. Read on B10's routed database with the slow corner's
+extracted parasitics:
+
+- A leaf of track table B's BIST tree drove one register beside the table and four fail counters 210 um
+  north of it, and its neighbour leaf five more of those counters: the tree builder had grouped the nine
+  counters of one place and the table's other registers by its H-tree's quadrants. That leaf's 450 um of
+  wire gave the slow edge.
+- Track table A's clock gate stood 220 um from the first buffer of its branch, and that wire, driven by
+  the gate's own weak output, took 0.9 ns at slow (1.347 ns at the gate's clock pin, 2.244 ns at the
+  buffer). The placement estimate on which the tree stage balances the gated branches had seen little of
+  it, so the whole table came 0.3 ns after the register tree's bulk (2.55 to 2.65 ns) and its fail
+  counters were the latest sinks (2.966 ns). Without the two track tables the sinks spread over 0.45 ns.
+  Other gates stood up to 555 um from their branch at the tree stage.
+
+Two changes to the tree stage (flow/cts.tcl): where a leaf's registers lie more than 100 um from their
+centre, that leaf and its sibling leaves are grouped again, at most eight to a leaf, and each changed leaf
+buffer moves to its group's centre; and each clock gate more than 30 um from its one load moves beside it.
+B11 runs the changed stage and the hold and global-route stages on B9's placement (detail_place.odb, the
+same as a build from an empty folder gives), and is judged at global route with the slow corner's
+global-route parasitics, the same script read on B10's global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at global route, slow corner
+     - B10 (B9's tree stage)
+     - B11
+   * - core_clk sinks, earliest to latest
+     - 2.542 to 3.494 ns
+     - 2.521 to 2.978 ns
+   * - core_clk skew (routed B10: 0.712 ns)
+     - 0.952 ns
+     - 0.457 ns
+   * - latest sinks
+     - track table A's BIST registers
+     - track table B's fail counters
+   * - worst clock slew at a register or SRAM pin
+     - 316 ps (track table B's fail counters)
+     - 55 ps
+   * - setup into core_clk registers
+     - 1.012 ns
+     - 0.391 ns
+   * - overflow
+     - 0
+     - 0
+
+Leaf groups changed on five nets (45 registers moved between leaves; on buffer tile 1's BIST tree a leaf
+would have been left empty and its groups stay as built), and 13 of 15 clock gates moved. Setup into the
+core_clk registers at global route fell from 1.012 to 0.391 ns, which is above the stage's bar of -0.3 ns.
+B11 was not routed further: the release run builds the same stages from an empty folder.

@@ -171,3 +171,12 @@ Area is standard-cell area without fill.
      - 0
      - 0 router markers, 0 antenna nets
      - 1,357,206 final
+   * - B11, the clock tree stage's leaf groups and clock gates (backend.rst)
+     - the release 1.2 commit's flow/cts.tcl on B9's placement
+     - global route
+     - 0.000 (0.391 into core_clk registers); core_clk skew estimate 0.457 ns at slow
+     - 0
+     - before the ECO
+     - 0
+     - not routed
+     - 1,346,882 at global route

@@ -180,3 +180,21 @@ Area is standard-cell area without fill.
      - 0
      - not routed
      - 1,346,882 at global route
+   * - B12, release run of release 1.2 (signoff.rst S7)
+     - 157a9b3, from an empty build folder
+     - GDS, views and sign-off
+     - sign-off S7: capture output setup -0.542 ns at rpt_valid (two ECO hold cells); every other mode and corner met
+     - 0
+     - +0.092 (S7)
+     - 0
+     - S7 drc, lvs and antenna pass
+     - 1,351,300 (sign-off figure)
+   * - B13, the same commit again
+     - 157a9b3, from an empty build folder
+     - finish stage
+     - final.def identical to B12's
+     - 0
+     - the same as B12
+     - 0
+     - the same as B12
+     - the same as B12

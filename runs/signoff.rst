@@ -482,3 +482,32 @@ bist, 0.22% shift, 0.08% capture), latency, the four-state reset, the views' rea
 final layout check passed. ``signoff run -j 8 --out build/signoff/b10`` on B10 had passed every check up
 to LVS and gate-level simulation, with clocks failing as above and routing on its 'tool:' row, when this
 record was written; its DRC was still running.
+
+S7: the release run of release 1.2 (layouts B12 and B13)
+---------------------------------------------------------
+
+``make NUM_CORES=8 SIGNOFF_CORES=8 signoff`` from a fresh clone of commit 157a9b3 with an empty build
+folder (B12), started at 09:08 and ended at 13:05 on a shared host, with B13, a second build of the same
+commit from an empty folder to the finish stage, running beside it. The verdict::
+
+    SIGNOFF FAIL scorodite_rsu (not signed off): 27 passed; failed: slack; open: routing; not applicable:
+    frozen, rebuilt, levels, faults, record
+
+- slack: one item fails, output_setup in capture mode at slow, -0.542 ns at ``rpt_valid``
+  (``u_core/u_report_tx/valid_q`` to the port). The path carries two ``sg13g2_dlygate4sd3_1`` that the ECO's
+  hold steps added (``hold_endpoint26882`` and ``hold_endpoint27211``, 1.29 ns together) between the flop and
+  its pad driver. In capture mode the report registers run on core_clk at 8.333 ns, and this output had
+  0.114 ns of setup in S6 (``rpt_last``, the worst output there). The two delay cells are the cause; which
+  change made the ECO add them (the ECO's hold margin of 0.1 ns in place of 0.05, or the report tree's leaf
+  groups regrouped at the tree stage) was not yet read. The other 77 slack items pass; worst hold +0.092 ns.
+- clocks: 38 of 38 pass; the clock slew miss of S6 (256 ps at typical) is gone.
+- routing: top_layer on its 'tool:' row, as in S4 to S6.
+- Every other check passed: lock, design, bench, gatesim, rtl, equiv, crossings, coverage, parasitics,
+  electrical, corners, constrained, exceptions, sdc, power (134.3 mW on the BIST window), ir, macros, lvs,
+  drc, mutants (survivors 1 and 30 as before), goals. The sign-off command took 70 minutes (4,178 s). The figures went to runs/signoff.csv.
+
+All 18 own checks passed on B12, the clock-tree check among them (the core_clk skew miss of B10 is gone;
+its figures are in build/flow/reports/clock_tree_*.txt of that build and were not copied here).
+
+B12 and B13 give identical final.def (sha256 a3ec2f06a884f23046424b1034df10489897f5c5db7a2710abb319d216f5b5b6).
+B12's global route equals B11's (the same stage report, setup into core_clk registers 0.391 ns).

@@ -24,11 +24,17 @@ no signal wire lies above Metal5. It stays a 'tool:' row in signoff/pending, wit
 `make check-final-layout` standing in (see below). Release 1.0 (commit b79957a, run S4) missed one SRAM
 data pin's slew limit by 5 ps; release 1.1 fixes that in the ECO's design step.
 
-**Release 1.2 (tag v1.2) adds spare modules, decoupling cells and revision cells to the base layers**
+**Release 1.2 is not released: its release run S7 (commit 157a9b3, `make signoff` from an empty
+build folder, layout B12) gave SIGNOFF FAIL on one slack item,** capture-mode output setup at slow,
+-0.542 ns at `rpt_valid`, where the ECO's hold steps put two delay cells (1.29 ns) between
+`report_tx`'s `valid_q` and its pad driver. Every other sign-off check passed (clock slew among them, the
+miss of S6), routing's top_layer stays on its 'tool:' row, and all 18 own checks passed (the core_clk
+skew miss of B10 among them). A second build of the same commit (B13) gave an identical final.def. The
+capture output miss is in signoff/pending; release 1.1 (commit f5cef3e, tag v1.1) stays the latest
+release. Release 1.2 adds spare modules, decoupling cells and revision cells to the base layers
 (doc/plan.rst, "Spare, decoupling and revision cells"), so that a later fix can be made in metal alone and
-the tester can tell the revisions apart by IDCODE. Its release run is S7 (`make signoff` from an empty
-build folder of the tagged commit); until its record lands in runs/, the figures in this README are from
-S5 (release 1.1) and S6 (the 1.2 candidate), as each row says.
+the tester can tell the revisions apart by IDCODE. The figures in this README are from S5 (release 1.1)
+and S6 (the 1.2 candidate) unless a row names S7.
 
 What changed from 1.1:
 - Revision cells: four tie-high/tie-low pairs behind `rsu_revision` give IDCODE's version field (still
@@ -55,8 +61,8 @@ The candidate run S6 (commit 1082f98, layout B8) and what became of its misses:
 | --- | --- | --- |
 | views' read-back (own check, not sign-off): 1,012 drivers without parasitics | the spare and unused revision cells' outputs are open, so they have no wire to extract | the read-back counts open outputs apart (commit 83642cc); passes on B10 |
 | hold in capture at fast: -0.015 ns, adc_data[0] to adc_capture's rise_data_q[0] | the ECO's routing step routes every tree net afresh, which made one adc_clk leaf 63 ps slower after the ECO had left the endpoint at +0.050 ns | ECO hold margin 0.1 ns (commit 1151c7d); B10 met hold at every corner, worst +0.070 ns fast |
-| clock slew at typical: 256 ps against 150 at four of track table B's fail counters | a leaf of the table's BIST tree drove one register beside the table and four fail counters 210 um away | leaf groups regrouped at the tree stage (run B11); judged in S7 |
-| (own clock-tree check on B10) core_clk skew 0.712 ns at slow against 0.6 | track table A's clock gate drove 220 um of wire to its branch, 0.9 ns at slow once routed, which the placement estimate that balances the gated branches did not see | clock gates beside their branches (run B11); judged in S7 |
+| clock slew at typical: 256 ps against 150 at four of track table B's fail counters | a leaf of the table's BIST tree drove one register beside the table and four fail counters 210 um away | leaf groups regrouped at the tree stage (run B11); S7: clocks pass, 38 of 38 |
+| (own clock-tree check on B10) core_clk skew 0.712 ns at slow against 0.6 | track table A's clock gate drove 220 um of wire to its branch, 0.9 ns at slow once routed, which the placement estimate that balances the gated branches did not see | clock gates beside their branches (run B11); S7's build: the clock-tree check passes |
 
 Every other check of S6 passed, the new cells included (equivalence with the spare flops in the chains,
 the benches on the final netlist, LVS and DRC with the decaps, IR drop and parasitics), except the record
@@ -148,8 +154,11 @@ Release 1.2 work, at the head of main:
   sign-off's drc and antenna checks judge.
 
 Open (each sign-off miss a row in signoff/pending):
-- Release 1.2's run S7 had not ended when this commit was made: its record, and the figures of this
-  README at that run, come after it.
+- Release 1.2's release run S7 (B12, commit 157a9b3) fails one slack item: capture-mode output setup at
+  slow, -0.542 ns at `rpt_valid`, from two ECO hold delay cells on that output (runs/signoff.rst, S7).
+  Which change made the ECO add them (its hold margin of 0.1 ns, or the report tree's regrouped leaves)
+  is not yet read; the fix, a new release run and the tag v1.2 are open. The README's target rows are
+  not yet brought to S7.
 - The decap that fits outside the ECO's reserve, with the logic's own capacitance, is 22% of what the
   plan's per-cycle droop bound asks for (doc/plan.rst); the bound is not met.
 - Routing top_layer is the one item that the sign-off command cannot judge for this die: it counts a

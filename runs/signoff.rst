@@ -497,9 +497,12 @@ commit from an empty folder to the finish stage, running beside it. The verdict:
   (``u_core/u_report_tx/valid_q`` to the port). The path carries two ``sg13g2_dlygate4sd3_1`` that the ECO's
   hold steps added (``hold_endpoint26882`` and ``hold_endpoint27211``, 1.29 ns together) between the flop and
   its pad driver. In capture mode the report registers run on core_clk at 8.333 ns, and this output had
-  0.114 ns of setup in S6 (``rpt_last``, the worst output there). The two delay cells are the cause; which
-  change made the ECO add them (the ECO's hold margin of 0.1 ns in place of 0.05, or the report tree's leaf
-  groups regrouped at the tree stage) was not yet read. The other 77 slack items pass; worst hold +0.092 ns.
+  0.114 ns of setup in S6 (``rpt_last``, the worst output there). The two delay cells are the cause. B12's
+  ECO hold step in func mode at fast read the port's output hold at +0.09 ns (eco_hold_func_before.txt),
+  under the step's margin of 0.1 ns (0.05 ns before commit 1151c7d), and left it at +0.33 ns with the
+  two cells; the flow's hold step has no view of capture mode's output setup at slow, which they cost
+  1.29 ns. Why the port's hold came 0.09 ns here and more in B10 (the report tree's leaves were
+  regrouped at the tree stage) was not read. The other 77 slack items pass; worst hold +0.092 ns.
 - clocks: 38 of 38 pass; the clock slew miss of S6 (256 ps at typical) is gone.
 - routing: top_layer on its 'tool:' row, as in S4 to S6.
 - Every other check passed: lock, design, bench, gatesim, rtl, equiv, crossings, coverage, parasitics,

@@ -156,8 +156,9 @@ Release 1.2 work, at the head of main:
 Open (each sign-off miss a row in signoff/pending):
 - Release 1.2's release run S7 (B12, commit 157a9b3) fails one slack item: capture-mode output setup at
   slow, -0.542 ns at `rpt_valid`, from two ECO hold delay cells on that output (runs/signoff.rst, S7).
-  Which change made the ECO add them (its hold margin of 0.1 ns, or the report tree's regrouped leaves)
-  is not yet read; the fix, a new release run and the tag v1.2 are open. The README's target rows are
+  The ECO's func hold step read that port's hold at +0.09 ns at fast, under its 0.1 ns margin, and
+  added them without a view of capture mode's output setup; the fix, a new release run and the tag v1.2
+  are open. The README's target rows are
   not yet brought to S7.
 - The decap that fits outside the ECO's reserve, with the logic's own capacitance, is 22% of what the
   plan's per-cycle droop bound asks for (doc/plan.rst); the bound is not met.

@@ -133,10 +133,29 @@ proc repair_hold_for_mode {mode args} {
 # just the cells its own slack needs. An output port's cells go on the
 # functional input of the scan-out mux, or else in front of the pad driver,
 # so that the scan path keeps its speed.
-proc delay_endpoints {mode margin} {
+#
+# setup_slack, where given, is a dict of endpoint names and their worst setup
+# slack at the slow corner over the modes that the session cannot load. An
+# endpoint then gets no more cells than leave it setup_margin, counting
+# slow_cell_delay a cell and the cells that earlier ECO hold steps put there
+# after the slack was read (properties hold_for and eco). A cell takes 0.64 to
+# 0.65 ns at slow (sign-off S7, capture setup report). In release run S7 the
+# ECO's func hold step put a second one at rpt_valid at +0.091 ns of hold,
+# which took capture output setup from +0.11 ns (the ECO's capture setup
+# step) to -0.542 at sign-off.
+proc delay_endpoints {mode margin {setup_slack {}} {setup_margin 0.1}} {
     set block [ord::get_db_block]
     set cell_delay 0.30
+    set slow_cell_delay 0.70
     set added 0
+    set held_back 0
+    set earlier [dict create]
+    foreach inst [$block getInsts] {
+        set property [odb::dbStringProperty_find $inst hold_for]
+        if {$property ne "NULL" && [odb::dbStringProperty_find $inst eco] ne "NULL"} {
+            dict incr earlier [$property getValue]
+        }
+    }
     foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
         set slack [get_property $path slack]
         set endpoint [get_property $path endpoint]
@@ -162,14 +181,32 @@ proc delay_endpoints {mode margin} {
             set load $endpoint
         }
         set count [expr {int(ceil(($margin - $slack) / $cell_delay))}]
+        set endpoint_name [get_full_name $endpoint]
+        if {[dict exists $setup_slack $endpoint_name]} {
+            set used [expr {[dict exists $earlier $endpoint_name] ? [dict get $earlier $endpoint_name] : 0}]
+            set room [expr {[dict get $setup_slack $endpoint_name] - $setup_margin - $used * $slow_cell_delay}]
+            set allowed [expr {max(0, int(floor($room / $slow_cell_delay)))}]
+            if {$allowed < $count} {
+                puts [format "%s: %.3f ns, setup slack %.3f ns at slow with %d earlier cells: %d of %d delay cells held back" \
+                    $endpoint_name $slack [dict get $setup_slack $endpoint_name] $used [expr {$count - $allowed}] $count]
+                incr held_back [expr {$count - $allowed}]
+                set count $allowed
+            }
+        }
         for {set step 0} {$step < $count} {incr step} {
-            set before [llength [$block getInsts]]
             insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_full_name [get_nets -of_objects $load]] \
                 -load_pins $load -buffer_name hold_endpoint -net_name hold_endpoint_net
+            # The new cell now drives the load pin
+            set cell [driver_of [[sta::sta_to_db_pin $load] getNet]]
+            if {[[$cell getMaster] getName] ne "sg13g2_dlygate4sd3_1"} {
+                utl::error FLW 640 "no delay cell in front of [get_full_name $load] after insert_buffer"
+            }
+            odb::dbStringProperty_create $cell hold_for $endpoint_name
         }
-        puts [format "%s: %.3f ns, %d delay cells" [get_full_name $endpoint] $slack $count]
+        puts [format "%s: %.3f ns, %d delay cells" $endpoint_name $slack $count]
         incr added $count
     }
+    puts "delay cells held back for setup: $held_back"
     foreach inst [$block getInsts] {
         if {[string match *hold_endpoint* [$inst getName]] && [odb::dbStringProperty_find $inst hold_mode] eq "NULL"} {
             odb::dbStringProperty_create $inst hold_mode $mode

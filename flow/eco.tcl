@@ -24,6 +24,39 @@ proc read_extracted_parasitics {} {
     }
 }
 
+# Setup slack of the endpoints, written by each mode's setup step
+proc setup_slack_file {mode} {
+    return $::env(REPORTS)/eco_setup_${mode}_endpoints.txt
+}
+
+# Worst setup slack of each listed endpoint over the given modes' files
+proc setup_slack_within {modes} {
+    set slack [dict create]
+    foreach mode $modes {
+        set file [setup_slack_file $mode]
+        if {![file exists $file]} {
+            utl::error FLW 641 "$file is missing: the setup step of $mode writes it"
+        }
+        set channel [open $file]
+        set lines 0
+        while {[gets $channel line] >= 0} {
+            if {![regexp {^(\S+) (-?[0-9.]+)$} $line - endpoint value]} {
+                utl::error FLW 642 "unparsed line in $file: $line"
+            }
+            if {![dict exists $slack $endpoint] || $value < [dict get $slack $endpoint]} {
+                dict set slack $endpoint $value
+            }
+            incr lines
+        }
+        close $channel
+        if {!$lines} {
+            utl::error FLW 643 "$file lists no endpoint"
+        }
+        puts "setup slack of $lines endpoints read for $mode"
+    }
+    return $slack
+}
+
 # Every instance that a step adds or resizes is tagged with the step, so
 # that the routing step knows which cells may move and which nets to rewire
 proc netlist_masters {} {
@@ -340,6 +373,17 @@ switch $step {
             -skip_buffer_removal -verbose
         tag_changes $before setup_$mode
         report_eco_figures eco_setup_$mode
+
+        # Setup slack of every endpoint within 2 ns, for the hold steps,
+        # which load the fast corner alone and cannot see it
+        set file [open [setup_slack_file $mode] w]
+        set endpoints 0
+        foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 2.0] {
+            puts $file [format "%s %.4f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+            incr endpoints
+        }
+        close $file
+        puts "endpoints within 2 ns of setup written: $endpoints"
     }
     hold {
         read_extracted_parasitics
@@ -351,7 +395,9 @@ switch $step {
         # hold at adc_capture's rise_data_q[0] left this step at +0.050 ns and
         # read -0.015 at sign-off, after clkbuf_4_0_0 of the adc_clk tree went
         # from 60 to 123 ps. The margin is therefore 0.1 ns.
-        delay_endpoints $mode 0.1
+        # An endpoint gets no more delay cells than its setup slack at slow
+        # allows in the two modes with a setup step (shift runs at 25 MHz).
+        delay_endpoints $mode 0.1 [setup_slack_within {func capture}]
         tag_changes $before hold_$mode
         report_eco_figures eco_hold_$mode
     }

@@ -183,7 +183,7 @@ Area is standard-cell area without fill.
    * - B12, release run of release 1.2 (signoff.rst S7)
      - 157a9b3, from an empty build folder
      - GDS, views and sign-off
-     - sign-off S7: capture output setup -0.542 ns at rpt_valid (two ECO hold cells); every other mode and corner met
+     - sign-off S7: capture output setup -0.542 ns at rpt_valid (two hold delay cells, the second from the ECO); every other mode and corner met
      - 0
      - +0.092 (S7)
      - 0

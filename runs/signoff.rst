@@ -494,14 +494,15 @@ commit from an empty folder to the finish stage, running beside it. The verdict:
     frozen, rebuilt, levels, faults, record
 
 - slack: one item fails, output_setup in capture mode at slow, -0.542 ns at ``rpt_valid``
-  (``u_core/u_report_tx/valid_q`` to the port). The path carries two ``sg13g2_dlygate4sd3_1`` that the ECO's
-  hold steps added (``hold_endpoint26882`` and ``hold_endpoint27211``, 1.29 ns together) between the flop and
-  its pad driver. In capture mode the report registers run on core_clk at 8.333 ns, and this output had
-  0.114 ns of setup in S6 (``rpt_last``, the worst output there). The two delay cells are the cause. B12's
-  ECO hold step in func mode at fast read the port's output hold at +0.09 ns (eco_hold_func_before.txt),
-  under the step's margin of 0.1 ns (0.05 ns before commit 1151c7d), and left it at +0.33 ns with the
-  two cells; the flow's hold step has no view of capture mode's output setup at slow, which they cost
-  1.29 ns. Why the port's hold came 0.09 ns here and more in B10 (the report tree's leaves were
+  (``u_core/u_report_tx/valid_q`` to the port). The path carries two ``sg13g2_dlygate4sd3_1``
+  (``hold_endpoint26882`` and ``hold_endpoint27211``, 0.647 and 0.643 ns at slow in the sign-off setup
+  report) between the flop and its pad driver. In capture mode the report registers run on core_clk at
+  8.333 ns. Correction, read from B12's logs after this record was first written: the first cell came from
+  the hold stage before routing (hold_fast.log: +0.008 ns against its margin of 0.03 ns), and with it the
+  ECO's capture setup step still read +0.11 ns at ``rpt_valid`` (eco_setup_capture.txt). The second came
+  from the ECO's func hold step at fast, which read the port's output hold at +0.091 ns (eco_hold_func.log),
+  under the step's margin of 0.1 ns (0.05 ns before commit 1151c7d). That step loads the fast corner alone
+  and has no view of capture mode's output setup at slow, which the one cell took from +0.11 to -0.542 ns. Why the port's hold came 0.09 ns here and more in B10 (the report tree's leaves were
   regrouped at the tree stage) was not read. The other 77 slack items pass; worst hold +0.092 ns.
 - clocks: 38 of 38 pass; the clock slew miss of S6 (256 ps at typical) is gone.
 - routing: top_layer on its 'tool:' row, as in S4 to S6.

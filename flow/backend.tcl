@@ -126,17 +126,43 @@ proc repair_hold_for_mode {mode args} {
     puts "hold repair for $mode added $added cells"
 }
 
+# The pin in front of which an endpoint's hold delay cells go
+# An output port's cells go on the functional input of the scan-out mux, or
+# else in front of the pad driver, so that the scan path keeps its speed.
+proc hold_load_pin {endpoint} {
+    set block [ord::get_db_block]
+    if {![get_property $endpoint is_port]} {
+        return $endpoint
+    }
+    set port_net [[$block findBTerm [string map {\\ {}} [get_full_name $endpoint]]] getNet]
+    foreach iterm [$port_net getITerms] {
+        if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+            set pad [$iterm getInst]
+        }
+    }
+    set driver [driver_of [[$pad findITerm c2p] getNet]]
+    set feeder [driver_of [[$driver findITerm A] getNet]]
+    # Placement repair may have put buffers between the mux and the pad driver
+    while {[string match sg13g2_buf_* [[$feeder getMaster] getName]]} {
+        set feeder [driver_of [[$feeder findITerm A] getNet]]
+    }
+    if {[string match sg13g2_mux2_* [[$feeder getMaster] getName]]} {
+        return [get_pins [$feeder getName]/A0]
+    }
+    return [get_pins [$driver getName]/A]
+}
+
 # Delay cells at the endpoints that miss hold by their slack
 # In a session with the fast corner alone, repair_timing cannot see setup at
 # the slow one, and it put six delay cells on report paths that missed hold
 # by 0.25 ns, which left them 3 ns short of setup. Here each endpoint gets
-# just the cells its own slack needs. An output port's cells go on the
-# functional input of the scan-out mux, or else in front of the pad driver,
-# so that the scan path keeps its speed.
+# just the cells its own slack needs, in front of its hold_load_pin.
 #
-# setup_slack, where given, is a dict of endpoint names and their worst setup
-# slack at the slow corner over the modes that the session cannot load. An
-# endpoint then gets no more cells than leave it setup_margin, counting
+# setup_slack, where given, is a dict of those pins' names and the worst setup
+# slack through them at the slow corner over the modes that the session
+# cannot load. An endpoint then gets no more cells than leave it setup_margin
+# (a cell on the scan-out mux's functional input costs nothing where the mode
+# selects the scan path), counting
 # slow_cell_delay a cell and the cells that earlier ECO hold steps put there
 # after the slack was read (properties hold_for and eco). A cell takes 0.64 to
 # 0.65 ns at slow (sign-off S7, capture setup report). In release run S7 the
@@ -159,36 +185,17 @@ proc delay_endpoints {mode margin {setup_slack {}} {setup_margin 0.1}} {
     foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
         set slack [get_property $path slack]
         set endpoint [get_property $path endpoint]
-        if {[get_property $endpoint is_port]} {
-            set port_net [[$block findBTerm [string map {\\ {}} [get_full_name $endpoint]]] getNet]
-            foreach iterm [$port_net getITerms] {
-                if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
-                    set pad [$iterm getInst]
-                }
-            }
-            set driver [driver_of [[$pad findITerm c2p] getNet]]
-            set feeder [driver_of [[$driver findITerm A] getNet]]
-            # Placement repair may have put buffers between the mux and the pad driver
-            while {[string match sg13g2_buf_* [[$feeder getMaster] getName]]} {
-                set feeder [driver_of [[$feeder findITerm A] getNet]]
-            }
-            if {[string match sg13g2_mux2_* [[$feeder getMaster] getName]]} {
-                set load [get_pins [$feeder getName]/A0]
-            } else {
-                set load [get_pins [$driver getName]/A]
-            }
-        } else {
-            set load $endpoint
-        }
+        set load [hold_load_pin $endpoint]
         set count [expr {int(ceil(($margin - $slack) / $cell_delay))}]
         set endpoint_name [get_full_name $endpoint]
-        if {[dict exists $setup_slack $endpoint_name]} {
-            set used [expr {[dict exists $earlier $endpoint_name] ? [dict get $earlier $endpoint_name] : 0}]
-            set room [expr {[dict get $setup_slack $endpoint_name] - $setup_margin - $used * $slow_cell_delay}]
+        set load_name [get_full_name $load]
+        if {[dict exists $setup_slack $load_name]} {
+            set used [expr {[dict exists $earlier $load_name] ? [dict get $earlier $load_name] : 0}]
+            set room [expr {[dict get $setup_slack $load_name] - $setup_margin - $used * $slow_cell_delay}]
             set allowed [expr {max(0, int(floor($room / $slow_cell_delay)))}]
             if {$allowed < $count} {
-                puts [format "%s: %.3f ns, setup slack %.3f ns at slow with %d earlier cells: %d of %d delay cells held back" \
-                    $endpoint_name $slack [dict get $setup_slack $endpoint_name] $used [expr {$count - $allowed}] $count]
+                puts [format "%s: %.3f ns, setup slack %.3f ns at slow through %s with %d earlier cells: %d of %d delay cells held back" \
+                    $endpoint_name $slack [dict get $setup_slack $load_name] $load_name $used [expr {$count - $allowed}] $count]
                 incr held_back [expr {$count - $allowed}]
                 set count $allowed
             }
@@ -201,7 +208,7 @@ proc delay_endpoints {mode margin {setup_slack {}} {setup_margin 0.1}} {
             if {[[$cell getMaster] getName] ne "sg13g2_dlygate4sd3_1"} {
                 utl::error FLW 640 "no delay cell in front of [get_full_name $load] after insert_buffer"
             }
-            odb::dbStringProperty_create $cell hold_for $endpoint_name
+            odb::dbStringProperty_create $cell hold_for $load_name
         }
         puts [format "%s: %.3f ns, %d delay cells" $endpoint_name $slack $count]
         incr added $count

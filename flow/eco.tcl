@@ -29,7 +29,7 @@ proc setup_slack_file {mode} {
     return $::env(REPORTS)/eco_setup_${mode}_endpoints.txt
 }
 
-# Worst setup slack of each listed endpoint over the given modes' files
+# Worst setup slack through each listed pin over the given modes' files
 proc setup_slack_within {modes} {
     set slack [dict create]
     foreach mode $modes {
@@ -52,7 +52,7 @@ proc setup_slack_within {modes} {
         if {!$lines} {
             utl::error FLW 643 "$file lists no endpoint"
         }
-        puts "setup slack of $lines endpoints read for $mode"
+        puts "setup slack at $lines pins read for $mode"
     }
     return $slack
 }
@@ -374,16 +374,27 @@ switch $step {
         tag_changes $before setup_$mode
         report_eco_figures eco_setup_$mode
 
-        # Setup slack of every endpoint within 2 ns, for the hold steps,
-        # which load the fast corner alone and cannot see it
+        # Setup slack for the hold steps, which load the fast corner alone
+        # and cannot see it: for every endpoint within 2 ns, the worst slack
+        # through the pin where its hold delay cells would go. A pin that no
+        # path of this mode passes (the scan-out mux's functional input in
+        # capture) is left out.
         set file [open [setup_slack_file $mode] w]
         set endpoints 0
+        set unconstrained 0
         foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 2.0] {
-            puts $file [format "%s %.4f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+            set load [hold_load_pin [get_property $path endpoint]]
+            set slack [get_property $load slack_max]
+            if {![string is double -strict $slack] || $slack > 1e6} {
+                puts "no setup path through [get_full_name $load] in $mode: $slack"
+                incr unconstrained
+                continue
+            }
+            puts $file [format "%s %.4f" [get_full_name $load] $slack]
             incr endpoints
         }
         close $file
-        puts "endpoints within 2 ns of setup written: $endpoints"
+        puts "endpoints within 2 ns of setup written: $endpoints, $unconstrained without a path through their hold pin"
     }
     hold {
         read_extracted_parasitics

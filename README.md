@@ -45,9 +45,9 @@ What changed from 1.1:
   back for the ECO, which removes decaps where its cells need the sites.
 - The ECO's hold margin is 0.1 ns, as its routing step reroutes the clock tree (S6 missed capture hold at
   fast by 15 ps).
-- The ECO's hold steps, which load the fast corner alone, read each endpoint's setup slack at slow in
-  func and capture from the ECO's setup steps, and put no more delay cells on an endpoint than leave it
-  0.1 ns of setup (S7 missed capture output setup at `rpt_valid`, -0.542 ns, after the ECO's func hold
+- The ECO's hold steps, which load the fast corner alone, read the setup slack at slow in func and
+  capture through the pin where an endpoint's delay cells would go (written by the ECO's setup steps),
+  and put no more cells there than leave it 0.1 ns of setup (S7 missed capture output setup at `rpt_valid`, -0.542 ns, after the ECO's func hold
   step added a second delay cell there, 0.64 ns at slow, at +0.091 ns of hold).
 - Clock tree stage: leaf groups that the tree builder spread over two places are grouped again among
   their sibling leaves, and each clock gate sits beside the first buffer of its branch (S6 missed clock

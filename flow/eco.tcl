@@ -382,8 +382,13 @@ switch $step {
         set file [open [setup_slack_file $mode] w]
         set endpoints 0
         set unconstrained 0
+        # The endpoints are taken first: a pin's slack query invalidates the paths
+        set endpoints_near {}
         foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 2.0] {
-            set load [hold_load_pin [get_property $path endpoint]]
+            lappend endpoints_near [get_property $path endpoint]
+        }
+        foreach endpoint $endpoints_near {
+            set load [hold_load_pin $endpoint]
             set slack [get_property $load slack_max]
             if {![string is double -strict $slack] || $slack > 1e6} {
                 puts "no setup path through [get_full_name $load] in $mode: $slack"

@@ -685,10 +685,10 @@ row spot that holds a module, or is dropped if none lies within half a pitch. Mo
 farthest row point until every point is within 145 um, 5 um short of the 150 um rule to leave room for
 legalization. The centre channel, channels A, B and C and the west region are all covered this way.
 
-In release 1.2's layout (B8) no node was dropped and 3 modules were added: 84 modules, 1,344 cells and
-168 spare flops, about 1.7% of the placed cells. The largest distance from a row point to a module is
-144.8 um before legalization. The spare-cell view of ``make views`` lists every spare and revision cell
-with its position from the final database and gives that distance again.
+In release 1.2's layout (B15, the same as B8 and B12 here) no node was dropped and 3 modules were
+added: 84 modules, 1,344 cells and 168 spare flops, about 1.7% of the placed cells. The largest distance
+from a row point to a module is 144.8 um before legalization. The spare-cell view of ``make views`` lists
+every spare and revision cell with its position from the final database and gives that distance again.
 
 Combinational spares and their tie cells and nets are dont_touch, so no repair uses them. The spare
 flops are left free, because a dont_touch flop stops the tree builder. They are clocked from the tree
@@ -729,7 +729,7 @@ Within a region the slots nearest to clock leaf buffers, front-end cells and SRA
 first, each found by query. Before it legalizes, the ECO removes the decaps beside each new or resized cell,
 and its record gives the number removed.
 
-.. list-table:: Decoupling per region in release 1.2's layout (B8, decap stage on the globally routed database)
+.. list-table:: Decoupling per region in release 1.2's layout (B15, decap stage on the globally routed database; the stage's report is byte for byte B12's)
    :header-rows: 1
    :widths: 20 12 12 12 14 15 15
 
@@ -741,39 +741,39 @@ and its record gives the number removed.
      - Free sites, of them held back (um2)
      - Decap placed (pF)
    * - west
-     - 85.45
-     - 593.4
-     - 6,181
+     - 85.41
+     - 593.1
+     - 6,178
      - 420
-     - 674,648, 303,208
-     - 879
+     - 675,802, 303,624
+     - 881
    * - channel A
-     - 2.51
+     - 2.50
      - 17.4
      - 181
      - 21
-     - 47,626, 16,272
+     - 47,561, 16,268
      - 83
    * - centre channel
-     - 19.68
-     - 136.7
-     - 1,424
+     - 19.55
+     - 135.7
+     - 1,414
      - 114
-     - 157,601, 76,557
-     - 185
+     - 161,342, 77,740
+     - 191
    * - channel B
-     - 3.83
-     - 26.6
-     - 277
-     - 30
-     - 39,851, 15,352
+     - 3.84
+     - 26.7
+     - 278
+     - 31
+     - 39,708, 15,348
      - 62
    * - channel C
-     - 5.42
-     - 37.7
-     - 392
-     - 29
-     - 45,037, 19,639
+     - 5.36
+     - 37.2
+     - 388
+     - 28
+     - 45,364, 19,808
      - 62
    * - spine (placement blockage)
      - 0
@@ -783,12 +783,12 @@ and its record gives the number removed.
      - 0
      - 0
    * - total
-     - 116.90
-     - 811.7
-     - 8,456
+     - 116.66
+     - 810.1
+     - 8,439
      - 614
-     - 964,764, 431,027
-     - 1,271 in 41,925 cells
+     - 969,777, 432,787
+     - 1,279 in 42,171 cells
 
 The per-cycle bound is not met. Every free site outside the reserve is filled, and the capacitance placed
 with the intrinsic capacitance is 22% of what the bound asks for. The bound assumes that no charge

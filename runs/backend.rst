@@ -623,3 +623,55 @@ Leaf groups changed on five nets (45 registers moved between leaves; on buffer t
 would have been left empty and its groups stay as built), and 13 of 15 clock gates moved. Setup into the
 core_clk registers at global route fell from 1.012 to 0.391 ns, which is above the stage's bar of -0.3 ns.
 B11 was not routed further: the release run builds the same stages from an empty folder.
+
+B14: the ECO's setup guard for hold cells, on B12's routed database
+-------------------------------------------------------------------
+
+Release run S7 (layout B12) missed capture-mode output setup at slow by 0.542 ns at ``rpt_valid``. B12's
+logs give the cause: the hold stage before routing put one ``sg13g2_dlygate4sd3_1`` in front of the pad
+driver at +0.008 ns of output hold (its margin is 0.03 ns), the ECO's capture setup step then still read
++0.11 ns there, and the ECO's func hold step, which loads the fast corner alone, read the port's hold at
++0.091 ns, under its margin of 0.1 ns, and put a second cell there. A cell takes 0.64 to 0.65 ns at slow
+(S7's capture setup report).
+
+The change (commits 6aca68b and a7606c6, in flow/eco.tcl and flow/backend.tcl): each ECO setup step
+writes, for every endpoint within 2 ns of setup at slow, the worst setup slack through the pin where that
+endpoint's hold cells would go (the pad driver's input, the scan-out mux's functional input, or the
+endpoint pin itself). Each ECO hold step reads the func and capture files and adds no more cells at a pin
+than leave it 0.1 ns of setup, at 0.70 ns a cell, counting the cells that earlier ECO hold steps put
+there. A pin that a mode does not time (the scan-out muxes' functional inputs in capture, 8 pins) is left
+out of that mode's file. A first version keyed the slack by endpoint and held back a cell at
+``rpt_data[7]``, whose hold the ECO's func session read at -0.014 ns, although capture times that port
+only through the mux's scan input; the pin key keeps that cell.
+
+B14 is the ECO and finish stages of commit a7606c6 on a copy of B12's build folder (route.odb and all
+before it are B12's, which the release build reproduces: its global route and decap stage reports are
+byte for byte B12's), at 8 threads. Sign-off run S8 (runs/signoff.rst) judged its timing, electrical
+limits and clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - B12
+     - B14
+   * - ECO hold cells (func, shift, capture)
+     - 81, 120, 5
+     - 80, 120, 5 (one held back at ``rpt_valid``, setup 0.108 ns through the pad driver's input)
+   * - ECO cells legalized, decaps removed for them
+     - 310, 114 of 42,171
+     - 309, 114 of 42,171
+   * - capture output setup at slow, ``rpt_valid`` (sign-off)
+     - -0.542 ns (S7)
+     - +0.069 ns (S8)
+   * - func output hold at fast, ``rpt_valid`` (sign-off)
+     - +0.489 ns (S7)
+     - +0.247 ns (S8)
+   * - worst hold, every mode and corner (sign-off)
+     - +0.092 ns (S7)
+     - +0.090 ns (S8)
+
+The ECO's func hold session read ``rpt_valid``'s output hold at +0.091 ns, sign-off +0.247 ns; capture
+setup there read +0.108 ns in the ECO's setup session and +0.069 ns at sign-off, 39 ps less, which is
+within the 0.1 ns that the guard leaves.
+

@@ -198,3 +198,13 @@ Area is standard-cell area without fill.
      - 0
      - the same as B12
      - the same as B12
+   * - B14, the ECO's setup guard for hold cells on B12's routed database (backend.rst)
+     - a7606c6 on a copy of B12's build
+     - ECO and finish
+     - sign-off S8: met in every mode and corner; capture output setup +0.069 ns at rpt_valid
+     - 0
+     - +0.090 (S8)
+     - 0
+     - 0 router markers, 0 antenna nets (finish stage); S8 ran no drc
+     - 1,351,296 final
+

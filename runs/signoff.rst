@@ -515,3 +515,24 @@ its figures are in build/flow/reports/clock_tree_*.txt of that build and were no
 
 B12 and B13 give identical final.def (sha256 a3ec2f06a884f23046424b1034df10489897f5c5db7a2710abb319d216f5b5b6).
 B12's global route equals B11's (the same stage report, setup into core_clk registers 0.391 ns).
+
+S8: timing, electrical limits and clocks of B14
+-----------------------------------------------
+
+``signoff run signoff/scorodite_rsu.toml --only timing,electrical,clocks -j 6`` on B14 (runs/backend.rst),
+from a checkout of commit a7606c6 whose signoff/pending still held the capture output setup row. The
+verdict::
+
+    SIGNOFF FAIL scorodite_rsu (not signed off): 7 passed; failed: slack; not run: lock, design, bench,
+    coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid,
+    routing, antenna, power, ir, drc, lvs, rebuilt, levels, goals, faults, record
+
+- slack: 78 of 79 items pass. The one failure is the pending row itself: "nothing fails under the
+  pending row scorodite_rsu:slack:output_setup/capture/slow_1p08V_125C: remove the row". Capture output
+  setup at slow is +0.069 ns at ``rpt_valid``. Worst hold +0.090 ns (fast, a scan input in
+  ``u_correlator``), worst setup 0 at the borrowing lockup latches.
+- parasitics, electrical (37 of 37), corners, clocks (38 of 38), constrained, exceptions and sdc pass.
+
+The row was removed in commit 273ae48, the release commit of the second release run. S8 is a subset
+run and records no figures in runs/signoff.csv.
+

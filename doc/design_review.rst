@@ -20,8 +20,8 @@ planned cell count, and the core, die, pad pitch and regions were derived again 
 
 The last column names the runs that cover each finding. Bench runs are given by their ``+test=`` value,
 and ``model.verify`` is the reference model's own receiver run (``python3 -m model.verify``). For E1 to
-E6 it names the check and what the release 1.2 candidate layout B8 and its sign-off run S6 showed. Release
-1.2 itself has not yet been built from its release commit.
+E6 it names the check and what release 1.2's layout B15 and its release run S9 showed (runs/signoff.rst),
+with B16, a second build of the release commit.
 
 .. list-table::
    :header-rows: 1
@@ -201,8 +201,8 @@ E6 it names the check and what the release 1.2 candidate layout B8 and its sign-
        the SRAM pin edges. The ECO removes the decaps under the spots that its new or resized cells need
        before it legalizes.
      - the release build from an empty build folder through the ECO stage, and the ECO stage's record of
-       the decaps it removed. B8: 181 ECO cells legalized at the first try after 80 of 41,925 decaps beside
-       them were removed
+       the decaps it removed. B15: 309 ECO cells legalized at the first try after 114 of 42,171 decaps
+       beside them were removed (B8: 181 cells, 80 decaps)
    * - E2
      - serious
      - Decap regions ranked from the sign-off command's per-instance power report. That report does not
@@ -211,8 +211,9 @@ E6 it names the check and what the release 1.2 candidate layout B8 and its sign-
        must match.
      - Regions are ranked by query on the flow's own database at that stage (clock leaf buffers, front-end
        modules, SRAM tiles).
-     - two builds of one commit from empty build folders, compared by ``final.def``. B8 and B9 (commit
-       1082f98, 8 threads) give identical files
+     - two builds of one commit from empty build folders, compared by ``final.def``. B15 and B16 (release
+       commit 273ae48, 8 threads) give identical files, as did B8 and B9 (1082f98) and B12 and B13
+       (157a9b3)
    * - E3
      - serious
      - Spare ``sg13g2_dfrbp_1`` flops are not scan flops, so the floorplan and scan check fails in CI, and a
@@ -221,9 +222,9 @@ E6 it names the check and what the release 1.2 candidate layout B8 and its sign-
        stitched into the chains by placement like every other flop (about 27 a chain, so the balance
        holds).
      - ``make check-floorplan`` (floorplan and scan check), and the scan shift on the final netlist with
-       the spares in the chains (``make scan-shift-final``). CI at 2ea1668 and B8: 10,200 scan flops, 168 of
-       them spares, in 8 chains of 1,275; the scan flush and the scan table's replay on B10's final
-       netlist pass
+       the spares in the chains (``make scan-shift-final``). B15: 10,200 scan flops, 168 of them spares, in
+       8 chains of 1,275; the floorplan and scan check, the scan flush and the scan table's replay on the
+       final netlist pass in S9's own checks
    * - E4
      - moderate
      - ``repair_tie_fanout`` in the floorplan stage replaces the revision tie cells with new ones at their
@@ -231,16 +232,16 @@ E6 it names the check and what the release 1.2 candidate layout B8 and its sign-
      - The revision pairs are dont_touch from synthesis on, placed side by side and fixed beside
        ``tap_ctrl``, listed in the spare-cell view and held by the floorplan check.
      - the floorplan check of the four revision pairs (present, adjacent, fixed) with its bad case; the
-       IDCODE read in the testbench and the BIST cycle table's replay on the final netlist. CI at 2ea1668:
-       the pairs pass and the bad case, a tie-low moved ten cell widths away, fails; S6: bench and gatesim
-       pass
+       IDCODE read in the testbench and the BIST cycle table's replay on the final netlist. S9's own checks
+       on B15: the pairs pass and the bad case, a tie-low moved ten cell widths away, fails; S9: bench and
+       gatesim pass
    * - E5
      - moderate
      - The spare grid left out the centre channel (lane locator, BIST sequencers), whose rows lay up to
        about 420 um from any module, about three times the plan's 150 um.
      - The grid covers every standard-cell region, the centre channel included, and the spare-cell view
        reports the largest distance from a row to a module.
-     - the largest row-to-module distance in the spare-cell view. B8: 147.0 um on the final database
+     - the largest row-to-module distance in the spare-cell view. B15: 147.0 um on the final database
    * - E6
      - moderate
      - Decap sized from the whole 132 mW (0.92 nC a cycle) needs 7.6 nF for 10% droop, more than twice the
@@ -250,7 +251,8 @@ E6 it names the check and what the release 1.2 candidate layout B8 and its sign-
        budget, and shown to fit the free sites.
      - the plan's derivation, and the decap capacitance per region from the final database. B8: 1,269 pF
        in the free sites outside the ECO's reserve, which with the logic's own 0.61 nF is 22% of what the
-       per-cycle bound asks for. The bound stays open, as the plan states
+       per-cycle bound asks for; B15: 1,276 pF in 42,057 cells after the ECO, with the logic's 0.61 nF
+       again 22%. The bound stays open, as the plan states
 
 The checks that had to wait for the final layout passed in the release runs S4 and S5: the scan shift
 through every chain on the final netlist, insertion delay and skew of the clock trees (core_clk 2.874 ns

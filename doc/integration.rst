@@ -47,7 +47,8 @@ Operating power
 
 The grid is sized for the parallel BIST run, which sign-off measures at 132.4 mW over its window. In
 operation the chip draws less. The figures below are our own estimate, not a sign-off figure, made by
-``make operating-power`` on layout B8. The activity comes from the testbench's sustained workload run
+``make operating-power`` on release 1.2's layout B15 (the estimate read B14's final database, whose
+final.def is byte for byte B15's; runs/runs.rst). The activity comes from the testbench's sustained workload run
 (``+test=workload``) on the RTL, which Verilator traces into a SAIF file over 2.75 ms of simulated time,
 reset and configuration included. Every register of the final netlist whose name matches an RTL register
 bit takes that bit's toggle rate and duty (9,974 of 10,213, 97.7%, the spare flops and the re-encoded
@@ -55,7 +56,7 @@ state registers being left out), and so do the outputs of the pads, clock cells 
 instantiates, and the input ports. OpenSTA propagates activity to every other net and reads the typical
 SPEF of the final layout. Glitches are not counted.
 
-.. list-table:: Functional mode, typical corner (1.20 V, 25 C), layout B8
+.. list-table:: Functional mode, typical corner (1.20 V, 25 C), layout B15
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -68,12 +69,12 @@ SPEF of the final layout. Glitches are not counted.
      - 41.45
      - 0.61
      - 16.9
-     - 42.07
+     - 42.08
    * - combinational
-     - 5.52
-     - 9.82
-     - 12.4
-     - 15.35
+     - 5.53
+     - 9.83
+     - 12.3
+     - 15.37
    * - clock tree
      - 29.34
      - 14.05
@@ -91,14 +92,14 @@ SPEF of the final layout. Glitches are not counted.
      - 2.38
    * - total
      - 79.52
-     - 26.27
-     - 57.5
-     - 105.85
+     - 26.29
+     - 57.4
+     - 105.87
 
-Leakage is 102.2 uW at the slow corner (1.08 V, 125 C), 57.5 uW at typical and 72.9 uW at the fast corner
+Leakage is 101.9 uW at the slow corner (1.08 V, 125 C), 57.4 uW at typical and 72.7 uW at the fast corner
 (1.32 V, -40 C), decap cells included. The I/O supply's own current is not in these figures.
 
-On-die decoupling holds about 1.9 nF (1.27 nF of decap cells and about 0.6 nF in the logic that does not
+On-die decoupling holds about 1.9 nF (1.28 nF of decap cells and about 0.6 nF in the logic that does not
 switch), which covers about a fifth of the charge that one ``core_clk`` cycle draws within the 8% droop
 budget of the plan. The rest must come through the supply pads within the cycle, so the board should
 connect every VDD and VSS pad with the lowest inductance that the package allows and place its own

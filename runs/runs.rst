@@ -207,4 +207,22 @@ Area is standard-cell area without fill.
      - 0
      - 0 router markers, 0 antenna nets (finish stage); S8 ran no drc
      - 1,351,296 final
+   * - B15, release run of release 1.2 (signoff.rst S9)
+     - 273ae48, from an empty build folder
+     - GDS, views and sign-off
+     - sign-off S9: met in every mode and corner; capture output setup +0.069 ns at rpt_valid
+     - 0
+     - +0.090 (S9)
+     - 0
+     - S9 drc, lvs and antenna pass
+     - 1,351,296 final
+   * - B16, the release commit again
+     - 273ae48, from an empty build folder
+     - finish stage
+     - final.def identical to B15's (and to B14's)
+     - 0
+     - the same as B15
+     - 0
+     - the same as B15
+     - the same as B15
 

@@ -536,3 +536,35 @@ verdict::
 The row was removed in commit 273ae48, the release commit of the second release run. S8 is a subset
 run and records no figures in runs/signoff.csv.
 
+S9: the release run of release 1.2 (layouts B15 and B16)
+--------------------------------------------------------
+
+``make NUM_CORES=8 SIGNOFF_CORES=8 signoff`` from a fresh clone of the release commit 273ae48 with an empty
+build folder (B15), started at 16:30 on a shared host, with B16, a second build of the
+same commit from an empty folder to the finish stage, running beside it until 19:00. The layout took 2 h 28 min
+to the finish stage (detailed routing and the ECO's routing ran beside B16's), the GDS, views and flow
+timing until about 19:18. The verdict::
+
+    SIGNOFF OPEN scorodite_rsu (not signed off): 28 passed; open: routing; not applicable: frozen,
+    rebuilt, levels, faults, record
+
+- slack: 78 of 78 items pass. Worst setup 0 ns at the borrowing lockup latches; worst hold +0.090 ns
+  (fast), +0.142 (typical), +0.227 (slow). Capture output setup at slow is +0.069 ns at ``rpt_valid``,
+  the miss of S7, and that port's func output hold at fast +0.247 ns.
+- routing: top_layer on its 'tool:' row, tried again: 42 nets above Metal5, each a signal port's pin on
+  its bond pad, as in S4 to S7.
+- clocks 38 of 38, electrical 37 of 37, ir (VDD 0.80%, VSS 0.96% at the BIST window's power), lvs,
+  gatesim, mutants (survivors 1 and 30 as before, 28 of 30 and 20 of 20), drc (0 markers outside the
+  kit's black boxes), power (134.3 mW on the BIST window) and every other check pass. The sign-off
+  command took 4,050 s. runs/signoff.csv
+  gained the run's figures from ``--record``.
+
+The own checks ran after the sign-off command; seven had passed when this record was first written
+(check-floorplan, its bad case, the chain bad case, check-final-layout, scan-shift-final and its two
+bad cases).
+
+B15 and B16 give identical final.def (sha256 d8d822ca600ca1e5e69a83b95a7fd6f538a184362a30859fe16987714f66202b),
+and so does B14, the ECO of the same flow on B12's routed database (runs/backend.rst). B15's global
+route and decap stage reports are byte for byte B12's, and its ECO removed 114 of 42,171 decaps for 309
+ECO cells, as in B14.
+

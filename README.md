@@ -10,31 +10,26 @@ IEEE 1149.1 TAP.
 
 ![Routed layout](runs/routed_layout.png)
 
-The picture is the layout of release 1.1 (B7 in runs/runs.rst, commit f5cef3e): pads, the eight
+The picture is the layout of release 1.2 (B15 in runs/runs.rst, commit 273ae48): pads, the eight
 element buffers in two columns on the east side, the two track tables in the south-east, and the logic
-in the west.
+in the west. runs/routed_review_b15.png shows the same layout without fill and decaps, with the clock
+tree. Both were drawn from B14's final database, whose final.def is byte for byte B15's.
 
-**Status: release 1.1 is commit f5cef3e (tag v1.1) and stays the latest release. It is not signed off:
-its verdict is SIGNOFF OPEN on one item that the sign-off command cannot judge for this die.** Its
-release run S5 (runs/signoff.rst), `make signoff` from an empty build folder, passed every item of
-timing, electrical limits, clocks, parasitics, DRC, LVS, antenna, power, IR drop, the benches,
-equivalence, coverage and mutants, and all 18 own checks. The one open item is routing's top layer: the
-command counts the 42 signal ports, whose pins are bond pads on TopMetal2, as nets above Metal5, while
-no signal wire lies above Metal5. It stays a 'tool:' row in signoff/pending, with
-`make check-final-layout` standing in (see below). Release 1.0 (commit b79957a, run S4) missed one SRAM
-data pin's slew limit by 5 ps; release 1.1 fixes that in the ECO's design step.
-
-**Release 1.2 is not released: its release run S7 (commit 157a9b3, `make signoff` from an empty
-build folder, layout B12) gave SIGNOFF FAIL on one slack item,** capture-mode output setup at slow,
--0.542 ns at `rpt_valid`, where the ECO's hold steps put two delay cells (1.29 ns) between
-`report_tx`'s `valid_q` and its pad driver. Every other sign-off check passed (clock slew among them, the
-miss of S6), routing's top_layer stays on its 'tool:' row, and all 18 own checks passed (the core_clk
-skew miss of B10 among them). A second build of the same commit (B13) gave an identical final.def. The
-capture output miss is in signoff/pending; release 1.1 (commit f5cef3e, tag v1.1) stays the latest
-release. Release 1.2 adds spare modules, decoupling cells and revision cells to the base layers
-(doc/plan.rst, "Spare, decoupling and revision cells"), so that a later fix can be made in metal alone and
-the tester can tell the revisions apart by IDCODE. The figures in this README are from S5 (release 1.1)
-and S6 (the 1.2 candidate) unless a row names S7.
+**Status: release 1.2 is commit 273ae48 (tag v1.2). It is not signed off: its verdict is SIGNOFF OPEN
+on one item that the sign-off command cannot judge for this die.** Its release run S9 (runs/signoff.rst),
+`make NUM_CORES=8 SIGNOFF_CORES=8 signoff` from a fresh clone with an empty build folder (layout B15),
+passed every item of timing in all four modes at all three corners, electrical limits, clocks,
+parasitics, DRC, LVS, antenna, power, IR drop, the benches, equivalence, coverage and mutants, and the own checks ran after it
+(all 18 passed in S7's build; S9's own checks were still running when this commit was made). The one open item is routing's top layer: the command counts the 42 signal ports, whose
+pins are bond pads on TopMetal2, as nets above Metal5, while no signal wire lies above Metal5. It stays a
+'tool:' row in signoff/pending, with `make check-final-layout` standing in (see below). A second build of
+the release commit from an empty folder (B16) gave an identical final.def. Release 1.2 adds spare
+modules, decoupling cells and revision cells to the base layers (doc/plan.rst, "Spare, decoupling and
+revision cells"), so that a later fix can be made in metal alone and the tester can tell the revisions
+apart by IDCODE. Release 1.1 (commit f5cef3e, tag v1.1, run S5) had the same verdict; release 1.0
+(commit b79957a, run S4) missed one SRAM data pin's slew limit by 5 ps. Release 1.2's first release run,
+S7 (commit 157a9b3, layout B12), failed capture-mode output setup at `rpt_valid` by 0.542 ns; the fix is
+below. The figures in this README are from S9 and its build unless a row names another run.
 
 What changed from 1.1:
 - Revision cells: four tie-high/tie-low pairs behind `rsu_revision` give IDCODE's version field (still
@@ -47,8 +42,9 @@ What changed from 1.1:
   fast by 15 ps).
 - The ECO's hold steps, which load the fast corner alone, read the setup slack at slow in func and
   capture through the pin where an endpoint's delay cells would go (written by the ECO's setup steps),
-  and put no more cells there than leave it 0.1 ns of setup (S7 missed capture output setup at `rpt_valid`, -0.542 ns, after the ECO's func hold
-  step added a second delay cell there, 0.64 ns at slow, at +0.091 ns of hold).
+  and put no more cells there than leave it 0.1 ns of setup (S7 missed capture output setup at
+  `rpt_valid`, -0.542 ns, after the ECO's func hold step added a second delay cell there, 0.64 ns at
+  slow, at +0.091 ns of hold; S9: +0.069 ns, and that output's hold at fast +0.247 ns).
 - Clock tree stage: leaf groups that the tree builder spread over two places are grouped again among
   their sibling leaves, and each clock gate sits beside the first buffer of its branch (S6 missed clock
   slew at typical, 256 ps against 150, and the own clock-tree check core_clk skew, 0.712 ns against 0.6,
@@ -59,7 +55,8 @@ What changed from 1.1:
   sign-off's drc and antenna checks judge.
 - `make operating-power` (functional power from the workload run) and `make review-picture`.
 
-The candidate run S6 (commit 1082f98, layout B8) and what became of its misses:
+The candidate run S6 (commit 1082f98, layout B8), the first release run S7, and what became of their
+misses:
 
 | miss in S6 (B8, commit 1082f98) | cause | in release 1.2 |
 | --- | --- | --- |
@@ -67,50 +64,53 @@ The candidate run S6 (commit 1082f98, layout B8) and what became of its misses:
 | hold in capture at fast: -0.015 ns, adc_data[0] to adc_capture's rise_data_q[0] | the ECO's routing step routes every tree net afresh, which made one adc_clk leaf 63 ps slower after the ECO had left the endpoint at +0.050 ns | ECO hold margin 0.1 ns (commit 1151c7d); B10 met hold at every corner, worst +0.070 ns fast |
 | clock slew at typical: 256 ps against 150 at four of track table B's fail counters | a leaf of the table's BIST tree drove one register beside the table and four fail counters 210 um away | leaf groups regrouped at the tree stage (run B11); S7: clocks pass, 38 of 38 |
 | (own clock-tree check on B10) core_clk skew 0.712 ns at slow against 0.6 | track table A's clock gate drove 220 um of wire to its branch, 0.9 ns at slow once routed, which the placement estimate that balances the gated branches did not see | clock gates beside their branches (run B11); S7's build: the clock-tree check passes |
+| (S7, B12) output setup in capture at slow: -0.542 ns at `rpt_valid` | a second delay cell from the ECO's func hold step, which loads the fast corner alone and read the port's hold at +0.091 ns under its 0.1 ns margin (runs/signoff.rst, S7) | the ECO's hold steps read setup slack at slow through the cells' pin (run B14); S9: +0.069 ns |
 
 Every other check of S6 passed, the new cells included (equivalence with the spare flops in the chains,
 the benches on the final netlist, LVS and DRC with the decaps, IR drop and parasitics), except the record
 check, whose figures from release 1.1 (cell area, wire length) the new cells moved beyond its tolerance;
-only a release run with `--record` renews them.
+the release runs S7 and S9 renewed them with `--record` (runs/signoff.csv).
 
 ## Targets and results
 
-Figures are from S5 on layout B7 (commit f5cef3e) unless named otherwise.
+Figures are from the release run S9 on layout B15 (commit 273ae48) and its build unless named otherwise.
+The flow and the sign-off command are deterministic at a fixed thread count, and B14 and B16 gave the
+same final.def as B15.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock | 120 MHz (8.333 ns) at slow 1.08 V 125 C | sign-off setup met in every mode at every corner; worst 0 ns at the scan lockup latches, which borrow | S5, f5cef3e |
-| hold in every mode | met at every corner | sign-off +0.051 ns fast, +0.124 typical, +0.250 slow; output hold met; the flow's figures within 1 ps of sign-off's in every mode and corner | S5, f5cef3e |
-| uncertainty | 0.25 ns setup, 50 ps hold | in every mode's SDC; sign-off sdc check passes | S5 |
-| ADC input delay | 4.0 ns per edge, of 10 ns | in the SDC; sign-off sdc and constrained pass | S5 |
-| report output and ready | 14 ns of 33.3 ns | in the SDC; sign-off sdc and constrained pass | S5 |
-| ring and TAP ports | 20 ns of 50 ns | in the SDC; sign-off sdc passes | S5 |
-| insertion delay and skew of core_clk | at most 3.5 ns, skew at most 0.6 ns | own clock-tree script: insertion 2.874 ns, skew 0.576 ns at slow (0.456 typical, 0.384 fast), every clock net annotated | S5's build, f5cef3e |
-| clock slew and port skew | sign-off's limits (150 ps; 0.6 and 0.5 ns) | clock slew 109.8 ps at typical; port skew 0.403 ns (adc_clk, slow) | S5 |
-| hold buffers | under 8% of cell area in every mode | `make hold-buffers`: func and bist 0.99%, shift 0.17%, capture 0.06% | S5's build, f5cef3e |
-| starting utilization | 54% in a square core, 16 pads a side | 53.25% of a 1,844.64 um square core; pads 16 a side in the plan's order (`make check-floorplan`) | S5's build |
-| static IR drop | 2% per rail at 1.25 x parallel-BIST power (1.6% at that power) | VSS 0.818%, VDD 0.805% at 132.4 mW (sign-off ir) | S5 |
-| latency, ADC pin to mixer output | at most 24 core cycles, identical in all eight elements | worst 21 cycles, identical in all eight; 20 for the first set after a core soft reset with the FIFO full | `make latency`, S5's build |
-| throughput | one set every 12 core cycles, none dropped | 12.001 cycles a set, 0 dropped | S5 goals |
-| scan | eight chains balanced within 1%, lockups at tree crossings | 8 x 1,254 flops (0.00%), 7 lockup latches and 7 scan-in latches; flush and the scan cycle table's replay pass on the final netlist | S5's build |
-| memory BIST | passes on clean models, logs an injected stuck-at bit | gate-level bench on the final netlist passes (S5 gatesim); the BIST cycle table's replay on the final netlist passes on clean models and logs a stuck bit in each of the ten macros with its address and bit | S5 |
-| slew, capacitance, fanout | Liberty's limits | none over at any corner in any mode (release 1.0 missed one SRAM data pin, 0.6004 ns against 0.5952, in S4) | S5, f5cef3e |
-| DRC, LVS, antenna | clean | sign-off drc (kit deck and density), lvs and antenna pass | S5 |
-| coverage | 90% of lines and branches | lines 99.51%, branches 98.35% | S5 |
-| mutants | sign-off's bars (85% and 70%) | 28 of 30, 20 of 20 | S5 |
-| cells | about 32,000 (estimate); ceiling 64,000 | 68,411 synthesized, 63,472 without buffers and ties; 79,292 in the final layout | S5 |
+| core clock | 120 MHz (8.333 ns) at slow 1.08 V 125 C | sign-off setup met in every mode at every corner; worst 0 ns at the scan lockup latches, which borrow (register margins in the table below) | S9, 273ae48 |
+| hold in every mode | met at every corner | sign-off +0.090 ns fast, +0.142 typical, +0.227 slow; output hold met (`rpt_valid` +0.247 ns at fast) | S9, 273ae48 |
+| uncertainty | 0.25 ns setup, 50 ps hold | in every mode's SDC; sign-off sdc check passes | S9 |
+| ADC input delay | 4.0 ns per edge, of 10 ns | in the SDC; sign-off sdc and constrained pass | S9 |
+| report output and ready | 14 ns of 33.3 ns | in the SDC; sign-off sdc and constrained pass | S9 |
+| ring and TAP ports | 20 ns of 50 ns | in the SDC; sign-off sdc passes | S9 |
+| insertion delay and skew of core_clk | at most 3.5 ns, skew at most 0.6 ns | own clock-tree script: (S9's own checks still running when this commit was made) | S9's build, 273ae48 |
+| clock slew and port skew | sign-off's limits (150 ps; 0.6 and 0.5 ns) | worst clock slew 45.9 ps; port skew 0.402 ns (sign-off clocks, 38 of 38) | S9 |
+| hold buffers | under 8% of cell area in every mode | `make hold-buffers`: (S9's own checks still running when this commit was made) | S9's build, 273ae48 |
+| starting utilization | 54% in a square core, 16 pads a side | 53.31% of a 1,844.64 um square core (revision cells included); pads 16 a side in the plan's order (`make check-floorplan`) | S9's build |
+| static IR drop | 2% per rail at 1.25 x parallel-BIST power (1.6% at that power) | VSS 0.962%, VDD 0.80% at 134.3 mW (sign-off ir) | S9 |
+| latency, ADC pin to mixer output | at most 24 core cycles, identical in all eight elements | (S9's own checks still running when this commit was made) | `make latency`, S9's build |
+| throughput | one set every 12 core cycles, none dropped | 12.001 cycles a set, 0 dropped | S9 goals |
+| scan | eight chains balanced within 1%, lockups at tree crossings | 8 x 1,275 flops (0.00%), 168 of them spare flops, 6 lockup latches and 7 scan-in latches (`make check-floorplan`); flush and replay on the final netlist pass (`make scan-shift-final`) | S9's build |
+| memory BIST | passes on clean models, logs an injected stuck-at bit | gate-level bench on the final netlist passes (S9 gatesim); (S9's own checks still running when this commit was made) | S9 |
+| slew, capacitance, fanout | Liberty's limits | none over at any corner in any mode (release 1.0 missed one SRAM data pin, 0.6004 ns against 0.5952, in S4) | S9, 273ae48 |
+| DRC, LVS, antenna | clean | sign-off drc (kit deck and density), lvs and antenna pass | S9 |
+| coverage | 90% of lines and branches | lines 99.51%, branches 98.35% | S9 |
+| mutants | sign-off's bars (85% and 70%) | 28 of 30, 20 of 20 | S9 |
+| cells | about 32,000 (estimate); ceiling 64,000 | 68,428 synthesized, 63,458 without buffers and ties; 80,757 placed cells in the final layout (sign-off's count) | S9 |
 
 The setup row above gives 0 ns, which is the time that the scan lockup latches borrow. The margin of
 the registers themselves shows in sign-off's own timing reports. The figures below are worst setup slack
-at the slow corner (1.08 V, 125 C) by kind of endpoint, read from the sign-off run S6 on layout B8 (the
-release 1.2 candidate, commit 1082f98); S5's reports did not survive the replacement of the build host.
+at the slow corner (1.08 V, 125 C) by kind of endpoint, read from the per-endpoint slack tables of the
+release run S9 (its timing folder, one table a mode and corner).
 
 | mode | flip-flops (ns) | worst flip-flop endpoint | SRAM macro pins (ns) | output ports (ns) | lockup latches (ns) |
 | --- | --- | --- | --- | --- | --- |
-| func | 0.899 | buffer tile 4 `rdata_q[0]` (SRAM read path) | 2.578 (buffer 5 `A_DIN[20]`) | 16.071 | 0 (borrowing) |
-| bist | 0.899 | buffer tile 4 `rdata_q[0]` | 2.578 | 16.071 | 0 (borrowing) |
-| capture | 0.126 | `adc_capture` `fall_data_q[14]` | 2.578 | 0.114 (`rpt_last`) | 0 (borrowing) |
-| shift (25 MHz) | 1.959 | `adc_capture` `fall_data_q[14]` | 34.245 | 15.781 | 0 (borrowing) |
+| func | 0.876 | buffer tile 4 `rdata_q[0]` (SRAM read path) | 1.908 (buffer tile 3 `A_DIN[8]`) | 16.336 (`rpt_data[0]`) | 0 (borrowing) |
+| bist | 0.876 | buffer tile 4 `rdata_q[0]` | 1.908 | 16.336 | 0 (borrowing) |
+| capture | 0.118 | `tap_ctrl` `tdo_q` | 1.908 | 0.069 (`rpt_valid`) | 0 (borrowing) |
+| shift (25 MHz) | 1.964 | `adc_capture` `fall_data_q[14]` | 33.575 | 15.736 (`rpt_valid`) | 0 (borrowing) |
 
 ## RTL freeze
 
@@ -125,17 +125,19 @@ Closed, with the run that shows it:
 - Reference model and test cases (`make cases-check`).
 - RTL of every unit at full size; `FRONTEND_DATAPATHS = 4` from the first synthesis (runs/first_synthesis.rst).
 - Bench: twelve runs pass on the RTL and, from four starting states each, on the synthesized and the final
-  netlist; coverage 99.51% of lines and 98.35% of branches; mutants 28 of 30 and 20 of 20 (S5).
-- Layout from synthesis to a filled GDS with seal ring by the Makefile from an empty build folder (B7),
-  timing in every mode and corner, slew, capacitance and fanout, clock slew, port skew, parasitics, DRC,
-  LVS, antenna and IR drop (S5).
+  netlist; coverage 99.51% of lines and 98.35% of branches; mutants 28 of 30 and 20 of 20 (S5, S9).
+- Layout from synthesis to a filled GDS with seal ring by the Makefile from an empty build folder (B7,
+  B15), timing in every mode and corner, slew, capacitance and fanout, clock slew, port skew, parasitics,
+  DRC, LVS, antenna and IR drop (S5, S9).
 - Closure: the flow times every stage at sign-off's corners, and its routed figures agree with sign-off's
   within 1 ps (runs/signoff.rst, S4 and S5). core_clk skew is met at 0.576 ns (S5; 0.574 in S4), after
   0.690 (B3), 0.705 (B4) and 0.623 ns (B5), once the registers that the tree builder had left on branch
-  nets got leaf buffers. Its margin is 24 ps.
+  nets got leaf buffers. In release 1.2 the tree stage regroups split leaves and moves clock gates
+  beside their branches (run B11); S9's clock-tree check was still running
+  when this commit was made.
 - Own checks, each with a bad input shown failing: floorplan and scan rules, scan flush and the scan
   cycle table's replay, BIST on the netlist and the BIST table's replay, four-state reset, latency, clock
-  insertion and skew, hold-buffer area, the views' read-back. All 18 passed in S5.
+  insertion and skew, hold-buffer area, the views' read-back. All 18 passed in S5 and in S7's build.
 - Production test procedures (doc/production_test.rst) with the chain order written from the final
   database, and the scan and BIST cycle tables written by tests/procedures/write_procedures.py and
   replayed by the final-netlist simulations. The capture cycle's unload is not strobed, since no ATPG run
@@ -146,29 +148,25 @@ Closed, with the run that shows it:
 - Release 1.0: commit b79957a, release run S4 (SIGNOFF FAIL on one SRAM pin's slew).
 - Release 1.1: commit f5cef3e, release run S5 (SIGNOFF OPEN on the 'tool:' row alone).
 
-Release 1.2 work, at the head of main:
+- Release 1.2: commit 273ae48 (tag v1.2), release run S9 (SIGNOFF OPEN on the 'tool:' row alone), layout
+  B15; a second build, B16, gives the same final.def.
 - Spare modules (84 on a 205 um grid, 1,344 cells, every row point within 147.0 um of one), decoupling
-  cells (41,845 with 1,269 pF after the ECO) and four revision pairs are in the layout as doc/plan.rst
-  states (B8, B10), the spare-cell view lists them, and the floorplan check holds the revision pairs (its
-  bad case fails). Two builds of one commit from empty folders give identical final.def (B8, B9).
-- `make operating-power` estimates the functional power from the workload run: 105.8 mW at typical on B8,
-  leakage 57.5 uW typical and 102.2 uW slow (doc/integration.rst). `make review-picture` draws the routed
-  layout without fill and decaps, with the clock tree (runs/routed_review_b8.png).
+  cells (42,057 with 1,276 pF after the ECO) and four revision pairs are in the layout as doc/plan.rst
+  states (B15), the spare-cell view lists them, and the floorplan check holds the revision pairs (its
+  bad case fails).
+- `make operating-power` estimates the functional power from the workload run: 105.9 mW at typical on
+  the release layout, leakage 57.4 uW typical and 101.9 uW slow (doc/integration.rst). `make
+  review-picture` draws the routed layout without fill and decaps, with the clock tree
+  (runs/routed_review_b15.png).
 - The strict antenna check was removed: it re-judged with a modified copy of the kit's deck what
   sign-off's drc and antenna checks judge.
 
 Open (each sign-off miss a row in signoff/pending):
-- Release 1.2's release run S7 (B12, commit 157a9b3) fails one slack item: capture-mode output setup at
-  slow, -0.542 ns at `rpt_valid`, from two ECO hold delay cells on that output (runs/signoff.rst, S7).
-  The ECO's func hold step read that port's hold at +0.09 ns at fast, under its 0.1 ns margin, and
-  added them without a view of capture mode's output setup; the fix, a new release run and the tag v1.2
-  are open. The README's target rows are
-  not yet brought to S7.
 - The decap that fits outside the ECO's reserve, with the logic's own capacitance, is 22% of what the
   plan's per-cycle droop bound asks for (doc/plan.rst); the bound is not met.
 - Routing top_layer is the one item that the sign-off command cannot judge for this die: it counts a
   port's pins, and each of the 42 signal ports is a bond pad on TopMetal2, while no signal wire lies above
-  Metal5. Tried again with signoff 1.6d in S4 and S5, with the same result. It stays a 'tool:' row in
+  Metal5. Tried again with signoff 1.6d in S4 to S7 and in S9, with the same result. It stays a 'tool:' row in
   signoff/pending, and `make check-final-layout` (own, signal wires on the routed layout; seen failing on
   a bad case with a TopMetal1 wire) stands in.
 - Mutants: 1 and 30 change no output, which doc/design_review.rst argues; the command's proofs of 15 and
@@ -185,7 +183,7 @@ Open (each sign-off miss a row in signoff/pending):
   here as a weakness.
 - Sign-off simulates the SRAMs with the bench's own behavioural models (tb/sram_models.sv, named under
   [[macro]]), which can hold one bit stuck; `make bist-netlist` uses the kit's models.
-- The cell count is about twice the plan's estimate (68,411).
+- The cell count is about twice the plan's estimate (68,428 synthesized in S9).
 - TAP deviations from IEEE 1149.1 (rising-edge updates, TDO launched on the rising edge, no
   boundary-scan register) are listed in doc/interface.rst.
 
@@ -201,14 +199,17 @@ timing in every mode, the floorplan and scan check and its bad case), `signoff r
 database, the reference model's case check, the latency check and the four-state reset check, with the
 bad inputs of the own checks shown failing.
 
-From a fresh clone at commit ca94428 it took 14 minutes, with a sign-off run and its DRC beside it; at
+From a fresh clone at commit a88a672 (CI=true, empty HOME) it passed in 10 minutes 27 seconds, with the
+release run S9 beside it; at commit ca94428 it took 14 minutes, with a sign-off run and its DRC beside it; at
 commit 2ea1668 it took 11 minutes 39 seconds, with two layout runs of 8 threads beside it; from commit 9b23139 it took 9 minutes 8 seconds, with a long KLayout job
 running beside it (7 minutes 56 seconds at f9c8de0, 9 minutes 28 seconds at 8917c98). The bench compiles
 in seconds since its ring, TAP and verdict tasks each moved into a process of their own (Verilator had
 copied them into every caller, 167,215 lines in one coroutine).
 
 `make signoff` builds the layout and the hand-off views, runs the whole sign-off with `--record` and then
-every own check. In S5, from an empty build folder at 8 threads, the whole target took 176 minutes: 86 for
+every own check. In S9, from an empty build folder at 8 threads on a shared host with a second layout
+build beside it for two and a half hours, the whole target took, without the own checks still running at this commit, 234 minutes: 166 minutes for the layout,
+views and flow timing, 68 for the sign-off command and the own checks after them. In S5 it took 176 minutes: 86 for
 the layout and views, 57 for the sign-off command and 33 for the own checks. The time depends on the host
 and its load. One run from an empty build folder of release 1.1's state on a shared host took 479 minutes
 of wall time and 1,787 minutes of user time.

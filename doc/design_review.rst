@@ -257,7 +257,8 @@ with B16, a second build of the release commit.
 The checks that had to wait for the final layout passed in the release runs S4 and S5: the scan shift
 through every chain on the final netlist, insertion delay and skew of the clock trees (core_clk 2.874 ns
 and 0.576 ns at slow in S5), the hold-buffer area in every mode, and sign-off timing of ``tap_tdo`` after
-the clock tree in all four modes. The sign-off run records give the figures.
+the clock tree in all four modes. They passed again in release 1.2's run S9 (core_clk 2.678 ns and
+0.337 ns at slow). The sign-off run records give the figures.
 
 Mutants that change no output
 =============================

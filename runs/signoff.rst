@@ -540,7 +540,7 @@ S9: the release run of release 1.2 (layouts B15 and B16)
 --------------------------------------------------------
 
 ``make NUM_CORES=8 SIGNOFF_CORES=8 signoff`` from a fresh clone of the release commit 273ae48 with an empty
-build folder (B15), started at 16:30 on a shared host, with B16, a second build of the
+build folder (B15), started at 16:30 and ended at 21:07 (rc 0) on a shared host, with B16, a second build of the
 same commit from an empty folder to the finish stage, running beside it until 19:00. The layout took 2 h 28 min
 to the finish stage (detailed routing and the ECO's routing ran beside B16's), the GDS, views and flow
 timing until about 19:18. The verdict::
@@ -559,9 +559,11 @@ timing until about 19:18. The verdict::
   command took 4,050 s. runs/signoff.csv
   gained the run's figures from ``--record``.
 
-The own checks ran after the sign-off command; seven had passed when this record was first written
-(check-floorplan, its bad case, the chain bad case, check-final-layout, scan-shift-final and its two
-bad cases).
+All 18 own checks passed on B15 in 43 minutes, the bad cases failing as they should: core_clk insertion
+2.678 ns and skew 0.337 ns at slow (0.267 typical, 0.216 fast); hold buffers 0.70% (func and bist), 0.15%
+(shift), 0.05% (capture); 8 chains of 1,275 flops with 168 spare flops, flush and replay on the final
+netlist; the BIST table's replay on the final netlist clean and with a stuck bit in each of the ten
+macros; latency worst 21 of 24 core cycles; four-state reset; the views' read-back.
 
 B15 and B16 give identical final.def (sha256 d8d822ca600ca1e5e69a83b95a7fd6f538a184362a30859fe16987714f66202b),
 and so does B14, the ECO of the same flow on B12's routed database (runs/backend.rst). B15's global

@@ -19,8 +19,8 @@ tree. Both were drawn from B14's final database, whose final.def is byte for byt
 on one item that the sign-off command cannot judge for this die.** Its release run S9 (runs/signoff.rst),
 `make NUM_CORES=8 SIGNOFF_CORES=8 signoff` from a fresh clone with an empty build folder (layout B15),
 passed every item of timing in all four modes at all three corners, electrical limits, clocks,
-parasitics, DRC, LVS, antenna, power, IR drop, the benches, equivalence, coverage and mutants, and the own checks ran after it
-(all 18 passed in S7's build; S9's own checks were still running when this commit was made). The one open item is routing's top layer: the command counts the 42 signal ports, whose
+parasitics, DRC, LVS, antenna, power, IR drop, the benches, equivalence, coverage and mutants, and all
+18 own checks. The one open item is routing's top layer: the command counts the 42 signal ports, whose
 pins are bond pads on TopMetal2, as nets above Metal5, while no signal wire lies above Metal5. It stays a
 'tool:' row in signoff/pending, with `make check-final-layout` standing in (see below). A second build of
 the release commit from an empty folder (B16) gave an identical final.def. Release 1.2 adds spare
@@ -85,15 +85,15 @@ same final.def as B15.
 | ADC input delay | 4.0 ns per edge, of 10 ns | in the SDC; sign-off sdc and constrained pass | S9 |
 | report output and ready | 14 ns of 33.3 ns | in the SDC; sign-off sdc and constrained pass | S9 |
 | ring and TAP ports | 20 ns of 50 ns | in the SDC; sign-off sdc passes | S9 |
-| insertion delay and skew of core_clk | at most 3.5 ns, skew at most 0.6 ns | own clock-tree script: (S9's own checks still running when this commit was made) | S9's build, 273ae48 |
+| insertion delay and skew of core_clk | at most 3.5 ns, skew at most 0.6 ns | own clock-tree script: insertion 2.678 ns, skew 0.337 ns at slow (0.267 typical, 0.216 fast), every clock net annotated | S9's build, 273ae48 |
 | clock slew and port skew | sign-off's limits (150 ps; 0.6 and 0.5 ns) | worst clock slew 45.9 ps; port skew 0.402 ns (sign-off clocks, 38 of 38) | S9 |
-| hold buffers | under 8% of cell area in every mode | `make hold-buffers`: (S9's own checks still running when this commit was made) | S9's build, 273ae48 |
+| hold buffers | under 8% of cell area in every mode | `make hold-buffers`: func and bist 0.70%, shift 0.15%, capture 0.05% | S9's build, 273ae48 |
 | starting utilization | 54% in a square core, 16 pads a side | 53.31% of a 1,844.64 um square core (revision cells included); pads 16 a side in the plan's order (`make check-floorplan`) | S9's build |
 | static IR drop | 2% per rail at 1.25 x parallel-BIST power (1.6% at that power) | VSS 0.962%, VDD 0.80% at 134.3 mW (sign-off ir) | S9 |
-| latency, ADC pin to mixer output | at most 24 core cycles, identical in all eight elements | (S9's own checks still running when this commit was made) | `make latency`, S9's build |
+| latency, ADC pin to mixer output | at most 24 core cycles, identical in all eight elements | worst 21 cycles, identical in all eight; 20 for the first set after a core soft reset with the FIFO full | `make latency`, S9's build |
 | throughput | one set every 12 core cycles, none dropped | 12.001 cycles a set, 0 dropped | S9 goals |
-| scan | eight chains balanced within 1%, lockups at tree crossings | 8 x 1,275 flops (0.00%), 168 of them spare flops, 6 lockup latches and 7 scan-in latches (`make check-floorplan`); flush and replay on the final netlist pass (`make scan-shift-final`) | S9's build |
-| memory BIST | passes on clean models, logs an injected stuck-at bit | gate-level bench on the final netlist passes (S9 gatesim); (S9's own checks still running when this commit was made) | S9 |
+| scan | eight chains balanced within 1%, lockups at tree crossings | 8 x 1,275 flops (0.00%), 168 of them spare flops, 6 lockup latches and 7 scan-in latches (`make check-floorplan`); flush and the scan cycle table's replay pass on the final netlist (`make scan-shift-final`) | S9's build |
+| memory BIST | passes on clean models, logs an injected stuck-at bit | gate-level bench on the final netlist passes (S9 gatesim); the BIST cycle table's replay on the final netlist passes on clean models and logs a stuck bit in each of the ten macros with its address and bit (`make bist-netlist`) | S9 |
 | slew, capacitance, fanout | Liberty's limits | none over at any corner in any mode (release 1.0 missed one SRAM data pin, 0.6004 ns against 0.5952, in S4) | S9, 273ae48 |
 | DRC, LVS, antenna | clean | sign-off drc (kit deck and density), lvs and antenna pass | S9 |
 | coverage | 90% of lines and branches | lines 99.51%, branches 98.35% | S9 |
@@ -133,11 +133,11 @@ Closed, with the run that shows it:
   within 1 ps (runs/signoff.rst, S4 and S5). core_clk skew is met at 0.576 ns (S5; 0.574 in S4), after
   0.690 (B3), 0.705 (B4) and 0.623 ns (B5), once the registers that the tree builder had left on branch
   nets got leaf buffers. In release 1.2 the tree stage regroups split leaves and moves clock gates
-  beside their branches (run B11); S9's clock-tree check was still running
-  when this commit was made.
+  beside their branches: 0.337 ns at slow in S9's build (0.712 ns on B10
+  before that change).
 - Own checks, each with a bad input shown failing: floorplan and scan rules, scan flush and the scan
   cycle table's replay, BIST on the netlist and the BIST table's replay, four-state reset, latency, clock
-  insertion and skew, hold-buffer area, the views' read-back. All 18 passed in S5 and in S7's build.
+  insertion and skew, hold-buffer area, the views' read-back. All 18 passed in S5 and S9.
 - Production test procedures (doc/production_test.rst) with the chain order written from the final
   database, and the scan and BIST cycle tables written by tests/procedures/write_procedures.py and
   replayed by the final-netlist simulations. The capture cycle's unload is not strobed, since no ATPG run
@@ -208,8 +208,8 @@ copied them into every caller, 167,215 lines in one coroutine).
 
 `make signoff` builds the layout and the hand-off views, runs the whole sign-off with `--record` and then
 every own check. In S9, from an empty build folder at 8 threads on a shared host with a second layout
-build beside it for two and a half hours, the whole target took, without the own checks still running at this commit, 234 minutes: 166 minutes for the layout,
-views and flow timing, 68 for the sign-off command and the own checks after them. In S5 it took 176 minutes: 86 for
+build beside it for two and a half hours, the whole target took 276 minutes (16:30 to 21:07): 166 minutes for the layout,
+views and flow timing, 68 for the sign-off command and 43 for the own checks. In S5 it took 176 minutes: 86 for
 the layout and views, 57 for the sign-off command and 33 for the own checks. The time depends on the host
 and its load. One run from an empty build folder of release 1.1's state on a shared host took 479 minutes
 of wall time and 1,787 minutes of user time.

@@ -108,7 +108,7 @@ decoupling next to them.
 Pads
 ====
 
-The table below lists every pad of the final layout B7 (the same as B6) in the order in which it sits on its side, with
+The table below lists every pad of the final layout B15 (release 1.2) in the order in which it sits on its side, with
 the centres of its I/O cell and of its 70 um bond pad. Every signal output is an ``sg13g2_IOPadOut16mA``
 fed by a core-side buffer that the table names. The table is generated from the final database by
 ``make pad-table``, so it changes only with the layout.
@@ -361,11 +361,11 @@ Sign-off status
 .. The figures in this section come from one sign-off run and the own checks on the same layout. For a
    later run, replace the run line and both tables from that run's record.
 
-**Run: sign-off run S5 on layout B7, release 1.1** (commit f5cef3e, ``make signoff`` from an empty
-build folder). The verdict was ``SIGNOFF OPEN``, so the design is not signed off: every check passed
-except one item of routing, the top layer, which the sign-off command cannot judge for this die and which
-stands as a fault of the check. The figures below are those of the sign-off run record (S5: the release
-run of release 1.1) and the back-end run record of B7.
+**Run: sign-off run S9 on layout B15, release 1.2** (commit 273ae48, ``make signoff`` from a fresh
+clone with an empty build folder). The verdict was ``SIGNOFF OPEN``, so the design is not signed off:
+every check passed except one item of routing, the top layer, which the sign-off command cannot judge for
+this die and which stands as a fault of the check. The figures below are those of the sign-off run
+record (S9: the release run of release 1.2) and the back-end run records of B14 and B15.
 
 .. list-table:: Passed
    :header-rows: 1
@@ -375,42 +375,42 @@ run of release 1.1) and the back-end run record of B7.
      - Result
      - Run
    * - setup and hold, every mode and corner
-     - setup met (0 ns at the scan lockup latches, which borrow); hold +0.051 ns fast, +0.124 ns typical,
-       +0.250 ns slow; output hold met
-     - S5 on B7
+     - setup met (0 ns at the scan lockup latches, which borrow); hold +0.090 ns fast, +0.142 ns typical,
+       +0.227 ns slow; output hold met
+     - S9 on B15
    * - electrical
      - no slew, capacitance or fanout over Liberty's limits at any corner in any mode
-     - S5 on B7
+     - S9 on B15
    * - clocks
-     - clock slew 109.8 ps at typical; port skew 0.403 ns (``adc_clk``, slow) against 0.6
-     - S5 on B7
+     - worst clock slew 45.9 ps; port skew 0.402 ns against 0.6
+     - S9 on B15
    * - parasitics
      - every loaded net extracted whole at every corner
-     - S5 on B7
+     - S9 on B15
    * - drc, lvs, antenna, routing rules
-     - no marker of the kit's deck or the density deck outside the black-boxed macro and pad cells;
-       189,313 instances, 77,258 nets and 46 ports compared with no open, short or port fault; 0 antenna
-       nets; 0 router rule violations, opens or shorts
-     - S5 on B7
+     - no marker of the kit's deck or the density deck outside the black-boxed macro and pad cells; lvs
+       24 of 24 items; 0 antenna nets; 0 router rule violations, opens or shorts
+     - S9 on B15
    * - equiv, rtl, gatesim, bench, coverage, mutants
-     - the 12 bench runs pass on the RTL, the synthesized and the final netlist; lines 99.51%, branches
+     - the bench runs pass on the RTL, the synthesized and the final netlist; lines 99.51%, branches
        98.35%; mutants 28 of 30 and 20 of 20
-     - S5 on B7
+     - S9 on B15
    * - crossings, constrained, exceptions, sdc
      - 14 of 14 crossings listed; every endpoint constrained in every mode; 28 exceptions, each with a
        reason
-     - S5 on B7
+     - S9 on B15
    * - power, ir
-     - 132.4 mW at the typical corner over the parallel-BIST window; VSS 0.818%, VDD 0.805% against 1.6%
-     - S5 on B7
+     - 134.3 mW at the typical corner over the parallel-BIST window; VSS 0.96%, VDD 0.80% against 1.6%
+     - S9 on B15
    * - goals
      - 12.001 core cycles a set, 0 sets dropped, die 6,606,956 um2
-     - S5 on B7
+     - S9 on B15
    * - own checks
-     - ``core_clk`` insertion 2.874 ns and skew 0.576 ns at slow; hold buffers under 1% of the cell
-       area in every mode; scan flush and the scan table's replay through every chain; BIST on clean
-       models and with a stuck bit in each of the ten macros, logged with its address and bit
-     - ``make signoff``, S5's build
+     - ``core_clk`` insertion 2.678 ns and skew 0.337 ns at slow; hold buffers under 1% of the cell
+       area in every mode; scan flush and the scan table's replay through every chain, spare flops
+       included; BIST on clean models and with a stuck bit in each of the ten macros, logged with its
+       address and bit
+     - ``make signoff``, S9's build
 
 .. list-table:: Open
    :header-rows: 1
@@ -422,4 +422,4 @@ run of release 1.1) and the back-end run record of B7.
    * - routing top layer
      - the 42 signal ports counted above Metal5 at their TopMetal2 bond-pad pins, with no wire above
        Metal5; listed as a fault of the check, with the own layout check standing in
-     - S5 on B7
+     - S9 on B15

@@ -54,7 +54,7 @@ sdc = ["constraints/bist.sdc"]
 
 [[timing.macro_pin]]
 name = ["u_pad_ring_out/pad", "u_pad_tap_tdo/pad", "u_pad_rpt_clk/pad", "u_pad_rpt_valid/pad", "u_pad_rpt_last/pad", "u_pad_rpt_data_*/pad"]
-reason = "the output pads drive the 5 pF board load of the interface specification; their Liberty limits lie below any board load, and their tables reach 30 pF"
+reason = "the output pads drive the 5 pF board load of the interface specification, above the pads' Liberty max_capacitance at the slow and typical corners (2.10 and 4.21 pF); their delay tables reach 15 pF at all three corners, so the load lies inside them"
 
 [[allow]]
 what = "latch"
@@ -90,7 +90,7 @@ reason = "ADC FIFO Gray pointers (synthesis merges the write pointer's Gray and 
 scheme = "qualified"
 from = ["u_core.u_adc_fifo.g_entry[*].data_q"]
 to = ["u_core.u_sample_bus.set_data_q"]
-reason = "FIFO words are written a set before the write pointer moves, and read only while the synchronized write pointer shows them written"
+reason = "adc_fifo writes a word and advances its Gray write pointer on the same adc_clk edge; the word is read no earlier than the second core_clk edge after u_wr_gray_sync first samples the pointer, at least 16.7 ns after the write, so the 8.333 ns maximum delay on adc_clk to core_clk paths keeps it safe"
 
 [[crossing]]
 scheme = "qualified"

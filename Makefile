@@ -190,6 +190,7 @@ test-checks: cases-check latency reset-x test-latency-bad test-reset-x-bad
 # Simulations of the final netlist, and the own checks of the final layout
 -include flow/signoff.mk
 -include tests/netlist.mk
+-include tests/receiver.mk
 
 # Operating power from the workload's activity, and the review picture
 -include flow/power.mk

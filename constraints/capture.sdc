@@ -22,6 +22,9 @@ source [file join [file dirname [info script]] test_ports.sdc]
 # Scan inputs in capture
 # With scan_en low no scan data pin is selected, and the delay cells that
 # capture's own hold repair would put on the scan inputs share their nets with
-# the ADC capture flops, which this mode times at speed. Setup stays, so that
-# every endpoint keeps a constraint.
-set_false_path -hold -from $scan_inputs -to [get_pins -hierarchical */SCD]
+# the ADC capture flops, which this mode times at speed. A chain opens with a
+# scan-in latch or with the first flop's SCD pin, as the stitching finds, and
+# the latch feeds only that pin. Setup stays, so that every endpoint keeps a
+# constraint. The latches exist only once the chains are stitched, hence -quiet.
+set_false_path -hold -from $scan_inputs \
+    -to [concat [get_pins -hierarchical */SCD] [get_pins -quiet u_scan_lockup_in_*/D]]

@@ -1,5 +1,4 @@
 # Clock domain crossings in operation (func and bist)
-# rpt_clk_div is divided from core_clk, so paths between the two are timed as they are.
 
 # ADC capture into the core
 # adc_clk and core_clk come from separate sources. FIFO words are read only
@@ -36,10 +35,3 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks adc_clk]
 # An asynchronous reset assertion has no hold requirement.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks adc_clk]
-
-# Report soft reset into the report reset synchronizer
-# The ring-domain bit only reaches the synchronizer's asynchronous reset, and
-# the release is synchronized to rpt_clk_div, so only the delay is bounded.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks rpt_clk_div]
-# An asynchronous reset assertion has no hold requirement.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks rpt_clk_div]

@@ -28,6 +28,22 @@ set_output_delay -clock rpt_clk -min 0.0 $report_outputs
 set_input_delay -clock rpt_clk -max 14.0 [get_ports rpt_ready]
 set_input_delay -clock rpt_clk -min 0.0 [get_ports rpt_ready]
 
+# Report port registers
+# The port registers are core_clk flops that change only at the enabled
+# edge, the core_clk edge at which the divider raises rpt_clk, and take
+# rpt_ready only at that edge (report_tx), so an output launched there has
+# until the next rising rpt_clk edge, four core_clk cycles later.
+set_multicycle_path -setup -start 4 -from [get_clocks core_clk] -to $report_outputs
+# The next change comes at that rising rpt_clk edge, so hold is checked
+# against it.
+set_multicycle_path -hold -start 3 -from [get_clocks core_clk] -to $report_outputs
+# rpt_ready, driven after one rising rpt_clk edge, is taken at the next one,
+# four core_clk cycles later.
+set_multicycle_path -setup -end 4 -from [get_ports rpt_ready] -to [get_clocks core_clk]
+# A change of rpt_ready after a rising rpt_clk edge must miss the port
+# registers at that same edge, so hold is checked against it.
+set_multicycle_path -hold -end 3 -from [get_ports rpt_ready] -to [get_clocks core_clk]
+
 # Configuration ring and TAP
 set ring_inputs [get_ports {ring_in ring_load tap_tdi tap_tms tap_trst_n}]
 set ring_outputs [get_ports {ring_out tap_tdo}]

@@ -14,6 +14,12 @@ The plan for release 1.2 (spare, decoupling and revision cells in the base layer
 way against the requirements and the released project, and gave E1 to E6. Each was fixed in the plan
 before that work.
 
+The changes that followed release 1.2 (bit timing no longer frozen in a frame, sequences under five
+octets counted nowhere, and the report port on core_clk with a one-in-four enable) were reviewed the same
+way and gave F1. The review found no fault in the 38-bit bound on what a gap, a preamble, a bit sync and
+one missed opening flag can give, the move rules against a joint subcarrier step, the multicycle paths of
+the report port in every mode, or the report reset's clock-gated synchronizer.
+
 No fault was found in the pad count, the pad pitch against the die, the macro stack, the SRAM read path,
 the insertion delay, or the ADC and report port budgets. The first synthesis came out at about twice the
 planned cell count, and the core, die, pad pitch and regions were derived again from it in the plan.
@@ -253,6 +259,15 @@ with B16, a second build of the release commit.
        in the free sites outside the ECO's reserve, which with the logic's own 0.61 nF is 22% of what the
        per-cycle bound asks for; B15: 1,276 pF in 42,057 cells after the ECO, with the logic's 0.61 nF
        again 22%. The bound stays open, as the plan states
+   * - F1
+     - minor
+     - A gap of exactly seven bit periods of zero samples after a closing flag that ends on symbol 0: the
+       first gap bit gives a data zero, the next six give ones, and when the next burst's first bit reads
+       as symbol 0 the window holds a flag, not the abort that the interface specification promised.
+     - The interface specification says that a gap of eight bit periods or more ends as an abort and one
+       of seven as an abort or a flag. Either ends no frame, so the counters stay exact.
+     - the specification's wording. No bench case has a gap of exactly seven bit periods; the
+       ``restart`` bursts in ``+test=frames`` (gaps of 28, 0, 90 and 300 sets) keep the counters exact
 
 The checks that had to wait for the final layout passed in the release runs S4 and S5: the scan shift
 through every chain on the final netlist, insertion delay and skew of the clock trees (core_clk 2.874 ns

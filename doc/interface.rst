@@ -310,9 +310,13 @@ is the HDLC CRC-16 (x^16 + x^12 + x^5 + 1, preset 0xFFFF, reflected, sent comple
 frame whose CRC over payload and FCS leaves the residue 0xF0B8 has a good CRC. Seven ones in a row are an
 abort.
 
-A frame's bits are those between its opening flag and its closing flag, or the seven ones of an abort,
-after zero-bit removal. Two flags with no bit between them make no frame, and neither do seven ones that
-start at the first or second bit after a flag. Every other frame is counted once, by its whole octets:
+A frame's bits are those between its opening flag and its closing flag, or the zero ahead of the seven
+ones of an abort, after zero-bit removal. A flag or an abort that comes before five whole octets (40 bits)
+have been received since the previous flag ends no frame and is counted nowhere. Such a sequence is what
+the receiver makes of a gap and the next burst's preamble, which hold no frame. A gap of eight bit periods
+or more of zero samples ends as an abort (one of seven as an abort or a flag), and a shorter gap, the
+preamble, the bit sync and one opening flag missed during acquisition give at most 38 bits. Every other frame is counted once, by its whole
+octets:
 
 .. list-table::
    :header-rows: 1
@@ -321,8 +325,8 @@ start at the first or second bit after a flag. Every other frame is counted once
    * - Counter
      - Frame
    * - ``frames_aborted``
-     - Ended by an abort, or by a closing flag after fewer than 6 whole octets (47 bits or less), even when
-       its residue is good.
+     - Ended by an abort after at least 5 whole octets, or by a closing flag after 5 whole octets (40 to 47
+       bits), even when its residue is good.
    * - ``frames_bad_crc``
      - At least 6 whole octets (48 bits), and a bad residue or a length that is not a whole number of
        octets.
@@ -330,7 +334,8 @@ start at the first or second bit after a flag. Every other frame is counted once
      - A whole number of octets, at least 6, and a good residue. Each good frame gives one record.
 
 For example a frame of four payload octets and its FCS (48 bits) is good, one of three payload octets and
-a correct FCS (40 bits) counts as aborted, and one of 50 bits counts as a bad CRC.
+a correct FCS (40 bits) counts as aborted, one of 50 bits counts as a bad CRC, and one of 39 bits is not
+counted.
 
 After an abort the receiver waits for the next flag. Frames longer than 512 bits are decoded and
 reported in full, and their lane phase is measured over the first 512 bit periods. Bit periods are
@@ -384,7 +389,8 @@ in ``records_dropped``, so nothing ahead of the port ever waits for ``rpt_ready`
 at 0 records are not offered to the FIFO and are counted nowhere.
 
 A good frame's record is committed within 6,000 core cycles after the last set of its closing flag has
-been sampled.
+been sampled. An idle port offers it at the first rising ``rpt_clk`` edge after the ``core_clk`` edge at
+which it is committed, 1 to 4 core cycles later.
 
 .. list-table:: Record (byte 0 first, ``rpt_data[0]`` is bit 0 of a byte)
    :header-rows: 1
@@ -421,8 +427,10 @@ reference model's. The lane is the number of the four lane edges (configuration 
 numbers. A test checks the lane only where the model's phase lies more than 546 LSB from every edge.
 
 The time stamp is a 24-bit counter that advances every 1,024 core cycles and wraps. It is cleared by every
-reset of the core datapath and sampled in the cycle in which the closing flag is recognized. A test
-accepts a difference of 1 from the model.
+reset of the core datapath and sampled in the cycle in which the closing flag is recognized, which is
+between 220 and 450 core cycles after the last set of the flag's last bit period has been sampled. The
+spread comes from where the receiver places the bit boundary. A test accepts a difference of 1 from the
+model.
 
 Tracks
 ======
@@ -569,7 +577,8 @@ that burst's frames. New lane edges apply to every lane decision made after the 
      - Counts
    * - 159:128
      - ``sets_taken``
-     - Sets read from the FIFO and processed.
+     - Sets read from the FIFO and processed, each counted at the first rising ``core_clk`` edge after the
+       set is presented to the front ends, at most the 17th after its r0.
    * - 175:160
      - ``sets_dropped``
      - Sets dropped because the ADC FIFO was full.
@@ -875,7 +884,9 @@ through the same synchronizers. A port accepts no transfer while the logic behin
      - ``rpt_valid`` low, ``rpt_ready`` ignored. A record of which some but not all bytes have been
        transferred is abandoned and is not counted again. Records are still committed, or dropped when the
        FIFO is full. The port leaves reset at the second or third rising ``rpt_clk`` edge after the clearing
-       load and starts with the oldest committed record that it has not begun.
+       load and starts with the oldest committed record of which no byte has been transferred. It offers
+       byte 0 of that record at the latest at the sixth rising ``rpt_clk`` edge after the clearing load (the
+       fifth when no record was abandoned).
    * - ``tap_trst_n``
      - The TAP: Test-Logic-Reset, IR = IDCODE.
      - everything else, a running BIST

@@ -87,8 +87,8 @@ same core cycle. Element latencies therefore match by construction, and no eleme
      - core_clk
      - table sweep, hash lookup, update or replace, record
    * - ``report_tx``
-     - core_clk, rpt_clk_div
-     - store-and-forward record FIFO, port registers
+     - core_clk
+     - store-and-forward record FIFO, port registers on a one-in-four enable
    * - ``cfg_ring``
      - ring_clk, core_clk
      - 256-bit ring, configuration shadow, update and snapshot handshakes
@@ -183,12 +183,23 @@ subcarrier, which may be 0.1% off the configured one, a whole cycle every 125 bi
 every element votes for a symbol transition when the larger component of its prompt over the cycle has
 changed sign, which works before the carrier loop has locked as well as after. The votes go into eight
 bins by the cycle's position in the bit, and each bin loses an eighth of itself at every visit, so bursts
-that have ended are forgotten. A bin becomes the boundary when it exceeds the current one by a margin,
-and a move may not shorten a bit below ``bit_cycles`` - 2 cycles. The eight zeros before the flags change
-the symbol at every bit, so the function acquires there wherever the burst starts. The boundary is held
-while frame recovery gives a buffer address below 512, that is while a frame is being stored. Without bit
-timing a transponder that starts 20 samples off the chip's own bit count would be integrated over half of
-one bit and half of the next, and its frames would be lost.
+that have ended are forgotten. A bin becomes the boundary when it exceeds the current one by 8 votes,
+a move takes effect from the next bit, and it may not shorten a bit below ``bit_cycles`` - 2 cycles. The
+eight zeros before the flags change the symbol at every bit, so the function acquires there wherever the
+burst starts. Without bit timing a transponder that starts 20 samples off the chip's own bit count would
+be integrated over half of one bit and half of the next, and its frames would be lost.
+
+Inside a frame the boundary must not follow stray votes. With the subcarrier 0.1% off, all eight
+subcarrier loops correct together about every 25 bits, and in that bit the votes land on every cycle.
+One visit adds at most 8 votes, and a bin at rest holds at most 7 (below 8 it no longer leaks), so such a
+bit lifts a bin to 15 at most. A frame changes the symbol at least every seventh bit, which keeps the
+boundary's bin at 7 or more. From line bit 40 of a frame a bin must therefore exceed twice the
+boundary's bin plus 2, at least 16. Votes that keep landing on another cycle, from a boundary taken one
+cycle off in a noisy bit sync, still pass that within a few bits once the old bin has leaked down.
+Frame recovery reports a frame as open from any flag to an abort, whatever its length, because any
+closing flag may open the next frame. The first 40 bits after a flag keep the outside rule, since after a
+closing flag they are mostly the gap and the next burst's preamble and bit sync, where the boundary must
+be free to acquire.
 
 Combining
 ---------
@@ -277,7 +288,7 @@ Clocks and modes
      - 50 ns
      - func, bist
    * - ``rpt_clk_div``
-     - ``u_rpt_div_buf/X``, after the divide-by-4 register
+     - ``u_rpt_div_buf/X``, after the divide-by-4 register, to the ``rpt_clk`` pad only
      - 33.333 ns
      - func, bist
    * - ``rpt_clk``
@@ -306,12 +317,23 @@ Clocks and modes
      - as func, March C- on all ten macros started over the TAP
 
 Port budgets are given for each port in the interface specification. In test modes a clock mux on
-``test_mode`` drives the adc_clk, ring_clk and rpt_clk_div trees from the
+``test_mode`` drives the adc_clk and ring_clk trees and the rpt_clk pad from the
 ``core_clk`` pad. They stay separate trees, so a scan chain gets a lockup latch wherever it passes from one
 tree to another. The kit has no falling-edge flop, so the falling-edge registers of ``adc_capture`` sit on
-an inverted branch of the adc_clk tree, made by a clock inverter behind a wrapper. The report port
-registers are clocked by ``rpt_clk_div``, and ``rpt_clk`` leaves from the same net, so data and clock
-leave on the same edge through matched pads and the receiver captures on the next rising edge.
+an inverted branch of the adc_clk tree, made by a clock inverter behind a wrapper.
+
+The report port registers are core_clk registers that load only on a one-in-four enable. The enable is
+decoded from a copy of the divider's count, so it is high in the cycle that ends with the core_clk edge
+at which the divider's output rises, and that output goes through ``u_rpt_div_buf`` and the test-mode mux
+to the ``rpt_clk`` pad alone. Data and clock therefore leave on the same core_clk edge through matched
+pads, and the receiver captures on the next rising edge. The report reset synchronizer is clocked
+through a clock gate on the same enable, so the port still leaves a report soft reset on the second or
+third rising ``rpt_clk`` edge after the clearing load. A divided clock tree of its own would let a
+simulation take, at an edge shared with core_clk, the value written at that edge, while the part takes
+the one from before it. The output and ``rpt_ready`` paths are timed against ``rpt_clk`` at its pin with
+a multicycle of 4 core_clk cycles (hold 3), because their registers change, and sample ``rpt_ready``,
+only at the enabled edge. The testbench checks at the pins that the outputs change only right after a
+rising ``rpt_clk`` edge and that a ``rpt_ready`` pulse between two rising edges moves no byte.
 
 ``rst_n`` is asserted asynchronously and released through a two-flop synchronizer in each of the core,
 datapath, ADC (with a separate ``core_clk`` copy for the FIFO read side), ring, report and TAP domains. The
@@ -363,7 +385,7 @@ Full scan has eight chains, balanced to within 1% of their mean length and order
 global placement. Chain i enters at ``adc_data[i]`` on the west side and leaves at ``rpt_data[i]`` on the
 east side through ``u_scan_out_mux_<i>``, a mux on ``test_mode``, so every chain runs across the die along
 the data flow. A lockup latch (``sg13g2_dllrq_1``) is placed wherever a chain passes between the core_clk,
-adc_clk, inverted adc_clk, ring_clk and rpt_clk_div trees, and no chain ends on a synchronizer's first
+adc_clk, inverted adc_clk and ring_clk trees, and no chain ends on a synchronizer's first
 stage. A chain whose first flop shifts on the rising edge opens with a scan-in latch (``sg13g2_dlhq_1``,
 open while that flop's clock is high). The tester may change a scan input right after the edge, and the
 first flop's clock comes about 1.4 ns later at the fast corner. Delay cells for that hold check would not fit
@@ -471,8 +493,7 @@ budget is left to the tree.
 The other trees are small and local. The adc_clk tree and its inverted branch serve ``adc_capture`` and
 the FIFO's write side in the north-west corner, next to the ``adc_clk`` pad at the north end of the west
 side. The ring_clk tree serves ``cfg_ring`` and ``tap_ctrl`` in the south-west corner and the TDO flop
-beside the ``tap_tdo`` pad, and the
-rpt_clk_div tree the port registers of ``report_tx`` in channel C, near the report pads. The same script
+beside the ``tap_tdo`` pad. The rpt_clk_div net drives only the ``rpt_clk`` pad. The same script
 reports their insertion delay and skew.
 
 .. list-table:: Insertion delay from the ``core_clk`` pad, slow corner (estimate before clock tree synthesis)
@@ -835,22 +856,27 @@ drives the chip's ports only.
    * - ``+test=ppm_fast``, ``+test=ppm_slow``
      - ``adc_clk`` 200 ppm fast and slow against ``core_clk``, no set dropped
    * - ``+test=reset_core``, ``+test=reset_adc``, ``+test=reset_report``
-     - each soft reset alone in mid-frame (the report reset in mid-record), and the first set or byte that
-       the port must take after it
+     - each soft reset alone in mid-frame (the report reset in mid-record, and with byte 0 offered but not
+       taken), and the first set or byte that the port must take after it
    * - ``+test=reset_tap``
      - ``tap_trst_n`` alone and IDCODE from the third TCK edge, ``rst_n`` in mid-frame and a ring write in
        the first allowed cycle after it, and in test mode ``rpt_clk`` and TDO on ``core_clk``
    * - ``+test=frames``
-     - back-to-back frames sharing a flag, bad CRC, abort, a frame over 512 bits, two IDs with one hash
+     - back-to-back frames sharing a flag, bad CRC, abort, a frame over 512 bits, two IDs with one hash; a
+       frame of 1,164 bits with the subcarrier 0.1% high; bursts over zero samples starting 28 sets, 0,
+       90 and 300 sets after the previous one, with every counter exact
    * - ``+test=backpressure``
-     - ``rpt_ready`` low across five records, the fifth dropped whole and counted
+     - ``rpt_ready`` low across five records, the fifth dropped whole and counted, and ``rpt_ready``
+       pulses between ``rpt_clk`` edges that must move no byte
    * - ``+test=config``
      - ``report_enable`` off for one frame, new lane edges in mid-frame, counters read while counting
    * - ``+test=faded``
-     - elements blocked, weakened and inverted, and the reference moving off a blocked element
+     - elements blocked, weakened and inverted, the reference moving off a blocked element, and two
+       bursts at 10 dB
 
 Every run starts with ``rst_n``, reads the ring back in the first allowed cycles after it, and reads the
-status counters all along.
+status counters all along. In every run the report outputs may change only right after a rising
+``rpt_clk`` edge.
 
 Scripts of our own cover the rest. ``make latency`` measures the latency of every element (worst 21 of 24
 cycles, identical in all eight). ``make reset-x`` runs a short four-state simulation in Icarus in which no

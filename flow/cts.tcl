@@ -18,17 +18,19 @@ repair_design
 read_constraints $::env(FLOW_SDC)
 
 # Pad net and root
-# The input pad drives the clock muxes, a few clk_rst registers and the
-# synthesis buffer in front of the core clock net. That buffer becomes the
-# root, and the reset synchronizers and the divider's low bit move behind it
-# so that they are balanced with the rest of the core tree. The flop that
-# makes the report clock is taken off until the tree is built (see below).
+# The input pad drives the clock muxes, a few clk_rst registers, the report
+# reset synchronizer's clock gate and the synthesis buffer in front of the
+# core clock net. That buffer becomes the root, and the reset synchronizers,
+# the gate and the divider's core bits move behind it so that they are
+# balanced with the rest of the core tree. The flop that makes the report
+# clock is taken off until the tree is built (see below).
 set pad_net [[[$block findInst u_pad_core_clk] findITerm p2c] getNet]
 set core_net [$block findNet u_core/clk_core]
 set root [driver_of $core_net]
 set divider_pins {}
 foreach iterm [$pad_net getITerms] {
-    if {[string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
+    set master_name [[[$iterm getInst] getMaster] getName]
+    if {[string match sg13g2_*df* $master_name] || $master_name eq "sg13g2_slgcp_1"} {
         $iterm disconnect
         if {[string match *rpt_div_q* [[$iterm getInst] getName]]} {
             lappend divider_pins $iterm
@@ -359,12 +361,12 @@ foreach iterm $mux_pins {
     if {$inst eq $rpt_mux} {
         set name rpt
         # Report clock source
-        # With the divider on the core tree, every rpt_clk_div register came
-        # 2.1 ns after the core registers that feed it, and each report data
-        # bit needed two delay cells for hold. The flop whose output is the
-        # divided clock is clocked from the feed line instead. It is part of
-        # that clock's source path, not a core register: its only data input
-        # comes from the divider's low bit.
+        # The report outputs leave core registers at the edge at which
+        # rpt_clk rises, and their hold at the pins is 0 ns against rpt_clk.
+        # The flop whose output is the divided clock is clocked from the feed
+        # line, ahead of the core tree, so that rpt_clk leaves its pad before
+        # the outputs change. It is part of that clock's source path, not a
+        # core register: its data inputs are itself and the divider's low bit.
         lappend loads {*}$divider_pins
     } elseif {$inst eq $ring_mux} {
         set name ring

@@ -21,7 +21,16 @@ LANE_MARGIN = 1500
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CASE_DIR = ROOT / "tests" / "cases"
-CASE_NAMES = ("workload", "frames", "faded", "short")
+CASE_NAMES = ("workload", "frames", "faded", "short", "restart", "long", "weak")
+
+# burst starts, long frames and weak signals
+STRONG_SNR_DB = 30.0
+WEAK_SNR_DB = 10.0
+AMPLITUDES = (200.0, 480.0)
+CARRIER_SPAN_HZ = 20000.0
+
+# subcarrier_step 26214 sets 2 MHz less 15.26 ppm
+STEP_PPM = 1e6 * (26214 / 26214.4 - 1)
 
 
 def payload(transponder_id, extra, rng):
@@ -39,13 +48,16 @@ def gains_with(changes):
 class Case:
     """A stream of bursts laid out one after another with short noise gaps."""
 
-    def __init__(self, seed):
+    def __init__(self, seed, snr_db=SNR_DB):
         self.rng = np.random.default_rng(seed)
+        self.snr_db = snr_db
         self.bursts = []
         self.first_start = LEAD_SETS + self.rng.random()
 
-    def burst(self, frames, angle_deg, carrier_offset_hz, subcarrier_ppm=0.0, gains=None):
-        if self.bursts:
+    def burst(self, frames, angle_deg, carrier_offset_hz, subcarrier_ppm=0.0, gains=None, gap_sets=None):
+        if self.bursts and gap_sets is not None:
+            start = self.bursts[-1].end() + gap_sets + self.rng.random()
+        elif self.bursts:
             start = self.bursts[-1].end() + self.rng.uniform(*GAP_BITS) * channel.BIT_SETS
         else:
             start = self.first_start
@@ -54,6 +66,55 @@ class Case:
 
     def sets(self):
         return int(np.ceil(self.bursts[-1].end())) + TAIL_SETS
+
+    def render(self):
+        return channel.render(self.bursts, self.sets(), AMPLITUDE, self.snr_db, self.rng)
+
+
+def step_ppm(offset_ppm):
+    """Subcarrier offset from 2 MHz of a transponder offset_ppm off the frequency of subcarrier_step."""
+    return 1e6 * ((1 + 1e-6 * STEP_PPM) * (1 + 1e-6 * offset_ppm) - 1)
+
+
+def clear_angle(rng):
+    """An angle whose phase lies at least LANE_MARGIN from every lane edge."""
+    while True:
+        angle = rng.uniform(-60.0, 60.0)
+        phase = round(32768 * np.sin(np.radians(angle)))
+        if min(abs(phase - edge) for edge in records.LANE_EDGES) >= LANE_MARGIN:
+            return angle
+
+
+class GatedCase:
+    """Bursts over zero samples, each drawn from a generator of its own (case seed and burst index).
+
+    The first k bursts of a case are therefore the same samples whatever follows them."""
+
+    def __init__(self, seed, snr_db):
+        self.seed = seed
+        self.snr_db = snr_db
+        self.bursts = []
+        self.amplitudes = []
+        self.generators = []
+
+    def generator(self):
+        return np.random.default_rng([self.seed, len(self.bursts)])
+
+    def burst(self, rng, frames, gap_sets, amplitude, angle_deg, carrier_offset_hz, subcarrier_ppm):
+        if self.bursts:
+            start = self.bursts[-1].end() + gap_sets + rng.random()
+        else:
+            start = LEAD_SETS + rng.random()
+        self.bursts.append(channel.Burst(frames, angle_deg, carrier_offset_hz, start, subcarrier_ppm,
+                                         carrier_phase=rng.uniform(0, 2 * np.pi)))
+        self.amplitudes.append(amplitude)
+        self.generators.append(rng)
+
+    def sets(self):
+        return int(np.ceil(self.bursts[-1].end())) + TAIL_SETS
+
+    def render(self):
+        return channel.render_gated(self.bursts, self.amplitudes, self.generators, self.sets(), self.snr_db)
 
 
 def workload_case():
@@ -83,7 +144,7 @@ def frames_case():
     long_frame = Frame(payload(first_id, 58, rng))
     follow = Frame(payload(same_hash_id, 0, rng))
     damaged = Frame(payload(0x3C6EF372, 1, rng), kind="bad_crc")
-    cut = Frame(payload(0xA54FF53A, 2, rng), kind="aborted", abort_after=4)
+    cut = Frame(payload(0xA54FF53A, 2, rng), kind="aborted", abort_after=6)
     case.burst([long_frame, follow, damaged, cut], 1.5, -6000.0, 30.0)
     return case
 
@@ -108,11 +169,51 @@ def short_case():
     return case
 
 
-BUILDERS = {"workload": workload_case, "frames": frames_case, "faded": faded_case, "short": short_case}
+# sets of zeros ahead of each burst after the first
+RESTART_GAPS = (28, 0, 90, 300)
+
+
+def restart_case(seed=65, gaps=RESTART_GAPS):
+    case = GatedCase(seed, STRONG_SNR_DB)
+    for gap in (0,) + tuple(gaps):
+        rng = case.generator()
+        transponder_id = int(rng.integers(0, 1 << 32))
+        frame = Frame(payload(transponder_id, int(rng.integers(0, 3)), rng))
+        case.burst(rng, [frame], gap, rng.uniform(*AMPLITUDES), clear_angle(rng),
+                   rng.uniform(-CARRIER_SPAN_HZ, CARRIER_SPAN_HZ), step_ppm(rng.uniform(-1000.0, 1000.0)))
+    return case
+
+
+def long_case(seed=13):
+    case = Case(seed, STRONG_SNR_DB)
+    rng = case.rng
+    transponder_id = int(rng.integers(0, 1 << 32))
+    frame = Frame(payload(transponder_id, 0, rng) + [0xFF] * 116)
+    case.burst([frame], clear_angle(rng), 0.0, step_ppm(1000.0))
+    return case
+
+
+def weak_case(seed=100378, kept=2):
+    case = Case(seed, WEAK_SNR_DB)
+    rng = case.rng
+    for _ in range(4):
+        transponder_id = int(rng.integers(0, 1 << 32))
+        frames = [Frame(payload(transponder_id, int(rng.integers(0, 3)), rng)) for _ in range(2)]
+        case.burst(frames, clear_angle(rng), rng.uniform(-CARRIER_SPAN_HZ, CARRIER_SPAN_HZ),
+                   step_ppm(rng.uniform(-500.0, 0.0)), gap_sets=400)
+
+    # The noise is drawn after the bursts, so the first bursts of the four
+    # keep their samples when the later ones are left out.
+    del case.bursts[kept:]
+    return case
+
+
+BUILDERS = {"workload": workload_case, "frames": frames_case, "faded": faded_case, "short": short_case,
+            "restart": restart_case, "long": long_case, "weak": weak_case}
 
 
 def render_case(case):
-    samples_i, samples_q = channel.render(case.bursts, case.sets(), AMPLITUDE, SNR_DB, case.rng)
+    samples_i, samples_q = case.render()
     expected, frames = records.expected_records(case.bursts)
     return samples_i, samples_q, expected, frames
 
@@ -127,8 +228,9 @@ def check_lane_margin(expected):
                              f"from a lane edge")
 
 
-def write_case(name, folder):
-    case = BUILDERS[name]()
+def write_case(name, folder, case=None):
+    if case is None:
+        case = BUILDERS[name]()
     samples_i, samples_q, expected, frames = render_case(case)
     check_lane_margin(expected)
     folder = pathlib.Path(folder)
@@ -145,7 +247,7 @@ def write_case(name, folder):
 
     outcomes = [outcome for _, outcome in frames]
     header = [sets, len(expected), len(frames), outcomes.count(0), outcomes.count(1), outcomes.count(2),
-              len(case.bursts), 0]
+              len(case.bursts), int(isinstance(case, GatedCase))]
     words = header + [(outcome << 24) | end_set for end_set, outcome in frames]
     with open(folder / f"{name}.info.hex", "w") as out:
         out.writelines(f"{word:08x}\n" for word in words)

@@ -61,6 +61,23 @@ def render(bursts, sets, amplitude, snr_db, rng):
     signal = noise[:, :, 0] + 1j * noise[:, :, 1]
     for burst in bursts:
         burst.add_to(signal, amplitude)
+    return quantize(signal)
+
+
+def render_gated(bursts, amplitudes, generators, sets, snr_db):
+    """Zero samples between bursts, and each burst at its own amplitude with noise while it lasts."""
+    signal = np.zeros((sets, ELEMENTS), complex)
+    for burst, amplitude, rng in zip(bursts, amplitudes, generators):
+        first = int(np.ceil(burst.start))
+        last = int(np.ceil(burst.end()))
+        sigma = amplitude / np.sqrt(10 ** (snr_db / 10))
+        noise = rng.normal(0.0, sigma / np.sqrt(2), (last - first, ELEMENTS, 2))
+        signal[first:last] += noise[:, :, 0] + 1j * noise[:, :, 1]
+        burst.add_to(signal, amplitude)
+    return quantize(signal)
+
+
+def quantize(signal):
     samples_i = np.clip(np.rint(signal.real), -ADC_MAX - 1, ADC_MAX).astype(np.int64)
     samples_q = np.clip(np.rint(signal.imag), -ADC_MAX - 1, ADC_MAX).astype(np.int64)
     return samples_i, samples_q

@@ -33,6 +33,8 @@ ALIGN_SHIFT = 3
 BIN_SCALE = 16
 BIN_LIMIT = 1023
 BIN_SHIFT = 3
+FRAME_MARGIN = 2
+FRAME_HOLD_BITS = 40
 MIN_BIT_CYCLES = 5
 
 
@@ -99,6 +101,7 @@ class FrameRecovery:
         self.in_frame = False
         self.address = BUFFER_WORDS
         self.data = []
+        self.before_zero = 0
         self.counts = {"good": 0, "bad_crc": 0, "aborted": 0}
 
     def write_address(self):
@@ -110,11 +113,12 @@ class FrameRecovery:
         if self.in_frame:
             self.address += 1
 
+        # The frame ends at the zero ahead of the seven ones, and the ones that went into data are dropped.
         if data_bit:
             self.ones += 1
             if self.ones == 7 and self.in_frame:
                 self.in_frame = False
-                if self.data:
+                if len(self.data[:self.before_zero]) >= 40:
                     return self.count("aborted")
             elif self.in_frame and self.ones <= 5:
                 self.data.append(1)
@@ -124,6 +128,7 @@ class FrameRecovery:
         self.ones = 0
         if ones == 6:
             return self.flag()
+        self.before_zero = len(self.data)
         if ones != 5 and self.in_frame:
             self.data.append(0)
         return None
@@ -131,14 +136,18 @@ class FrameRecovery:
     def flag(self):
         # The flag's leading zero and five ones went into data before the flag was seen.
         event = None
-        if self.in_frame and len(self.data) > 6:
-            event = self.close(self.data[:-6], self.address - 7)
+        if self.in_frame:
+            event = self.close(self.data[:self.before_zero], self.address - 7)
         self.in_frame = True
         self.address = -1
         self.data = []
+        self.before_zero = 0
         return event
 
     def close(self, data, bits):
+        # Fewer than five whole octets make no frame.
+        if len(data) < 40:
+            return None
         if len(data) < 48:
             return self.count("aborted")
         if len(data) % 8:
@@ -298,10 +307,15 @@ class Receiver:
             self.reference = strongest
             self.timing += ((int(self.psi[strongest]) - self.timing + QUARTER) & 0x7FFF) - QUARTER
 
-        # bit boundary, held during a frame
+        # Bit boundary. From line bit 40 of a frame a bin must exceed twice the boundary's bin, so that a
+        # stray score cannot move it, while a boundary taken wrongly in the bit sync still follows the
+        # transitions. The first 40 bits after a closing flag are mostly a gap and the next preamble.
         self.bins -= self.bins >> BIN_SHIFT
         best = int(np.argmax(self.bins))
-        if not self.frame.in_frame and self.bins[best] > self.bins[self.boundary]:
+        limit = self.bins[self.boundary]
+        if self.frame.in_frame and self.frame.write_address() >= FRAME_HOLD_BITS:
+            limit = 2 * limit + FRAME_MARGIN
+        if self.bins[best] > limit:
             self.boundary = best
         earliest = (self.timing >> 16) + MIN_BIT_CYCLES
         self.next_dump = earliest + (self.boundary - earliest) % cfg.bit_cycles

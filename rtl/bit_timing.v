@@ -3,9 +3,10 @@
 // the reference element's loop correction) marks the common subcarrier cycle
 // ends. After each cycle end the front ends report which elements saw a symbol
 // transition in that cycle; the count goes into a leaky bin for the cycle's
-// position within the bit, and the strongest bin (with a margin against the
-// current one) becomes the bit boundary. The boundary is held while a frame is
-// being received and may not shorten a bit below bit_cycles - 2 cycles.
+// position within the bit. A bin that exceeds the boundary's bin by a margin
+// becomes the bit boundary, and while a frame is open it must exceed twice the
+// boundary's bin. A move takes effect at the next bit and may not shorten a bit
+// below bit_cycles - 2 cycles.
 module bit_timing (
     input  wire        clk,
     input  wire        rst_n,
@@ -19,7 +20,7 @@ module bit_timing (
     input  wire [15:0] cfg_subcarrier_step,
     input  wire [3:0]  cfg_bit_cycles,
     input  wire [15:0] reference_correction,
-    input  wire        hold,
+    input  wire        frame_open,
     input  wire        busy,
 
     // transitions of the last cycle, one bit per element
@@ -61,12 +62,15 @@ module bit_timing (
     // Cycle position and bit boundary
     reg  [2:0] index_q;
     reg  [2:0] boundary_q;
+    reg  [2:0] end_boundary_q;
     reg  [3:0] since_q;
     wire [2:0] before_boundary;
     wire       length_ok;
+    wire       bit_ends;
 
-    assign before_boundary = (boundary_q == 3'd0) ? last_index[2:0] : boundary_q - 3'd1;
+    assign before_boundary = (end_boundary_q == 3'd0) ? last_index[2:0] : end_boundary_q - 3'd1;
     assign length_ok = ({1'b0, since_q} + 5'd3 >= {1'b0, cycles});
+    assign bit_ends = phase_next[16] && (index_q == before_boundary) && length_ok && !busy;
 
     // Sample flags
     reg cycle_end_q;
@@ -78,7 +82,22 @@ module bit_timing (
             bit_end_q <= 1'b0;
         end else if (odd_arrival) begin
             cycle_end_q <= phase_next[16];
-            bit_end_q <= phase_next[16] && (index_q == before_boundary) && length_ok && !busy;
+            bit_end_q <= bit_ends;
+        end
+    end
+
+    // Boundary of the bit in progress
+    // A move is decided only after the cycle of the new boundary has passed, so
+    // the bit in progress keeps its planned end and the move counts from the
+    // next bit on. Waiting for the new boundary's next turn would merge two
+    // bits whenever the boundary moves back by two cycles.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            end_boundary_q <= 3'd0;
+        end else if (odd_arrival && bit_ends) begin
+            end_boundary_q <= boundary_q;
+        end else if (end_boundary_q > last_index[2:0]) begin
+            end_boundary_q <= 3'd0;
         end
     end
 
@@ -118,13 +137,27 @@ module bit_timing (
     reg  [7:0]  bin_next_q;
     wire [7:0]  bin_current;
     wire [7:0]  bin_boundary;
+    wire [8:0]  idle_threshold;
+    wire [8:0]  frame_threshold;
     wire [8:0]  bin_threshold;
     wire        move;
 
     assign bin_current = bins_q[8*index_q+:8];
     assign bin_boundary = bins_q[8*boundary_q+:8];
-    assign bin_threshold = {1'b0, bin_boundary} + 9'd8;
-    assign move = (index_q != boundary_q) && !hold && ({1'b0, bin_next_q} > bin_threshold);
+
+    // Move rule
+    // A bin below 8 no longer leaks, so a bin at rest holds up to 7, and one
+    // visit adds at most 8 votes. The spread votes of a joint subcarrier step
+    // therefore lift a resting bin to 15 at most. A frame has a transition at
+    // least every seven bits, which keeps the boundary's bin at 7 or more, so
+    // in a frame a bin must exceed twice the boundary's bin plus 2 (16 or more).
+    // Votes that keep landing on another bin pass that within a few bits once
+    // the boundary's bin has leaked down. Bins stay below 72, so nine bits hold
+    // the threshold.
+    assign idle_threshold = {1'b0, bin_boundary} + 9'd8;
+    assign frame_threshold = {bin_boundary, 1'b0} + 9'd2;
+    assign bin_threshold = frame_open ? frame_threshold : idle_threshold;
+    assign move = (index_q != boundary_q) && ({1'b0, bin_next_q} > bin_threshold);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

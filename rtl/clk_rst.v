@@ -2,6 +2,7 @@
 // In test mode every tree is driven from the core_clk pad and every domain
 // reset follows the rst_n pin, so the tester controls both. Otherwise each
 // domain reset is asserted at once and released on its own clock's second edge.
+// The report port runs on core_clk at the edges at which rpt_clk rises.
 module clk_rst (
     input  wire core_clk,
     input  wire adc_clk,
@@ -9,6 +10,7 @@ module clk_rst (
     input  wire rst_n,
     input  wire tap_trst_n,
     input  wire test_mode,
+    input  wire scan_en,
     input  wire soft_core_reset,
     input  wire soft_adc_reset,
     input  wire soft_report_reset,
@@ -17,7 +19,7 @@ module clk_rst (
     output wire clk_adc,
     output wire clk_adc_n,
     output wire clk_ring,
-    output wire clk_rpt,
+    output wire rpt_enable,
     output wire rpt_clk_out,
     output wire rst_core_n,
     output wire rst_dp_n,
@@ -53,20 +55,30 @@ module clk_rst (
     );
 
     // Report clock divider
+    // rpt_div_q makes the forwarded clock. The flow clocks it from a feed line
+    // of its own, ahead of the core tree, so no core register reads it and
+    // rpt_div_msb_q keeps the same count on the core tree. rpt_enable is high
+    // in each core_clk cycle that ends with a rising edge of rpt_div_q.
     reg rpt_div_lsb_q;
+    reg rpt_div_msb_q;
     reg rpt_div_q;
 
     always @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
             rpt_div_lsb_q <= 1'b0;
+            rpt_div_msb_q <= 1'b0;
             rpt_div_q <= 1'b0;
         end else begin
             rpt_div_lsb_q <= ~rpt_div_lsb_q;
+            rpt_div_msb_q <= rpt_div_msb_q ^ rpt_div_lsb_q;
             rpt_div_q <= rpt_div_q ^ rpt_div_lsb_q;
         end
     end
 
+    assign rpt_enable = rpt_div_lsb_q & ~rpt_div_msb_q;
+
     wire rpt_div_clk;
+    wire clk_rpt;
 
     rsu_clk_buf u_rpt_div_buf (
         .A (rpt_div_q),
@@ -81,6 +93,18 @@ module clk_rst (
     );
 
     assign rpt_clk_out = clk_rpt;
+
+    // Report reset clock
+    // The report reset synchronizer is clocked only at the enabled edges, so
+    // it releases the port at the second or third rising rpt_clk edge.
+    wire clk_rpt_reset;
+
+    rsu_clk_gate u_rpt_reset_clk_gate (
+        .CLK  (clk_core),
+        .GATE (rpt_enable),
+        .SCE  (scan_en),
+        .GCLK (clk_rpt_reset)
+    );
 
     // Reset sources
     wire dp_arst_n;
@@ -140,7 +164,7 @@ module clk_rst (
 
     // Report port reset
     rsu_reset_sync u_rpt_reset_sync (
-        .clk        (clk_rpt),
+        .clk        (clk_rpt_reset),
         .arst_n     (rpt_arst_n),
         .test_mode  (test_mode),
         .test_rst_n (rst_n),

@@ -3,7 +3,8 @@
 // in the window, and a bit leaves it as frame data only once 8 newer bits
 // have arrived, so the flag bits themselves never reach the CRC. Data bits
 // lose their inserted zeros, feed the FCS check and are packed into octets
-// LSB first. buf_addr numbers the line bits from the end of the last flag.
+// LSB first. buf_addr numbers the line bits from the end of the last flag and
+// reads 1023 while no frame is open, from an abort until the next flag.
 module frame_recovery (
     input  wire        clk,
     input  wire        rst_n,
@@ -26,12 +27,12 @@ module frame_recovery (
     localparam [15:0] FCS_POLY    = 16'h8408;
     localparam [15:0] FCS_RESIDUE = 16'hF0B8;
     localparam [9:0]  ADDR_STOP   = 10'd1023;
+    localparam [9:0]  ADDR_LAST   = 10'd1022;
 
     reg        symbol_q;
     reg [7:0]  window_q;
     reg [3:0]  fill_q;
     reg        in_frame_q;
-    reg        data_seen_q;
     reg [2:0]  ones_q;
     reg [15:0] fcs_q;
     reg [6:0]  octet_q;
@@ -73,9 +74,13 @@ module frame_recovery (
                                                                              : octet_count_q;
 
     // Frame end
-    wire frame_open  = data_seen_q | exit_valid;
-    wire closing     = bit_valid & flag_seen & in_frame_q & frame_open;
-    wire aborting    = bit_valid & abort_seen & in_frame_q & frame_open;
+    // At a flag the bit leaving the window is the frame's last one, and at an
+    // abort it is the one ahead of the zero before the seven ones, so the next
+    // counts give the frame's whole octets in both cases. A frame ended before
+    // five whole octets is no frame and is counted nowhere.
+    wire counted     = (octet_count_next >= 9'd5);
+    wire closing     = bit_valid & flag_seen & in_frame_q & counted;
+    wire aborting    = bit_valid & abort_seen & in_frame_q & counted;
     wire long_enough = (octet_count_next >= 9'd6);
     wire aligned     = (bit_count_next == 3'd0);
     wire fcs_good    = (fcs_next == FCS_RESIDUE);
@@ -90,7 +95,6 @@ module frame_recovery (
             window_q      <= 8'd0;
             fill_q        <= 4'd0;
             in_frame_q    <= 1'b0;
-            data_seen_q   <= 1'b0;
             ones_q        <= 3'd0;
             fcs_q         <= FCS_INIT;
             octet_q       <= 7'd0;
@@ -105,26 +109,23 @@ module frame_recovery (
             if (flag_seen) begin
                 fill_q        <= 4'd0;
                 in_frame_q    <= 1'b1;
-                data_seen_q   <= 1'b0;
                 ones_q        <= 3'd0;
                 fcs_q         <= FCS_INIT;
                 bit_count_q   <= 3'd0;
                 octet_count_q <= 9'd0;
                 addr_q        <= 10'd0;
             end else if (abort_seen) begin
-                in_frame_q  <= 1'b0;
-                data_seen_q <= 1'b0;
-                addr_q      <= ADDR_STOP;
+                in_frame_q <= 1'b0;
+                addr_q     <= ADDR_STOP;
             end else begin
                 if (fill_q != 4'd8) begin
                     fill_q <= fill_q + 4'd1;
                 end
-                if (addr_q != ADDR_STOP) begin
+                if (addr_q < ADDR_LAST) begin
                     addr_q <= addr_q + 10'd1;
                 end
                 if (exit_valid) begin
-                    data_seen_q <= 1'b1;
-                    ones_q      <= ones_next;
+                    ones_q <= ones_next;
                 end
                 if (data_valid) begin
                     fcs_q         <= fcs_next;

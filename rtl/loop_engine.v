@@ -79,11 +79,17 @@ module loop_engine (
 
     assign step = set_valid ? 4'd0 : step_q;
 
-    // Bit timing is held while frame recovery gives a buffer address below 512,
-    // that is while a frame is being received.
-    wire in_frame;
+    // Frame state from frame recovery
+    // Buffer address 1023 means that no frame is open. Below 512 the bit is
+    // also written into the buffers. Every closing flag opens a frame, and it can
+    // last through the gap and the next burst's preamble and bit sync, where the
+    // boundary must still be free to move. The bit timing therefore takes a frame
+    // as open only from line bit 40 after its flag.
+    wire frame_open;
+    wire buffered;
 
-    assign in_frame = !buf_addr[9];
+    assign frame_open = (buf_addr >= 10'd40) && (buf_addr != 10'd1023);
+    assign buffered = !buf_addr[9];
 
     // Sequencer
     localparam [4:0] IDLE = 5'd0;
@@ -231,9 +237,6 @@ module loop_engine (
 
     // Bit timing
     reg  [15:0] reference_correction_q;
-    wire        hold;
-
-    assign hold = in_frame;
 
     bit_timing u_bit_timing (
         .clk                  (clk),
@@ -244,7 +247,7 @@ module loop_engine (
         .cfg_subcarrier_step  (cfg_subcarrier_step),
         .cfg_bit_cycles       (cfg_bit_cycles),
         .reference_correction (reference_correction_q),
-        .hold                 (hold),
+        .frame_open           (frame_open),
         .busy                 (busy),
         .cycle_flip           (element_cycle_flip),
         .cycle_end            (cycle_end),
@@ -665,7 +668,7 @@ module loop_engine (
             buf_waddr_q <= 9'd0;
         end else begin
             bit_valid_q <= (state_q == FINISH);
-            buf_we_q <= (state_q == FINISH) && in_frame;
+            buf_we_q <= (state_q == FINISH) && buffered;
             if (state_q == FINISH) begin
                 bit_symbol_q <= decision;
                 buf_waddr_q <= buf_addr[8:0];

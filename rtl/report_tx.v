@@ -1,8 +1,8 @@
 // Store-and-forward report FIFO of four 16-byte records, and the report port.
-// The builder copies a record into a free slot one byte a cycle on core_clk
-// and commits it with its last byte; the port on the rpt_clk_div tree sends
-// only committed records. The two clocks come from one source, so the
-// pointers cross without synchronizers and are timed as synchronous paths.
+// The builder copies a record into a free slot one byte a cycle and commits
+// it with its last byte, and the port sends only committed records. Both run
+// on core_clk, but the port registers change only at the enabled edge, one in
+// four, which is the edge at which rpt_clk rises at the pad.
 module report_tx (
     input  wire         clk,
     input  wire         rst_n,
@@ -12,7 +12,7 @@ module report_tx (
     input  wire [127:0] rec_data,
     output wire [15:0]  records_dropped,
     output wire [15:0]  records_committed,
-    input  wire         rpt_clk,
+    input  wire         rpt_enable,
     input  wire         rpt_rst_n,
     input  wire         rpt_ready,
     output wire [7:0]   rpt_data,
@@ -25,8 +25,8 @@ module report_tx (
     // write pointer is driven from the builder, and the read phase from the
     // port, each under another reset than its own; a reset asserted at a
     // pointer edge can then only leave the old or the new value.
-    // The read phase counts two steps a record: odd while the record at
-    // read_phase / 2 is on the port.
+    // The read phase counts two steps a record: odd from the transfer of the
+    // first byte of the record at read_phase / 2 until that of its last byte.
     reg [2:0] commit_gray_q;
     reg [3:0] read_gray_q;
 
@@ -113,9 +113,12 @@ module report_tx (
     end
 
     // Port
-    // rpt_ready enters the next-state logic directly: a byte moves at every
-    // rising rpt_clk edge with rpt_valid and rpt_ready high. A record ends
-    // with one idle cycle, so the read phase never steps twice on one edge.
+    // Every port register changes only when rpt_enable is high, and rpt_ready
+    // is taken only then, so a byte moves at a rising rpt_clk edge with
+    // rpt_valid and rpt_ready high. The port constraints give the outputs and
+    // rpt_ready four core_clk cycles on that basis. A record ends with one
+    // idle cycle, and its first and last bytes are never the same transfer,
+    // so the read phase never steps twice on one edge.
     reg       run_q;
     reg       valid_q;
     reg       last_q;
@@ -126,19 +129,20 @@ module report_tx (
     wire       skip      = run_q & in_flight & ~valid_q;
     wire       start     = run_q & ~in_flight & ~valid_q & available;
     wire       moved     = valid_q & rpt_ready;
+    wire       first     = moved & (send_byte_q == 4'd0);
     wire       finish    = moved & last_q;
     wire       advance   = moved & ~last_q;
     wire [3:0] next_byte = start ? 4'd0 : send_byte_q + 4'd1;
     wire [7:0] read_byte = store_q[{read_ptr[1:0], next_byte}];
 
-    always @(posedge rpt_clk or negedge rpt_rst_n) begin
+    always @(posedge clk or negedge rpt_rst_n) begin
         if (!rpt_rst_n) begin
             run_q       <= 1'b0;
             valid_q     <= 1'b0;
             last_q      <= 1'b0;
             send_byte_q <= 4'd0;
             data_q      <= 8'd0;
-        end else begin
+        end else if (rpt_enable) begin
             run_q <= 1'b1;
             if (start || advance) begin
                 valid_q     <= 1'b1;
@@ -153,11 +157,13 @@ module report_tx (
     end
 
     // The read phase keeps its value through a port reset, so the port can
-    // drop the record it was sending and resume at the next one.
-    always @(posedge rpt_clk or negedge rst_fifo_n) begin
+    // drop a record of which it has sent some bytes and resume at the next
+    // one. A record whose first byte was offered but not taken is sent again
+    // in full.
+    always @(posedge clk or negedge rst_fifo_n) begin
         if (!rst_fifo_n) begin
             read_gray_q <= 4'd0;
-        end else if (skip || start || finish) begin
+        end else if (rpt_enable && (skip || first || finish)) begin
             read_gray_q <= read_gray_next;
         end
     end

@@ -37,7 +37,7 @@ module rsu_core #(
     wire clk_adc;
     wire clk_adc_n;
     wire clk_ring;
-    wire clk_rpt;
+    wire rpt_enable;
     wire rst_core_n;
     wire rst_dp_n;
     wire rst_adc_n;
@@ -57,6 +57,7 @@ module rsu_core #(
         .rst_n             (rst_n),
         .tap_trst_n        (tap_trst_n),
         .test_mode         (test_mode),
+        .scan_en           (scan_en),
         .soft_core_reset   (soft_core_reset),
         .soft_adc_reset    (soft_adc_reset),
         .soft_report_reset (soft_report_reset),
@@ -65,7 +66,7 @@ module rsu_core #(
         .clk_adc           (clk_adc),
         .clk_adc_n         (clk_adc_n),
         .clk_ring          (clk_ring),
-        .clk_rpt           (clk_rpt),
+        .rpt_enable        (rpt_enable),
         .rpt_clk_out       (rpt_clk),
         .rst_core_n        (rst_core_n),
         .rst_dp_n          (rst_dp_n),
@@ -375,7 +376,7 @@ module rsu_core #(
         .rec_data          (rec_data),
         .records_dropped   (records_dropped),
         .records_committed (records_committed),
-        .rpt_clk           (clk_rpt),
+        .rpt_enable        (rpt_enable),
         .rpt_rst_n         (rst_rpt_n),
         .rpt_ready         (rpt_ready),
         .rpt_data          (rpt_data_port),

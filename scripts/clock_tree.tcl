@@ -51,7 +51,7 @@ sta::worst_slack_cmd max
 note "clock trees at the $corner corner, functional mode, extracted parasitics"
 note "database $::env(INPUT_DB)"
 note "parasitics $::env(SPEF)"
-note "insertion from the clock's port through its input pad (rpt_clk_div from the core_clk port), without derates"
+note "insertion from the clock's port through its input pad, without derates"
 note ""
 
 # Parasitics on the clock nets

@@ -1,6 +1,6 @@
 // ADC source: lane-serial DDR bus with its own adc_clk
 
-  localparam integer ADC_MAX_SETS = 1 << 15;
+  localparam integer ADC_MAX_SETS = 1 << 16;
   localparam integer ADC_IDLE = 10;
 
   reg [159:0] adc_sets [0:ADC_MAX_SETS-1];

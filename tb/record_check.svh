@@ -21,6 +21,7 @@
   integer     frame_commits [0:CASE_MAX_FRAMES-1];
   integer     frame_drops [0:CASE_MAX_FRAMES-1];
   string      case_name;
+  reg         case_gated;
 
   // expected records in sending order
   reg [127:0] expect_data [0:EXPECT_MAX-1];
@@ -46,6 +47,7 @@
     for (f = 0; f < CASE_MAX_FRAMES + 8; f = f + 1) case_info[f] = 32'h0;
     $readmemh({prefix, ".info.hex"}, case_info, 0, 7);
     adc_set_count = case_info[0];
+    case_gated = case_info[7][0];
     case_record_count = case_info[1];
     case_frame_count = case_info[2];
     if (case_frame_count > 0 && case_frame_count <= CASE_MAX_FRAMES)

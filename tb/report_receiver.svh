@@ -4,6 +4,8 @@
   localparam integer READY_HIGH = 0;
   localparam integer READY_LOW = 1;
   localparam integer READY_PATTERN = 2;
+  localparam integer READY_PULSES = 3;
+  localparam real    LAUNCH_WINDOW_NS = 1.0;
 
   reg [127:0] rx_records [0:RX_MAX_RECORDS-1];
   integer     rx_gaps [0:RX_MAX_RECORDS-1];
@@ -29,6 +31,9 @@
   real        rx_seen_time;
   reg         rx_stalled;
   reg [8:0]   rx_stalled_word;
+  real        rx_rise_time;
+  real        rx_rpt_period;
+  reg         rx_launch_checked;
 
   // Outputs change on rising rpt_clk, so they are read at the falling edge
   always @(negedge rpt_clk) begin
@@ -39,12 +44,56 @@
   end
 
   always @(posedge rpt_clk) begin
+    rx_rpt_period = $realtime - rx_rise_time;
+    rx_rise_time = $realtime;
     rx_rpt_edges = rx_rpt_edges + 1;
     if (rx_active) rx_edge;
     #(RPT_READY_DELAY_NS);
     rx_ready_now = rx_next_ready(rx_ready_mode);
     rpt_ready = rx_ready_now;
+    if (rx_ready_mode == READY_PULSES) rx_ready_pulse;
   end
+
+  // A pulse on rpt_ready that starts and ends between two rising rpt_clk
+  // edges, so that no edge samples it: in turn across the whole cycle, across
+  // the falling edge, and in the last third. Each covers core_clk edges.
+  task automatic rx_ready_pulse;
+    real rise;
+    real fall;
+    case (rx_rpt_edges % 3)
+      0: begin rise = 1.0; fall = rx_rpt_period - 3.0; end
+      1: begin rise = 0.4 * rx_rpt_period; fall = 0.6 * rx_rpt_period; end
+      default: begin rise = 0.65 * rx_rpt_period; fall = rx_rpt_period - 3.0; end
+    endcase
+    fork
+      begin
+        #(rise);
+        if (rx_ready_mode == READY_PULSES) rpt_ready = 1'b1;
+        #(fall - rise);
+        rpt_ready = rx_ready_now;
+      end
+    join_none
+  endtask
+
+  // The outputs are launched just after a rising rpt_clk edge and change at
+  // no other time, which the timing constraints rely on. The check of a
+  // change waits a picosecond, so that an edge at the same time has been
+  // seen. A report soft reset may clear the port at its load edge.
+  always @(rpt_data or rpt_valid or rpt_last) begin
+    if (rx_launch_checked) rx_check_launch($realtime);
+  end
+
+  task automatic rx_check_launch(input real change_time);
+    fork
+      begin
+        #(0.001);
+        if ((change_time < rx_rise_time || change_time > rx_rise_time + LAUNCH_WINDOW_NS)
+            && (change_time < rx_reset_time || change_time > rx_reset_time + LAUNCH_WINDOW_NS))
+          fail($sformatf("report outputs changed at %0.3f ns, last rising rpt_clk edge at %0.3f ns", change_time,
+                         rx_rise_time));
+      end
+    join_none
+  endtask
 
   function automatic reg rx_next_ready(input integer mode);
     reg feedback;
@@ -53,7 +102,8 @@
     case (mode)
       READY_HIGH: rx_next_ready = 1'b1;
       READY_LOW: rx_next_ready = 1'b0;
-      default: rx_next_ready = rx_lfsr[0] | rx_lfsr[3];
+      READY_PATTERN: rx_next_ready = rx_lfsr[0] | rx_lfsr[3];
+      default: rx_next_ready = 1'b0;
     endcase
   endfunction
 

@@ -158,6 +158,8 @@
   event ring_transaction_start;
   event ring_transaction_end;
   reg   ring_busy = 1'b0;
+  reg   ring_hold_load = 1'b0;
+  reg   ring_load_waiting = 1'b0;
 
   task automatic ring_transaction;
     if (ring_busy) fail("bench: a ring transaction started while one is running");
@@ -182,6 +184,14 @@
       end
       ring_snapshot_load = ring_loads - 2;
       ring_readout_fresh = (ring_snapshot_load >= 0);
+
+      // ring_clk stops high until the test places the load edge, 40 ns
+      // after it clears ring_hold_load
+      if (ring_hold_load) begin
+        ring_load_waiting = 1'b1;
+        wait (!ring_hold_load);
+        ring_load_waiting = 1'b0;
+      end
       ring_step(1'b0, 1'b1, bit_out);
       ring_loaded_config = ring_loading;
       ring_in = 1'b0;

@@ -178,6 +178,7 @@ module scorodite_rsu_tb;
     tap_tms = 1'b1;
     tap_tdi = 1'b0;
     rx_active = 1'b0;
+    rx_launch_checked = 1'b0;
     outputs_checked = 1'b0;
     #(200.0);
     if (rpt_clk !== 1'b0 || rpt_valid !== 1'b0 || tap_tdo !== 1'b0)
@@ -215,6 +216,7 @@ module scorodite_rsu_tb;
     if (rpt_clk !== 1'b1)
       fail("rpt_clk does not start after rst_n");
     rx_active = 1'b1;
+    rx_launch_checked = 1'b1;
     outputs_checked = 1'b1;
   endtask
 
@@ -315,7 +317,8 @@ module scorodite_rsu_tb;
     while (expect_next < expect_count && $realtime < limit) #(200.0);
   endtask
 
-  // Stop the bus at the end of the case and check every counter
+  // Stop the bus at the end of the case and check every counter, the frame
+  // counters exactly for a case with zero samples between its bursts
   task automatic final_checks(input integer frames_good, input integer records_committed,
                               input integer records_dropped, input integer bad_crc_min,
                               input integer aborted_min);
@@ -329,8 +332,12 @@ module scorodite_rsu_tb;
       fail($sformatf("final: sets_taken %0d, %0d sets sent", status_sets_taken, adc_sets_sent - adc_sets_base));
     if (status_frames_good != frames_good)
       fail($sformatf("final: frames_good %0d, expected %0d", status_frames_good, frames_good));
+    if (case_gated && status_frames_bad_crc != bad_crc_min)
+      fail($sformatf("final: frames_bad_crc %0d, expected %0d", status_frames_bad_crc, bad_crc_min));
     if (status_frames_bad_crc < bad_crc_min)
       fail($sformatf("final: frames_bad_crc %0d, expected at least %0d", status_frames_bad_crc, bad_crc_min));
+    if (case_gated && status_frames_aborted != aborted_min)
+      fail($sformatf("final: frames_aborted %0d, expected %0d", status_frames_aborted, aborted_min));
     if (status_frames_aborted < aborted_min)
       fail($sformatf("final: frames_aborted %0d, expected at least %0d", status_frames_aborted, aborted_min));
     if (status_records_committed != records_committed)
@@ -397,6 +404,9 @@ module scorodite_rsu_tb;
     rx_seen_time = 0.0;
     rx_stalled = 1'b0;
     rx_stalled_word = 9'h0;
+    rx_rise_time = 0.0;
+    rx_rpt_period = 0.0;
+    rx_launch_checked = 1'b0;
     ring_config = CONFIG_RESET;
     ring_loaded_config = CONFIG_RESET;
     ring_loading = CONFIG_RESET;
@@ -415,6 +425,7 @@ module scorodite_rsu_tb;
     case_record_count = 0;
     case_frame_count = 0;
     case_name = "none";
+    case_gated = 1'b0;
     stamp_origin_cycle = 0;
     snapshot_checks = 1'b1;
     drops_expected = 1'b0;

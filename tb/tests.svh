@@ -1,10 +1,10 @@
 // Runs of the testbench, one per +test= value
 
   function automatic real run_time_limit(input string name);
-    if (name == "faded")
-      run_time_limit = 12.0e6;
-    else if (name == "workload" || name == "backpressure" || name == "frames" || name == "bist"
-             || name == "reset_core")
+    if (name == "faded" || name == "frames")
+      run_time_limit = 14.0e6;
+    else if (name == "workload" || name == "backpressure" || name == "bist" || name == "reset_core"
+             || name == "reset_report")
       run_time_limit = 4.0e6;
     else
       run_time_limit = 3.0e6;
@@ -134,6 +134,7 @@
 
   // Whole case with the counters read all along, every record and counter
   task automatic run_case(input string name, input integer ready_mode);
+    expect_clear;
     case_load(name);
     expect_case_records;
     rx_ready_mode = ready_mode;
@@ -188,8 +189,13 @@
     $display("adc_clk half period %0.3f ns: %0.4f core cycles per set", adc_half_ns, per_set);
   endtask
 
+  // Four frames in one burst; a frame of 120 payload octets with its
+  // subcarrier 0.1% fast; bursts over zero samples that start at any
+  // distance from the one before, back to back included
   task automatic test_frames;
     run_case("frames", READY_PATTERN);
+    run_case("long", READY_PATTERN);
+    run_case("restart", READY_PATTERN);
   endtask
 
   task automatic test_faded;
@@ -199,6 +205,7 @@
     test_quarter_steps;
     test_middle_elements;
     test_opposed_pair;
+    run_case("weak", READY_HIGH);
   endtask
 
   // The short case with element 0's samples on every element, arranged by
@@ -727,6 +734,88 @@
       fail($sformatf("first byte after the report reset at rpt_clk edge %0d", first_edge));
     $display("report reset: first byte after the release at rpt_clk edge %0d", first_edge);
     final_checks(2, 2, 0, 0, 0);
+    test_reset_offered;
+  endtask
+
+  // Report soft reset while byte 0 of a record is offered and not taken,
+  // which must not count as begun. The case runs again after a core reset
+  // with rpt_ready low, so both records are committed and the first waits on
+  // the port. A reset and its release one ring transaction later (1,542 core
+  // cycles), then the first record must go out whole. rpt_ready falls with
+  // its last byte, and the next reset comes 10 ns after byte 0 of the second
+  // record is launched, less than one rpt_clk cycle. The second record must
+  // then go out whole too.
+  task automatic test_reset_offered;
+    integer taken;
+    integer loads;
+    real limit;
+    rx_ready_mode = READY_LOW;
+    snapshot_checks = 1'b0;
+    ring_set_bit(CFG_CORE_RESET, 1'b1);
+    track_forget_all;
+    expect_case_record(0);
+    expect_case_record(1);
+    ring_load_action = LOAD_REPLAY_CASE;
+    ring_set_bit(CFG_CORE_RESET, 1'b0);
+    adc_wait_set(case_frame_end[case_record_frame[1]] + 800);
+    adc_stop;
+    status_previous_valid = 1'b0;
+    read_status("records waiting");
+    if (status_records_committed != 4 || status_records_dropped != 0)
+      fail($sformatf("records waiting: %0d records committed, %0d dropped", status_records_committed,
+                     status_records_dropped));
+    taken = rx_bytes_total;
+    if (rx_seen_valid !== 1'b1 || rx_seen_data !== 8'hA1)
+      fail($sformatf("records waiting: rpt_valid %b rpt_data %h, expected byte 0 of a new track", rx_seen_valid,
+                     rx_seen_data));
+
+    // reset and release with byte 0 on the port
+    ring_set_bit(CFG_REPORT_RESET, 1'b1);
+    loads = ring_loads;
+    ring_set_bit(CFG_REPORT_RESET, 1'b0);
+    $display("report reset with byte 0 offered: released %0d core cycles after the reset",
+             ring_load_cycle[loads % RING_HISTORY] - ring_load_cycle[(loads - 1) % RING_HISTORY]);
+
+    // the next reset shifted in, its load edge held back
+    ring_config[CFG_REPORT_RESET] = 1'b1;
+    ring_hold_load = 1'b1;
+    fork
+      ring_transaction;
+    join_none
+    wait (ring_load_waiting);
+
+    // the first record whole, then rpt_ready low
+    rx_stall_after = taken + 16;
+    rx_ready_mode = READY_HIGH;
+    limit = $realtime + 20000.0;
+    while (rx_bytes_total < taken + 16 && $realtime < limit) begin
+      @(posedge rpt_clk);
+      #(0.5);
+    end
+    if (rx_bytes_total != taken + 16)
+      fail($sformatf("record offered at the report reset: %0d of its 16 bytes sent after the release",
+                     rx_bytes_total - taken));
+
+    // load edge 43 ns after the last byte's edge
+    #(2.5);
+    ring_hold_load = 1'b0;
+    @(posedge rpt_clk);
+    #(5.0);
+    if (rpt_valid !== 1'b1 || rx_seen_valid !== 1'b0)
+      fail("second record not offered at the edge after the first record's last byte");
+    wait (!ring_busy);
+    $display("report reset: load edge %0.3f ns after rpt_valid rose", ring_edge_time - rx_rise_time);
+    if (ring_edge_time - rx_rise_time >= rx_rpt_period)
+      fail("bench: report reset not within one rpt_clk cycle of rpt_valid rising");
+
+    ring_set_bit(CFG_REPORT_RESET, 1'b0);
+    rx_ready_mode = READY_HIGH;
+    wait_expected(2000.0 * core_period_ns);
+    read_status("after the resets with byte 0 offered");
+    if (status_records_committed != 4 || status_records_dropped != 0)
+      fail($sformatf("after the resets with byte 0 offered: %0d records committed, %0d dropped",
+                     status_records_committed, status_records_dropped));
+    expect_all_received("report reset with byte 0 offered");
   endtask
 
   // tap_trst_n alone, then rst_n in mid-traffic
@@ -779,6 +868,7 @@
     reg [31:0] tdo_bits;
     outputs_checked = 1'b0;
     rx_active = 1'b0;
+    rx_launch_checked = 1'b0;
     test_mode = 1'b1;
 
     repeat (4) @(posedge core_clk);
@@ -818,7 +908,8 @@
     test_mode = 1'b0;
   endtask
 
-  // rpt_ready low across five records: the fifth is dropped whole
+  // rpt_ready low at every rising rpt_clk edge across five records, with a
+  // pulse between every two edges: the fifth record is dropped whole
   task automatic test_backpressure;
     integer dropped_frame;
     integer i;
@@ -828,7 +919,7 @@
     dropped_frame = case_record_frame[4];
     frame_commits[dropped_frame] = 0;
     frame_drops[dropped_frame] = 1;
-    rx_ready_mode = READY_LOW;
+    rx_ready_mode = READY_PULSES;
     chip_start(1'b1);
     monitor_start;
 

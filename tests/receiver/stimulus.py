@@ -1,0 +1,128 @@
+"""Burst streams for the receiver statistics, drawn from the reference model's channel with a fixed seed."""
+
+import json
+import sys
+from pathlib import Path
+
+import numpy as np
+
+ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT))
+
+from model import channel  # noqa: E402
+from model.hdlc import Frame  # noqa: E402
+
+# Each scenario: the stream it draws, bursts per stream, subcarrier offset in
+# ppm and payload octets of the long frames, and the seeds it runs by default.
+SCENARIOS = {
+    "restart": dict(kind="restart", bursts=12, ppm=1000.0, octets=120, seeds="1-150",
+                    label="restart, 30 dB gated"),
+    "restart_clean": dict(kind="restart_clean", bursts=8, ppm=1000.0, octets=120, seeds="1-10",
+                          label="restart, clean"),
+    "long_fast": dict(kind="long", bursts=12, ppm=1000.0, octets=120, seeds="1-4",
+                      label="long 120 octets +0.1%"),
+    "long_slow": dict(kind="long", bursts=12, ppm=-1000.0, octets=120, seeds="1-3",
+                      label="long 120 octets -0.1%"),
+    "longest": dict(kind="long", bursts=8, ppm=500.0, octets=254, seeds="1-3",
+                    label="long 254 octets +0.05%"),
+    "weak": dict(kind="weak", bursts=50, ppm=1000.0, octets=120, seeds="1-40",
+                 label="weak, 10 dB"),
+}
+
+
+def transponder_id(rng):
+    return int(rng.integers(0, 1 << 32))
+
+
+def payload(identity, extra, rng, fill=None):
+    octets = [(identity >> (8 * i)) & 0xFF for i in range(4)]
+    if fill is None:
+        return octets + [int(value) for value in rng.integers(0, 256, extra)]
+    return octets + [fill] * extra
+
+
+def short_frames(rng, count=1):
+    return [Frame(payload(transponder_id(rng), int(rng.integers(0, 3)), rng)) for _ in range(count)]
+
+
+def draw_burst(kind, rng, ppm, octets):
+    """Amplitude, carrier offset, subcarrier ppm, frames and gap ahead of one burst.
+
+    The draws must stay in this order, because every later burst and the
+    noise come from the same generator."""
+    if kind == "restart":
+        amplitude = rng.uniform(200, 480)
+        offset = rng.uniform(-20e3, 20e3)
+        subcarrier_ppm = rng.uniform(-1000, 1000)
+        frames = short_frames(rng)
+        return amplitude, offset, subcarrier_ppm, frames, rng.uniform(10, 150)
+    if kind == "restart_clean":
+        frames = short_frames(rng)
+        gap = 0.0 if rng.random() < 0.5 else rng.uniform(200, 450)
+        return 150.0, 0.0, 0.0, frames, gap
+    if kind == "long":
+        frames = [Frame(payload(transponder_id(rng), octets - 4, rng, fill=0xFF))]
+        return 150.0, 0.0, ppm, frames, rng.uniform(450, 800)
+    if kind == "weak":
+        offset = rng.uniform(-20e3, 20e3)
+        subcarrier_ppm = rng.uniform(-500, 0)
+        return 150.0, offset, subcarrier_ppm, short_frames(rng, 2), 400.0
+    raise ValueError(f"unknown stream {kind}")
+
+
+# noise in dB below the signal, and whether it fills the gaps too
+NOISE = {"restart": (30.0, False), "restart_clean": (None, False), "long": (30.0, True), "weak": (10.0, True)}
+
+
+def complex_noise(rng, sigma, shape):
+    return rng.normal(0, sigma / np.sqrt(2), shape) + 1j * rng.normal(0, sigma / np.sqrt(2), shape)
+
+
+def render(bursts, amplitudes, sets, snr_db, everywhere, rng):
+    signal = np.zeros((sets, channel.ELEMENTS), complex)
+    if everywhere:
+        sigma = amplitudes[0] / np.sqrt(10 ** (snr_db / 10))
+        signal += complex_noise(rng, sigma, (sets, channel.ELEMENTS))
+    for burst, amplitude in zip(bursts, amplitudes):
+        burst.add_to(signal, amplitude)
+        if not everywhere and snr_db is not None:
+            first = int(np.ceil(burst.start))
+            last = min(int(np.ceil(burst.end())), sets)
+            sigma = amplitude / np.sqrt(10 ** (snr_db / 10))
+            signal[first:last] += complex_noise(rng, sigma, (last - first, channel.ELEMENTS))
+    samples_i = np.clip(np.rint(signal.real), -512, 511).astype(np.int64)
+    samples_q = np.clip(np.rint(signal.imag), -512, 511).astype(np.int64)
+    return samples_i, samples_q
+
+
+def write(scenario, seed, out):
+    """Writes stim.hex (one set a line) and expect.json (the transmitted frames) into out."""
+    settings = SCENARIOS[scenario]
+    kind = settings["kind"]
+    rng = np.random.default_rng(seed)
+    bursts, amplitudes, expected = [], [], []
+    start = 400 + rng.random()
+    for index in range(settings["bursts"]):
+        angle = rng.uniform(-50, 50)
+        phase = rng.uniform(0, 2 * np.pi)
+        amplitude, offset, subcarrier_ppm, frames, gap = draw_burst(kind, rng, settings["ppm"], settings["octets"])
+        if bursts:
+            start = bursts[-1].end() + gap
+        burst = channel.Burst(frames, angle, offset, start, subcarrier_ppm, carrier_phase=phase)
+        bursts.append(burst)
+        amplitudes.append(amplitude)
+        for frame, end in zip(frames, burst.frame_ends):
+            expected.append({"burst": index, "id": sum(frame.payload[i] << (8 * i) for i in range(4)),
+                             "end_set": burst.set_after_bit(end), "gap": gap, "amplitude": amplitude,
+                             "offset": offset, "ppm": subcarrier_ppm})
+
+    sets = int(np.ceil(bursts[-1].end())) + 400
+    snr_db, everywhere = NOISE[kind]
+    samples_i, samples_q = render(bursts, amplitudes, sets, snr_db, everywhere, rng)
+    out = Path(out)
+    out.mkdir(parents=True, exist_ok=True)
+    with open(out / "stim.hex", "w") as stream:
+        stream.writelines(f"{word:040x}\n" for word in channel.set_words(samples_i, samples_q))
+    with open(out / "expect.json", "w") as stream:
+        json.dump({"scenario": scenario, "seed": seed, "sets": sets, "frames": expected}, stream)
+    return expected

@@ -13,63 +13,18 @@ IEEE 1149.1 TAP.
 The picture is the layout of release 1.2 (B15 in runs/runs.rst, commit 273ae48): pads, the eight
 element buffers in two columns on the east side, the two track tables in the south-east, and the logic
 in the west. runs/routed_review_b15.png shows the same layout without fill and decaps, with the clock
-tree. Both were drawn from B14's final database, whose final.def is byte for byte B15's.
+tree.
 
-**Status: release 1.2 is commit 273ae48 (tag v1.2). It is not signed off: its verdict is SIGNOFF OPEN
-on one item that the sign-off command cannot judge for this die.** Its release run S9 (runs/signoff.rst),
-`make NUM_CORES=8 SIGNOFF_CORES=8 signoff` from a fresh clone with an empty build folder (layout B15),
-passed every item of timing in all four modes at all three corners, electrical limits, clocks,
-parasitics, DRC, LVS, antenna, power, IR drop, the benches, equivalence, coverage and mutants, and all
-18 own checks. The one open item is routing's top layer: the command counts the 42 signal ports, whose
-pins are bond pads on TopMetal2, as nets above Metal5, while no signal wire lies above Metal5. It stays a
-'tool:' row in signoff/pending, with `make check-final-layout` standing in (see below). A second build of
-the release commit from an empty folder (B16) gave an identical final.def. Release 1.2 adds spare
-modules, decoupling cells and revision cells to the base layers (doc/plan.rst, "Spare, decoupling and
-revision cells"), so that a later fix can be made in metal alone and the tester can tell the revisions
-apart by IDCODE. Release 1.1 (commit f5cef3e, tag v1.1, run S5) had the same verdict; release 1.0
-(commit b79957a, run S4) missed one SRAM data pin's slew limit by 5 ps. Release 1.2's first release run,
-S7 (commit 157a9b3, layout B12), failed capture-mode output setup at `rpt_valid` by 0.542 ns; the fix is
-below. The figures in this README are from S9 and its build unless a row names another run.
-
-What changed from 1.1:
-- Revision cells: four tie-high/tie-low pairs behind `rsu_revision` give IDCODE's version field (still
-  0x15C0D001), fixed beside the TAP's capture flops; the floorplan check holds them.
-- Spare modules: 84 on a 205 um grid over every standard-cell region, 1,344 cells, their flops stitched
-  into the scan chains; `make views` lists them.
-- Decoupling cells after global routing, ranked by region from the stage's own database, with room held
-  back for the ECO, which removes decaps where its cells need the sites.
-- The ECO's hold margin is 0.1 ns, as its routing step reroutes the clock tree (S6 missed capture hold at
-  fast by 15 ps).
-- The ECO's hold steps, which load the fast corner alone, read the setup slack at slow in func and
-  capture through the pin where an endpoint's delay cells would go (written by the ECO's setup steps),
-  and put no more cells there than leave it 0.1 ns of setup (S7 missed capture output setup at
-  `rpt_valid`, -0.542 ns, after the ECO's func hold step added a second delay cell there, 0.64 ns at
-  slow, at +0.091 ns of hold; S9: +0.069 ns, and that output's hold at fast +0.247 ns).
-- Clock tree stage: leaf groups that the tree builder spread over two places are grouped again among
-  their sibling leaves, and each clock gate sits beside the first buffer of its branch (S6 missed clock
-  slew at typical, 256 ps against 150, and the own clock-tree check core_clk skew, 0.712 ns against 0.6,
-  both at track table BIST registers). On B9's placement this took the global-route estimate of core_clk
-  skew at slow from 0.952 to 0.457 ns and of the worst clock slew at slow from 316 to 55 ps (run B11).
-- The views' read-back counts the open outputs of spare and unused revision cells apart.
-- The strict antenna check was removed: it re-judged with a modified copy of the kit's deck what
-  sign-off's drc and antenna checks judge.
-- `make operating-power` (functional power from the workload run) and `make review-picture`.
-
-The candidate run S6 (commit 1082f98, layout B8), the first release run S7, and what became of their
-misses:
-
-| miss in S6 (B8, commit 1082f98) | cause | in release 1.2 |
-| --- | --- | --- |
-| views' read-back (own check, not sign-off): 1,012 drivers without parasitics | the spare and unused revision cells' outputs are open, so they have no wire to extract | the read-back counts open outputs apart (commit 83642cc); passes on B10 |
-| hold in capture at fast: -0.015 ns, adc_data[0] to adc_capture's rise_data_q[0] | the ECO's routing step routes every tree net afresh, which made one adc_clk leaf 63 ps slower after the ECO had left the endpoint at +0.050 ns | ECO hold margin 0.1 ns (commit 1151c7d); B10 met hold at every corner, worst +0.070 ns fast |
-| clock slew at typical: 256 ps against 150 at four of track table B's fail counters | a leaf of the table's BIST tree drove one register beside the table and four fail counters 210 um away | leaf groups regrouped at the tree stage (run B11); S7: clocks pass, 38 of 38 |
-| (own clock-tree check on B10) core_clk skew 0.712 ns at slow against 0.6 | track table A's clock gate drove 220 um of wire to its branch, 0.9 ns at slow once routed, which the placement estimate that balances the gated branches did not see | clock gates beside their branches (run B11); S7's build: the clock-tree check passes |
-| (S7, B12) output setup in capture at slow: -0.542 ns at `rpt_valid` | a second delay cell from the ECO's func hold step, which loads the fast corner alone and read the port's hold at +0.091 ns under its 0.1 ns margin (runs/signoff.rst, S7) | the ECO's hold steps read setup slack at slow through the cells' pin (run B14); S9: +0.069 ns |
-
-Every other check of S6 passed, the new cells included (equivalence with the spare flops in the chains,
-the benches on the final netlist, LVS and DRC with the decaps, IR drop and parasitics), except the record
-check, whose figures from release 1.1 (cell area, wire length) the new cells moved beyond its tolerance;
-the release runs S7 and S9 renewed them with `--record` (runs/signoff.csv).
+**Status: the RTL was mended after release 1.2 (commit 439f383), and its layout has not yet been signed
+off.** The receiver no longer loses a burst that starts right after the previous one, a frame longer than
+512 bits with the subcarrier off nominal, or a frame whose bit boundary settled one cycle late in the bit
+sync; clean bursts count no aborted frames; a report soft reset keeps a record of which no byte has
+moved; and the report port runs on core_clk with a one-in-four enable, so that the RTL simulates what the
+netlist does. The bench, coverage and mutants pass on commit 439f383, and the layout and sign-off of that
+commit (release run S10) are running. Until S10 is recorded, every layout figure below is release 1.2's
+(commit 273ae48, run S9, layout B15), whose RTL differs from the present one in the receiver's bit
+timing, frame counting and report port: release 1.2 is SIGNOFF OPEN on one item that the sign-off
+command cannot judge for this die (routing's top layer, see below).
 
 ## Targets and results
 
@@ -162,6 +117,27 @@ Closed, with the run that shows it:
   sign-off's drc and antenna checks judge.
 
 Open (each sign-off miss a row in signoff/pending):
+- The layout of commit 439f383 (release run S10) is not yet built and signed off; the layout figures in
+  this README are release 1.2's.
+- Frame losses that remain in the receiver (runs/receiver.rst, R1). `make receiver-stats` (seeded burst streams
+  through the front ends, loop engine and frame recovery) on commit 439f383 lost 6 of 1,800 frames in
+  bursts of one frame at 30 dB over zero samples with gaps of 10 to 150 sets and offsets at the limits
+  (two of them cut short and counted aborted), and 1 of 4,000 frames at 10 dB with noise between bursts;
+  clean bursts (80 frames) and long frames at +-0.1% (108 frames) lost none. The same streams on commit
+  f665b95 lost 17 of the first 360 and counted 24 aborted frames on 80 clean ones. Traced causes: an
+  opening flag missed while the bit sync settles, a boundary move of three cycles or more in the preamble
+  or flags, and decision slips at a burst's start. The specification asks that every frame be decoded,
+  so these are misses.
+- The reference model's receiver does not decode the bench case `restart` (its first burst fails its CRC
+  after joint steps of the model's subcarrier loops); `model.verify` runs it as a listed miss.
+- With the ADC clock 50 to 200 ppm fast, the receiver sometimes places a bit boundary 2 to 6 sets away
+  from where it does at 0 ppm (7 of 35 runs of the short, long and weak cases, from a probe simulation
+  outside the repository); every frame was still decoded. The cause was not traced.
+- No bench case has a zero-sample gap of exactly seven bit periods, which may end as a flag instead of an
+  abort (review finding F1); the counters are exact either way.
+- Mutants on commit 439f383: 27 of 30 and 18 of 20 are caught (bars 26 and 14); survivors 27
+  (cosine table of datapath 3), 101 (loop_engine lock_written) and 109 (lane locator spacing_q without
+  reset) still need better tests.
 - The decap that fits outside the ECO's reserve, with the logic's own capacitance, is 22% of what the
   plan's per-cycle droop bound asks for (doc/plan.rst); the bound is not met.
 - Routing top_layer is the one item that the sign-off command cannot judge for this die: it counts a
@@ -216,7 +192,7 @@ of wall time and 1,787 minutes of user time.
 
 `make eco` runs the ECO stage on the routed database, and the finish stage takes its result. `make views` writes the hand-off views (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of every mode) from the final database and reads each back (`make test-view-checks-bad` shows each read-back failing on a cut copy); `make pad-table` writes doc/pads.rst; `make chain-order` and `make procedures` write the chain order and the tester's scan and BIST cycle tables (doc/production_test.rst), which `make scan-shift-final` and `make bist-netlist` replay on the final netlist. Other targets: `make synth`, `make place`,
 `make timing`, `make picture`, `make latency`, `make reset-x`, `make scan-shift` (about 8 minutes, not in
-CI), `make cases` (regenerates tests/cases/ from the model).
+CI), `make cases` (regenerates tests/cases/ from the model), `make receiver-stats` (frame losses of the receiver over seeded burst streams, about 3 minutes at 4 jobs, not in CI).
 
 ## Tools
 

@@ -191,6 +191,7 @@ test-checks: cases-check latency reset-x test-latency-bad test-reset-x-bad
 -include flow/signoff.mk
 -include tests/netlist.mk
 -include tests/receiver.mk
+-include tests/rtl_netlist.mk
 
 # Operating power from the workload's activity, and the review picture
 -include flow/power.mk

@@ -278,9 +278,9 @@ the clock tree in all four modes. They passed again in release 1.2's run S9 (cor
 Mutants that change no output
 =============================
 
-Two survivors of the sign-off command's mutant draw (default seed) change no output under any input. The
-command's own proof does not finish for either within its time limit, so they stay counted as survivors.
-The reasons follow, from the RTL as frozen.
+Three survivors of the sign-off command's mutant draw (default seed) change no output under any input.
+The command's own proof does not finish for them within its time limit, so they stay counted as
+survivors. The reasons follow.
 
 Mutant 1 (``subcarrier_correlator.v``, line 72) holds bit 3 of ``step_q`` at 0 in the compare with 6 in
 datapath 3, which then also fires at step 14 of an odd set. In the netlist that the command mutates, the
@@ -307,3 +307,12 @@ the gate closes. The address stages can follow an idle sequencer whose clock ``s
 reset its address counts up), but they are read only by a failing compare, and every run loads them
 again from the running sequencer for 512 cycles before its first compare. Every register behind the gate
 therefore holds the same value at every compare with and without the mutant, and so does every output.
+
+Mutant 109 (``lane_locator.v``, line 364) takes the datapath reset off ``spacing_q``. The register is
+read only by its own next-state logic and by the condition that raises ``read_q``, and its next-state
+logic keeps running: while the datapath reset holds ``read_q`` at 0, ``spacing_q`` counts down and is 0
+within five core_clk edges, during the reset or, if core_clk stops during it, after the release.
+``read_q`` can rise only in the gather state, which the locator reaches only on a good frame from frame
+recovery, which the same reset clears. A good frame needs a flag, at least 48 frame bits and a closing
+flag after the release, far more than five cycles, so ``spacing_q`` is 0 in both designs at the first
+cycle in which a read could start, and they are identical from then on.

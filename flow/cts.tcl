@@ -472,7 +472,15 @@ foreach entry [lsort -dictionary -index 0 $tree_buffers] {
     set load_y [mean [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]]
     lassign [$inst getLocation] x y
     if {abs($x - $load_x) + abs($y - $load_y) < 250 * $dbu} continue
-    lassign [[[driver_of [[$inst findITerm A] getNet]] findITerm X] getAvgXY] - driver_x driver_y
+    # The feed comes from a tree buffer's X or a clock gate's GCLK
+    set feed_pin ""
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set feed_pin $iterm
+        }
+    }
+    if {$feed_pin eq ""} continue
+    lassign [$feed_pin getAvgXY] - driver_x driver_y
     # Along the line first, then around its midpoint where the line crosses a macro
     set middle_x [expr {($driver_x + $load_x) / 2.0}]
     set middle_y [expr {($driver_y + $load_y) / 2.0}]
@@ -729,29 +737,13 @@ foreach pad [$block getInsts] {
 }
 
 # Forwarded report clock
-# The tree builder gave the one-sink rpt_clk net two buffers of its own behind
-# the clock mux, which put the clock at its pad 0.45 ns late against the report
-# data at the fast corner, and every report output then took a delay cell for
-# hold that capture mode could not afford. The synthesis buffer in front of the
-# pad driver is fed straight from the mux, and the buffers between go.
+# The rpt_clk pad's driver comes straight after the clock mux, since the
+# divided clock has no registers of its own to build a tree for. It gets the
+# strongest buffer, because the clock must reach its pad no later than the
+# report data launched on the same edge (output hold 0 at the pins).
 set rpt_clk_driver [driver_of [[[$block findInst u_pad_rpt_clk] findITerm c2p] getNet]]
 $rpt_clk_driver swapMaster [$db findMaster sg13g2_buf_16]
-set synthesis_buffer [driver_of [[$rpt_clk_driver findITerm A] getNet]]
-set net [[$synthesis_buffer findITerm A] getNet]
-set removed {}
-while {[llength [$net getITerms]] == 2 && [string match sg13g2_buf_* [[[set inst [driver_of $net]] getMaster] getName]]} {
-    lappend removed $inst
-    set net [[$inst findITerm A] getNet]
-}
-[$synthesis_buffer findITerm A] disconnect
-[$synthesis_buffer findITerm A] connect $net
-$synthesis_buffer swapMaster [$db findMaster sg13g2_buf_8]
-foreach inst $removed {
-    set output [[$inst findITerm X] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-}
-puts "rpt_clk: [llength $removed] tree buffers taken out, [$synthesis_buffer getName] on [$net getName]"
+puts "rpt_clk: pad driver [$rpt_clk_driver getName] fed by [[driver_of [[$rpt_clk_driver findITerm A] getNet]] getName]"
 
 detailed_placement
 estimate_parasitics -placement

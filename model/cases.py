@@ -21,7 +21,7 @@ LANE_MARGIN = 1500
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CASE_DIR = ROOT / "tests" / "cases"
-CASE_NAMES = ("workload", "frames", "faded", "short", "restart", "long", "weak")
+CASE_NAMES = ("workload", "frames", "faded", "short", "restart", "long", "weak", "steady")
 
 # burst starts, long frames and weak signals
 STRONG_SNR_DB = 30.0
@@ -208,8 +208,16 @@ def weak_case(seed=100378, kept=2):
     return case
 
 
+def steady_case(seed=7):
+    case = GatedCase(seed, STRONG_SNR_DB)
+    rng = case.generator()
+    transponder_id = int(rng.integers(0, 1 << 32))
+    case.burst(rng, [Frame(payload(transponder_id, 0, rng))], 0, 300.0, 0.0, 0.0, 0.0)
+    return case
+
+
 BUILDERS = {"workload": workload_case, "frames": frames_case, "faded": faded_case, "short": short_case,
-            "restart": restart_case, "long": long_case, "weak": weak_case}
+            "restart": restart_case, "long": long_case, "weak": weak_case, "steady": steady_case}
 
 
 def render_case(case):

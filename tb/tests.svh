@@ -205,17 +205,17 @@
     test_quarter_steps;
     test_middle_elements;
     test_opposed_pair;
+    test_steady_carrier;
     run_case("weak", READY_HIGH);
   endtask
 
-  // The short case with element 0's samples on every element, arranged by
-  // adc_shift, adc_turns and adc_blocked, the records expected at one phase
-  // unless phase_defined is low. The lane is checked from the reported phase
-  // alone.
-  task automatic run_common(input reg phase_defined, input [15:0] phase, input integer tolerance,
-                            input integer gap_every, input [127:0] config_word);
+  // A case with element 0's samples on every element, arranged by adc_shift,
+  // adc_turns and adc_blocked, the records expected at one phase unless
+  // phase_defined is low. The lane is checked from the reported phase alone.
+  task automatic run_common(input string name, input reg phase_defined, input [15:0] phase,
+                            input integer tolerance, input integer gap_every, input [127:0] config_word);
     integer i;
-    case_load("short");
+    case_load(name);
     expect_clear;
     for (i = 0; i < case_record_count; i = i + 1) begin
       expect_case_record(i);
@@ -247,7 +247,7 @@
     reg [127:0] edges;
     edges = CONFIG_RESET;
     edges[127:64] = {16'd2, 16'hFFFF, 16'd1, 16'd0};
-    run_common(1'b1, 16'h0, COMMON_PHASE_TOLERANCE, 3, edges);
+    run_common("short", 1'b1, 16'h0, COMMON_PHASE_TOLERANCE, 3, edges);
   endtask
 
   // Element 0's samples again, with element 7 a quarter turn ahead. Pair 6
@@ -257,7 +257,7 @@
   // tolerance.
   task automatic test_quarter_element;
     adc_turns[15:14] = 2'd1;
-    run_common(1'b1, QUARTER_PHASE, PHASE_TOLERANCE, 0, CONFIG_RESET);
+    run_common("short", 1'b1, QUARTER_PHASE, PHASE_TOLERANCE, 0, CONFIG_RESET);
   endtask
 
   // Element k turned by k quarter turns, at a sixteenth of the amplitude.
@@ -268,7 +268,7 @@
   task automatic test_quarter_steps;
     adc_turns = 16'hE4E4;
     adc_shift = STEPS_SHIFT;
-    run_common(1'b1, 16'd16384, COMMON_PHASE_TOLERANCE, 0, CONFIG_RESET);
+    run_common("short", 1'b1, 16'd16384, COMMON_PHASE_TOLERANCE, 0, CONFIG_RESET);
   endtask
 
   // Element 0's samples on elements 2 to 5 and zeros on the others, which
@@ -278,7 +278,7 @@
   // is checked from the reported phase.
   task automatic test_middle_elements;
     adc_blocked = 8'hC3;
-    run_common(1'b0, 16'h0, PHASE_TOLERANCE, 0, CONFIG_RESET);
+    run_common("short", 1'b0, 16'h0, PHASE_TOLERANCE, 0, CONFIG_RESET);
   endtask
 
   // Element 0's samples on elements 0 and 1 alone, at 3/32 of the amplitude,
@@ -295,7 +295,17 @@
     adc_shift = 5;
     adc_turns[3:2] = 2'd2;
     adc_blocked = 8'hFC;
-    run_common(1'b0, 16'h0, PHASE_TOLERANCE, 0, CONFIG_RESET);
+    run_common("short", 1'b0, 16'h0, PHASE_TOLERANCE, 0, CONFIG_RESET);
+  endtask
+
+  // The steady case, element 0's samples on every element. Its burst has no
+  // carrier offset, so each carrier NCO comes to rest at one phase and reads
+  // the same few table entries for the whole frame. An error in any entry
+  // then turns that element's stored prompts and moves the phase, where a
+  // turning NCO would average it out. The burst's carrier phase (279
+  // degrees) keeps the NCOs away from the quadrant ends.
+  task automatic test_steady_carrier;
+    run_common("steady", 1'b1, 16'h0, COMMON_PHASE_TOLERANCE, 0, CONFIG_RESET);
   endtask
 
   // Memory BIST through the TAP

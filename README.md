@@ -133,11 +133,18 @@ Open (each sign-off miss a row in signoff/pending):
 - With the ADC clock 50 to 200 ppm fast, the receiver sometimes places a bit boundary 2 to 6 sets away
   from where it does at 0 ppm (7 of 35 runs of the short, long and weak cases, from a probe simulation
   outside the repository); every frame was still decoded. The cause was not traced.
+- No test fails on the report port of release 1.2 and passes on the present one for the RTL-against-
+  netlist difference at a commit on a rising rpt_clk edge: the bench's port checks (outputs only right
+  after a rising rpt_clk edge, rpt_ready pulses between edges) pass on both. `make rtl-netlist-compare`
+  (tests/rtl_netlist) compares the record lines of every bench run on the RTL with those on the
+  synthesized and final netlists from sign-off's gate-level runs. It fails on both designs, because the
+  record times of four runs (workload, ppm_fast, ppm_slow, frames) shift by one rpt_clk cycle with the
+  starting state of the simulation, in the RTL as in the netlist, although every register has a reset.
+  From the same all-ones start the RTL and the netlist agree on all twelve runs of both designs. Which
+  unreset state (memory contents, the bench's own variables or the clock gates' latches) does it was not
+  traced.
 - No bench case has a zero-sample gap of exactly seven bit periods, which may end as a flag instead of an
   abort (review finding F1); the counters are exact either way.
-- Mutants on commit 439f383: 27 of 30 and 18 of 20 are caught (bars 26 and 14); survivors 27
-  (cosine table of datapath 3), 101 (loop_engine lock_written) and 109 (lane locator spacing_q without
-  reset) still need better tests.
 - The decap that fits outside the ECO's reserve, with the logic's own capacitance, is 22% of what the
   plan's per-cycle droop bound asks for (doc/plan.rst); the bound is not met.
 - Routing top_layer is the one item that the sign-off command cannot judge for this die: it counts a
@@ -145,13 +152,11 @@ Open (each sign-off miss a row in signoff/pending):
   Metal5. Tried again with signoff 1.6d in S4 to S7 and in S9, with the same result. It stays a 'tool:' row in
   signoff/pending, and `make check-final-layout` (own, signal wires on the routed layout; seen failing on
   a bad case with a TopMetal1 wire) stands in.
-- Mutants: 1 and 30 change no output, which doc/design_review.rst argues; the command's proofs of 15 and
-  16 must finish for the draw to stay two above its bar of 26. Mutant 7 (bit 1 of element 1's alignment
-  accumulator) is caught by the opposed-pair run in `faded` only because the two carrier loops lock half a
-  turn apart in its first burst; at other amplitudes (5/64, 7/64, 13/128) they lock in step and the mutant
-  survives, and at 11/128 the unmutated RTL loses the second frame. Both are listed as weaknesses. The
-  aim of three mutants over the bar is not reached: with 1 and 30 unable to change an output, 28 of 30 is
-  the most that this draw allows.
+- Mutants (the command's default draw on the present RTL, tests of the commit after 5f74ed6): 28 of 30 and
+  18 of 20 are caught (bars 26 and 14). Survivors 1, 30 and 109 change no output, which
+  doc/design_review.rst argues; 101 (element 1's loop lock count written from element 0's) changes only
+  results that the specification leaves open (the phase with a silent element, an exact half-turn tie),
+  and no test catches it. 27 (datapath 3's cosine table) is caught by the `steady` case in the faded run.
 - The bench does not compare the phase field of a record with a blocked or inverted element against the
   reference model, whose receiver is not bit-exact there (13,844 against the RTL's 13,515 for the faded
   case's first record). With only elements 2 and 3 carrying the short case and the other six silent, the

@@ -173,6 +173,8 @@ proc delay_endpoints {mode margin {setup_slack {}} {setup_margin 0.1}} {
     set block [ord::get_db_block]
     set cell_delay 0.30
     set slow_cell_delay 0.70
+    set short_cell_delay 0.10
+    set short_cell_slow 0.30
     set added 0
     set held_back 0
     set earlier [dict create]
@@ -187,12 +189,23 @@ proc delay_endpoints {mode margin {setup_slack {}} {setup_margin 0.1}} {
         set endpoint [get_property $path endpoint]
         set load [hold_load_pin $endpoint]
         set count [expr {int(ceil(($margin - $slack) / $cell_delay))}]
+        # A small miss takes the shortest delay cell (0.12 ns at fast, 0.28 at
+        # slow), which costs setup less than half of the usual one. The report
+        # outputs without a scan-out mux miss hold at the pins by some 0.05 ns,
+        # and the usual cell (0.66 ns at slow) cost capture mode's output setup
+        # there 0.5 ns.
+        set master sg13g2_dlygate4sd3_1
+        set cell_slow $slow_cell_delay
+        if {$margin - $slack <= $short_cell_delay} {
+            set master sg13g2_dlygate4sd1_1
+            set cell_slow $short_cell_slow
+        }
         set endpoint_name [get_full_name $endpoint]
         set load_name [get_full_name $load]
         if {[dict exists $setup_slack $load_name]} {
             set used [expr {[dict exists $earlier $load_name] ? [dict get $earlier $load_name] : 0}]
             set room [expr {[dict get $setup_slack $load_name] - $setup_margin - $used * $slow_cell_delay}]
-            set allowed [expr {max(0, int(floor($room / $slow_cell_delay)))}]
+            set allowed [expr {max(0, int(floor($room / $cell_slow)))}]
             if {$allowed < $count} {
                 puts [format "%s: %.3f ns, setup slack %.3f ns at slow through %s with %d earlier cells: %d of %d delay cells held back" \
                     $endpoint_name $slack [dict get $setup_slack $load_name] $load_name $used [expr {$count - $allowed}] $count]
@@ -201,16 +214,16 @@ proc delay_endpoints {mode margin {setup_slack {}} {setup_margin 0.1}} {
             }
         }
         for {set step 0} {$step < $count} {incr step} {
-            insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_full_name [get_nets -of_objects $load]] \
+            insert_buffer -buffer_cell $master -net [get_full_name [get_nets -of_objects $load]] \
                 -load_pins $load -buffer_name hold_endpoint -net_name hold_endpoint_net
             # The new cell now drives the load pin
             set cell [driver_of [[sta::sta_to_db_pin $load] getNet]]
-            if {[[$cell getMaster] getName] ne "sg13g2_dlygate4sd3_1"} {
+            if {[[$cell getMaster] getName] ne $master} {
                 utl::error FLW 640 "no delay cell in front of [get_full_name $load] after insert_buffer"
             }
             odb::dbStringProperty_create $cell hold_for $load_name
         }
-        puts [format "%s: %.3f ns, %d delay cells" $endpoint_name $slack $count]
+        puts [format "%s: %.3f ns, %d delay cells (%s)" $endpoint_name $slack $count $master]
         incr added $count
     }
     puts "delay cells held back for setup: $held_back"

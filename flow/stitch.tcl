@@ -128,6 +128,77 @@ set scan_enable [pad_net u_pad_scan_en p2c]
 set test_mode [pad_net u_pad_test_mode p2c]
 set test_clock [pad_net u_pad_core_clk p2c]
 
+# Scan-out muxes beside their pads
+# In capture mode a chain's last flop drives its rpt_data pad through the
+# scan-out mux within one 8.333 ns cycle, of which the pad takes 3.6 ns at
+# 5 pF and the core tree 3.1. The placer puts each mux beside the report
+# register on its functional input, up to 1,100 um from the chain's end and
+# 500 um from the pad (first build of S10: -0.57 ns at rpt_data[7] in capture).
+# Each mux goes to the core edge beside its pad, clear of the macros, with any
+# buffers between them, so that its chain's walk ends there, and the
+# functional path, which has some 19 ns, takes the long wire. The report
+# registers of rpt_valid and rpt_last stay where the placer puts them: beside
+# their pads they missed hold at the pins by 0.3 ns at the fast corner, and
+# the delay cells for that cost capture more than the wire did.
+set core [$block getCoreArea]
+set edge_margin [expr {10 * $dbu}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+# The buffers between a net and a pad's c2p, or none if only other cells lead there
+proc buffers_to_pad {net pad} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {$load eq $pad} {
+            return {}
+        }
+        if {[string match sg13g2_buf_* [[$load getMaster] getName]]} {
+            set further [buffers_to_pad [[$load findITerm X] getNet] $pad]
+            if {$further ne "none"} {
+                return [concat [list $load] $further]
+            }
+        }
+    }
+    return none
+}
+set beside_pads {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+    lappend beside_pads "u_core/u_scan_out_mux_$chain/*" u_pad_rpt_data_$chain
+}
+foreach {pattern pad} $beside_pads {
+    lassign [[[$block findInst $pad] findITerm c2p] getAvgXY] - pin_x pin_y
+    set x [expr {min(max($pin_x, [$core xMin] + $edge_margin), [$core xMax] - $edge_margin)}]
+    set y [expr {min(max($pin_y, [$core yMin] + $edge_margin), [$core yMax] - $edge_margin)}]
+    foreach box $macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 - $edge_margin && $x < $x1 + $edge_margin && $y > $y0 - $edge_margin && $y < $y1 + $edge_margin} {
+            set y [expr {($y - $y0 < $y1 - $y) ? $y0 - $edge_margin : $y1 + $edge_margin}]
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![string match $pattern [$inst getName]]} continue
+        set cell_x [expr {round($x - [[$inst getMaster] getWidth])}]
+        set cell_y [expr {round($y)}]
+        $inst setLocation $cell_x $cell_y
+        # Placement repair may have buffered the wire to the pad: those
+        # buffers come along
+        set output [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Q"}]]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            set buffers [buffers_to_pad [$output getNet] [$block findInst $pad]]
+            if {$buffers ne "none"} {
+                foreach buffer $buffers {
+                    $buffer setLocation $cell_x $cell_y
+                }
+            }
+        }
+    }
+}
+
 # Chain ends
 # Scan-in i is the core side of the adc_data[i] pad, scan-out i the A1 input
 # of the test_mode mux in front of the rpt_data[i] pad.

@@ -384,7 +384,9 @@ Scan
 Full scan has eight chains, balanced to within 1% of their mean length and ordered by placement after
 global placement. Chain i enters at ``adc_data[i]`` on the west side and leaves at ``rpt_data[i]`` on the
 east side through ``u_scan_out_mux_<i>``, a mux on ``test_mode``, so every chain runs across the die along
-the data flow. A lockup latch (``sg13g2_dllrq_1``) is placed wherever a chain passes between the core_clk,
+the data flow. Each mux sits at the core edge beside its pad, and the chain's walk ends near it: in capture
+mode the last flop drives the pad within one 8.333 ns cycle, of which the core tree takes 3.1 ns and the
+pad 3.6 ns at 5 pF. A lockup latch (``sg13g2_dllrq_1``) is placed wherever a chain passes between the core_clk,
 adc_clk, inverted adc_clk and ring_clk trees, and no chain ends on a synchronizer's first
 stage. A chain whose first flop shifts on the rising edge opens with a scan-in latch (``sg13g2_dlhq_1``,
 open while that flop's clock is high). The tester may change a scan input right after the edge, and the

@@ -675,3 +675,75 @@ The ECO's func hold session read ``rpt_valid``'s output hold at +0.091 ns, sign-
 setup there read +0.108 ns in the ECO's setup session and +0.069 ns at sign-off, 39 ps less, which is
 within the 0.1 ns that the guard leaves.
 
+
+B17 and B18: the first builds of commit 439f383's layout, and the capture-mode report outputs
+---------------------------------------------------------------------------------------------
+
+Commit 439f383 put the report port's registers on core_clk with a one-in-four enable, so the divided
+clock drives only the ``rpt_clk`` pad. B17, the first build of that commit from an empty folder (release
+run S10 as first started, 10 threads), stopped in the clock tree stage::
+
+    Error: cts.tcl, 500 invalid command name "NULL"
+
+The stage moves tree buffers towards their loads and reads the position of each buffer's driver from its
+X pin, and the new clock gate of the report reset synchronizer drives a tree buffer from GCLK. Once that
+read any output pin, the stage stopped again at the forwarded clock, where it had removed the tree
+buffers between the clock mux and the ``rpt_clk`` pad driver: with no report registers on the divided
+clock there is no tree, and the pad driver is fed straight from the mux. Commit 6988b62 mended both,
+and B17's tree, hold and placement stages were then run on in its own folder as a trial.
+
+Capture-mode output setup at slow (the outputs within the 8.333 ns cycle, against the core_clk pin),
+read after the hold stages with placement parasitics, missed at four ports. In capture the report
+registers used to sit on the report tree, which the core_clk pad fed early through its own repeater
+line; they are now core_clk leaves at 3.1 ns. The two worst rpt_data paths had long wires: the placer
+had put each scan-out mux beside the report register on its functional input, and the chains' walks ended
+up to 1,084 um from their mux, which was 500 um from its pad. ``rpt_valid`` and ``rpt_last`` have no mux
+and carried a 0.66 ns delay cell that func hold at the pins asked for (-0.047 and -0.062 ns at fast).
+
+B18 (commit 6988b62 from an empty folder, 10 threads) was stopped in detailed routing once the trials
+below had shown the fix; its tree stage had passed.
+
+.. list-table:: Capture-mode output setup at slow after the hold stages (placement parasitics, ns)
+   :header-rows: 1
+
+   * - Port
+     - B17 as built
+     - T1: muxes beside their pads, shortest delay cell
+     - T2: and the buffers between mux and pad
+     - T3: and the two report registers beside their pads
+   * - ``rpt_data[6]``
+     - -0.463
+     - -0.454
+     - +0.247
+     - +0.248
+   * - ``rpt_data[7]``
+     - -0.570
+     - -0.552
+     - +0.503
+     - +0.503
+   * - other rpt_data
+     - +0.056 to +0.166
+     - +0.185 to +0.744
+     - +0.185 to +0.744
+     - +0.263 to +0.744
+   * - ``rpt_valid``
+     - -0.482
+     - -0.065
+     - -0.065
+     - -0.082
+   * - ``rpt_last``
+     - -0.463
+     - -0.056
+     - -0.324
+     - -0.462
+
+T1 moved only the muxes: the chains then ended within 6 um of muxes 2 and 7, but a placement buffer
+between mux 7 and its pad stayed in the middle of the die. T2 moved those buffers too. In all three
+trials the hold steps put the shortest delay cell (``sg13g2_dlygate4sd1_1``, 0.12 ns at fast, 0.28 at
+slow) on a miss that it covers; ``rpt_last``'s figure moved between T1 and T2 with its register's
+placement. T3 put
+``valid_q`` and ``last_q`` beside their pads as well: their hold at the pins then missed by 0.26 and
+0.35 ns, and the full delay cells for that cost capture more than the wire had. Commit b25099e keeps T2.
+What limits ``rpt_valid`` and ``rpt_last`` is a window: their registers launch at 3.1 ns in capture, the
+pad takes 3.6 ns, and func hold at the pins at fast needs a little delay on the same path. The routed
+layout and the ECO's setup and hold steps decide the final figures (B19 below).

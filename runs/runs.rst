@@ -226,3 +226,21 @@ Area is standard-cell area without fill.
      - the same as B15
      - the same as B15
 
+   * - B17, first build of commit 439f383 (backend.rst)
+     - 439f383, from an empty build folder
+     - clock tree stage, stopped by a script error; the tree and hold stages then run on as trials T1 to T3
+     - T2 after the hold stages: capture output setup -0.065 ns at rpt_valid (placement parasitics)
+     -
+     - +0.030 (fast, hold stages)
+     -
+     -
+     -
+   * - B18, commit 6988b62 (backend.rst)
+     - 6988b62, from an empty build folder
+     - detailed routing, stopped once the trials had shown the capture-mode fix
+     -
+     -
+     -
+     -
+     -
+     -

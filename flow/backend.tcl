@@ -175,6 +175,9 @@ proc delay_endpoints {mode margin {setup_slack {}} {setup_margin 0.1}} {
     set slow_cell_delay 0.70
     set short_cell_delay 0.10
     set short_cell_slow 0.30
+    set short_cell_delay_fast 0.12
+    set buffer_delay_fast 0.08
+    set buffer_delay_slow 0.19
     set added 0
     set held_back 0
     set earlier [dict create]
@@ -211,9 +214,42 @@ proc delay_endpoints {mode margin {setup_slack {}} {setup_margin 0.1}} {
                     $endpoint_name $slack [dict get $setup_slack $load_name] $load_name $used [expr {$count - $allowed}] $count]
                 incr held_back [expr {$count - $allowed}]
                 set count $allowed
+                # Short cells in the room that the guard leaves
+                # rpt_valid and rpt_last have no scan-out mux, so their cells
+                # cost capture setup at slow, while func hold at the pins asks
+                # for some 0.1 to 0.2 ns at fast (B19: -0.178 and -0.104 ns
+                # after the ECO, with 0.62 and 0.33 ns of capture setup). The
+                # usual margins leave no room there, so such an endpoint takes
+                # the mix of the two shortest cells that meets hold without
+                # margin at the least cost at slow, if one fits in its setup
+                # slack less 0.05 ns.
+                if {$count == 0 && $slack < 0} {
+                    set fill_room [expr {[dict get $setup_slack $load_name] - 0.05 - $used * $slow_cell_delay}]
+                    set best {}
+                    set best_slow 1e9
+                    for {set short 0} {$short <= 3} {incr short} {
+                        for {set small 0} {$small <= 3} {incr small} {
+                            set fast_sum [expr {$short * $short_cell_delay_fast + $small * $buffer_delay_fast}]
+                            set slow_sum [expr {$short * $short_cell_slow + $small * $buffer_delay_slow}]
+                            if {$fast_sum >= -$slack && $slow_sum <= $fill_room && $slow_sum < $best_slow} {
+                                set best [concat [lrepeat $short sg13g2_dlygate4sd1_1] [lrepeat $small sg13g2_buf_1]]
+                                set best_slow $slow_sum
+                            }
+                        }
+                    }
+                    if {[llength $best]} {
+                        set fill $best
+                        puts [format "%s: short cells %s in %.3f ns of setup room" $endpoint_name $best $fill_room]
+                    }
+                }
             }
         }
-        for {set step 0} {$step < $count} {incr step} {
+        set masters [lrepeat $count $master]
+        if {[info exists fill]} {
+            set masters $fill
+            unset fill
+        }
+        foreach master $masters {
             insert_buffer -buffer_cell $master -net [get_full_name [get_nets -of_objects $load]] \
                 -load_pins $load -buffer_name hold_endpoint -net_name hold_endpoint_net
             # The new cell now drives the load pin
@@ -223,8 +259,8 @@ proc delay_endpoints {mode margin {setup_slack {}} {setup_margin 0.1}} {
             }
             odb::dbStringProperty_create $cell hold_for $load_name
         }
-        puts [format "%s: %.3f ns, %d delay cells (%s)" $endpoint_name $slack $count $master]
-        incr added $count
+        puts [format "%s: %.3f ns, %d delay cells (%s)" $endpoint_name $slack [llength $masters] [join [lsort -unique $masters] {, }]]
+        incr added [llength $masters]
     }
     puts "delay cells held back for setup: $held_back"
     foreach inst [$block getInsts] {

@@ -747,3 +747,31 @@ placement. T3 put
 What limits ``rpt_valid`` and ``rpt_last`` is a window: their registers launch at 3.1 ns in capture, the
 pad takes 3.6 ns, and func hold at the pins at fast needs a little delay on the same path. The routed
 layout and the ECO's setup and hold steps decide the final figures (B19 below).
+
+B19: the release build of commit b25099e
+----------------------------------------
+
+``make NUM_CORES=14 SIGNOFF_CORES=8 signoff`` from a fresh clone of commit b25099e with an empty build
+folder, started at 10:11. The layout, GDS, views and flow timing were done at 11:38 (87 minutes at 14
+threads), when the sign-off command (S10, runs/signoff.rst) and the own checks were started side by side
+on the same build. Final stage: 80,906 cells, 1,350,260 um2 of cell area, hold cells 0.60% of it, 0
+router markers, 0 antenna nets. The ECO added 381 cells (25 for slew and capacitance) and removed 130 of
+42,173 decaps to make room for them.
+
+Capture-mode output setup at slow came out positive at every report output: the ECO's capture setup step
+read +0.332 ns at ``rpt_last`` and +0.619 ns at ``rpt_valid`` through their pad drivers, sign-off +0.269
+and +0.605. Func and bist output hold at the pins did not: the ECO's func hold step read ``rpt_valid`` at
+-0.186 ns and ``rpt_last`` at -0.123 ns (sign-off -0.178 and -0.104 at fast, -0.187 and -0.104 at
+typical), and its setup guard held back the one 0.66 ns delay cell that each asked for, since each would
+have taken capture setup below its 0.1 ns margin::
+
+    rpt_valid: -0.186 ns, setup slack 0.619 ns at slow through pad_driver_rpt_valid26592/A with 0 earlier cells: 1 of 1 delay cells held back
+    rpt_last: -0.123 ns, setup slack 0.332 ns at slow through pad_driver_rpt_last26591/A with 0 earlier cells: 1 of 1 delay cells held back
+
+The two ports sit in a window. Their registers are core_clk leaves, launched 0.43 ns after the divider
+flop that makes ``rpt_clk`` (1.063 against 0.629 ns at fast), but the forwarded clock then passes the
+divider flop, its buffer, the test-mode mux, the pad driver and the pad's rising edge (1.494 ns, against
+1.078 for the data's falling edge), and reaches the pin 0.18 ns after ``rpt_valid``'s data. Any cell that
+delays the data costs about 2.3 times its fast delay at slow, which capture mode has to give. Release 1.2
+had these registers below the divider on the report tree, so the data always followed the forwarded
+clock's edge.

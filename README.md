@@ -15,16 +15,19 @@ element buffers in two columns on the east side, the two track tables in the sou
 in the west. runs/routed_review_b15.png shows the same layout without fill and decaps, with the clock
 tree.
 
-**Status: the RTL was mended after release 1.2 (commit 439f383), and its layout has not yet been signed
-off.** The receiver no longer loses a burst that starts right after the previous one, a frame longer than
-512 bits with the subcarrier off nominal, or a frame whose bit boundary settled one cycle late in the bit
-sync; clean bursts count no aborted frames; a report soft reset keeps a record of which no byte has
-moved; and the report port runs on core_clk with a one-in-four enable, so that the RTL simulates what the
-netlist does. The bench, coverage and mutants pass on commit 439f383, and the layout and sign-off of that
-commit (release run S10) are running. Until S10 is recorded, every layout figure below is release 1.2's
-(commit 273ae48, run S9, layout B15), whose RTL differs from the present one in the receiver's bit
-timing, frame counting and report port: release 1.2 is SIGNOFF OPEN on one item that the sign-off
-command cannot judge for this die (routing's top layer, see below).
+**Status: the RTL was mended after release 1.2, and its layout is not signed off.** The receiver no
+longer loses a burst that starts right after the previous one, a frame longer than 512 bits with the
+subcarrier off nominal, or a frame whose bit boundary settled one cycle late in the bit sync; clean
+bursts count no aborted frames; a report soft reset keeps a record of which no byte has moved; and the
+report port runs on core_clk with a one-in-four enable, so that the RTL simulates what the netlist does.
+The layout of that RTL was built from an empty folder at commit b25099e (B19, runs/backend.rst) and is
+being judged by the release run S10 (runs/signoff.rst). All 18 own checks pass on it. Sign-off's timing
+fails at two report outputs, `rpt_valid` and `rpt_last`, whose output hold at the pins misses by 0.178
+and 0.104 ns at the fast corner (0.187 and 0.104 at typical) in func and bist mode, while capture-mode
+output setup at slow, on the same paths, leaves them 0.605 and 0.269 ns. Every other timing, electrical
+and clock item passed; the remaining checks of S10 were still running when this was written. Until S10
+is recorded, the layout figures below are release 1.2's (commit 273ae48, run S9, layout B15), whose RTL
+differs from the present one in the receiver's bit timing, frame counting and report port.
 
 ## Targets and results
 
@@ -117,8 +120,11 @@ Closed, with the run that shows it:
   sign-off's drc and antenna checks judge.
 
 Open (each sign-off miss a row in signoff/pending):
-- The layout of commit 439f383 (release run S10) is not yet built and signed off; the layout figures in
-  this README are release 1.2's.
+- Output hold at `rpt_valid` and `rpt_last` in func and bist (S10 on B19, see the status above): their
+  registers are core_clk leaves, and the forwarded clock reaches the pins after their data. A delay cell
+  on those paths costs capture-mode output setup about 2.3 times what it gives hold. The ECO's hold steps
+  now fill the room that their setup guard leaves with the two shortest cells (commit after b25099e); its
+  effect on B19's routed database is being judged.
 - Frame losses that remain in the receiver (runs/receiver.rst, R1). `make receiver-stats` (seeded burst streams
   through the front ends, loop engine and frame recovery) on commit 439f383 lost 6 of 1,800 frames in
   bursts of one frame at 30 dB over zero samples with gaps of 10 to 150 sets and offsets at the limits

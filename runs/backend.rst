@@ -761,7 +761,7 @@ router markers, 0 antenna nets. The ECO added 381 cells (25 for slew and capacit
 Capture-mode output setup at slow came out positive at every report output: the ECO's capture setup step
 read +0.332 ns at ``rpt_last`` and +0.619 ns at ``rpt_valid`` through their pad drivers, sign-off +0.269
 and +0.605. Func and bist output hold at the pins did not: the ECO's func hold step read ``rpt_valid`` at
--0.186 ns and ``rpt_last`` at -0.123 ns (sign-off -0.178 and -0.104 at fast, -0.187 and -0.104 at
+-0.186 ns and ``rpt_last`` at -0.123 ns (sign-off -0.178 and -0.104 at fast, -0.187 and -0.056 at
 typical), and its setup guard held back the one 0.66 ns delay cell that each asked for, since each would
 have taken capture setup below its 0.1 ns margin::
 
@@ -775,3 +775,44 @@ divider flop, its buffer, the test-mode mux, the pad driver and the pad's rising
 delays the data costs about 2.3 times its fast delay at slow, which capture mode has to give. Release 1.2
 had these registers below the divider on the report tree, so the data always followed the forwarded
 clock's edge.
+
+B20: the ECO's short-cell fill on B19's routed database
+-------------------------------------------------------
+
+The ECO's hold steps now fill the room that their setup guard leaves (the slack at slow through the
+cells' pin, less 0.05 ns) with the mix of ``sg13g2_dlygate4sd1_1`` (0.12 ns at fast, 0.28 at slow) and
+``sg13g2_buf_1`` (0.08 and 0.19 ns) that meets hold without margin at the least cost at slow. B20 is the
+ECO and finish stages of that flow (commit 7bd7ea4's flow/backend.tcl) on a copy of B19's build folder,
+route.odb and all before it unchanged, at 6 threads; sign-off run S11 judged its timing, electrical
+limits and clocks::
+
+    rpt_valid: short cells sg13g2_dlygate4sd1_1 sg13g2_buf_1 in 0.569 ns of setup room
+    rpt_valid: -0.186 ns, 2 delay cells (sg13g2_buf_1, sg13g2_dlygate4sd1_1)
+    rpt_last: -0.123 ns, setup slack 0.332 ns at slow through pad_driver_rpt_last26591/A with 0 earlier cells: 1 of 1 delay cells held back
+    rpt_last: -0.123 ns, 0 delay cells ()
+
+``rpt_last`` got nothing: one short cell covers 0.12 ns of the 0.123 ns that the ECO's session read, and
+costs 0.28 ns of the 0.282 ns of room. A trial with the short cell's fast delay at 0.125 ns (what the
+pre-route short cells in front of B19's pad drivers took) still found no room, and was stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure (func and bist)
+     - B19 (S10)
+     - B20 (S11)
+   * - ``rpt_valid`` output hold, fast / typical / slow
+     - -0.178 / -0.187 / -0.151 ns
+     - -0.049 / +0.009 / +0.165 ns
+   * - ``rpt_last`` output hold, fast / typical / slow
+     - -0.104 / -0.056 / +0.108 ns
+     - -0.102 / -0.054 / +0.110 ns
+   * - capture output setup at slow, ``rpt_valid`` / ``rpt_last``
+     - +0.605 / +0.269 ns
+     - +0.280 / +0.267 ns
+
+The two cells gave ``rpt_valid`` 0.13 ns of hold at fast for 0.33 ns of capture setup at slow, not the
+0.20 ns that the estimates promised. Neither port is closed. What remains is the forwarded clock: it
+passes the divider flop (0.275 ns at fast, driving 77 fF), a buffer, the test-mode mux and the pad driver
+before the pad's rising edge, and any time taken out of that path counts for hold at the pins and costs
+capture nothing, since capture times the outputs against the core_clk pin.

@@ -23,7 +23,7 @@ report port runs on core_clk with a one-in-four enable, so that the RTL simulate
 The layout of that RTL was built from an empty folder at commit b25099e (B19, runs/backend.rst) and is
 being judged by the release run S10 (runs/signoff.rst). All 18 own checks pass on it. Sign-off's timing
 fails at two report outputs, `rpt_valid` and `rpt_last`, whose output hold at the pins misses by 0.178
-and 0.104 ns at the fast corner (0.187 and 0.104 at typical) in func and bist mode, while capture-mode
+and 0.104 ns at the fast corner (0.187 and 0.056 at typical) in func and bist mode, while capture-mode
 output setup at slow, on the same paths, leaves them 0.605 and 0.269 ns. Every other timing, electrical
 and clock item passed; the remaining checks of S10 were still running when this was written. Until S10
 is recorded, the layout figures below are release 1.2's (commit 273ae48, run S9, layout B15), whose RTL
@@ -123,8 +123,11 @@ Open (each sign-off miss a row in signoff/pending):
 - Output hold at `rpt_valid` and `rpt_last` in func and bist (S10 on B19, see the status above): their
   registers are core_clk leaves, and the forwarded clock reaches the pins after their data. A delay cell
   on those paths costs capture-mode output setup about 2.3 times what it gives hold. The ECO's hold steps
-  now fill the room that their setup guard leaves with the two shortest cells (commit after b25099e); its
-  effect on B19's routed database is being judged.
+  now fill the room that their setup guard leaves with the two shortest cells (commit 7bd7ea4): on B19's
+  routed database (B20, sign-off subset S11) that took `rpt_valid` to -0.049 ns at fast and left
+  `rpt_last` at -0.102 ns, with capture setup +0.280 and +0.267 ns. Both stand in signoff/pending.
+  What remains to be tried is the forwarded clock's own path (divider flop, buffer, test-mode mux, pad
+  driver), whose delay counts against hold at the pins and costs capture nothing.
 - Frame losses that remain in the receiver (runs/receiver.rst, R1). `make receiver-stats` (seeded burst streams
   through the front ends, loop engine and frame recovery) on commit 439f383 lost 6 of 1,800 frames in
   bursts of one frame at 30 dB over zero samples with gaps of 10 to 150 sets and offsets at the limits

@@ -108,7 +108,7 @@ decoupling next to them.
 Pads
 ====
 
-The table below lists every pad of the final layout B15 (release 1.2) in the order in which it sits on its side, with
+The table below lists every pad of the final layout B19 (commit b25099e) in the order in which it sits on its side, with
 the centres of its I/O cell and of its 70 um bond pad. Every signal output is an ``sg13g2_IOPadOut16mA``
 fed by a core-side buffer that the table names. The table is generated from the final database by
 ``make pad-table``, so it changes only with the layout.
@@ -360,6 +360,10 @@ Sign-off status
 
 .. The figures in this section come from one sign-off run and the own checks on the same layout. For a
    later run, replace the run line and both tables from that run's record.
+
+The layout of the mended RTL, B19 (commit b25099e, sign-off run S10), is not signed off: output hold at
+the pins of ``rpt_valid`` and ``rpt_last`` misses in func and bist (by 0.187 ns at most), while every other
+check passed apart from the routing 'tool:' row. The section below is therefore still release 1.2's.
 
 **Run: sign-off run S9 on layout B15, release 1.2** (commit 273ae48, ``make signoff`` from a fresh
 clone with an empty build folder). The verdict was ``SIGNOFF OPEN``, so the design is not signed off:

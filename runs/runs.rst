@@ -244,3 +244,21 @@ Area is standard-cell area without fill.
      -
      -
      -
+   * - B19, release build of commit b25099e (backend.rst; signoff.rst S10)
+     - b25099e, from an empty build folder, 14 threads
+     - GDS, views and sign-off
+     - sign-off S10: setup met in every mode and corner; output hold at rpt_valid and rpt_last fails
+     - 0
+     - -0.187 (S10, rpt_valid at typical)
+     - 0
+     - S10 drc, lvs and antenna pass; 0 router markers
+     - 1,350,260 final
+   * - B20, the ECO's short-cell fill on B19's routed database (backend.rst; signoff.rst S11)
+     - 7bd7ea4's flow on a copy of B19's build
+     - ECO and finish
+     - sign-off S11: setup met; output hold -0.102 (rpt_last) and -0.049 ns (rpt_valid) at fast
+     - 0
+     - -0.102 (S11)
+     -
+     - S11 ran no drc
+     -

@@ -570,3 +570,53 @@ and so does B14, the ECO of the same flow on B12's routed database (runs/backend
 route and decap stage reports are byte for byte B12's, and its ECO removed 114 of 42,171 decaps for 309
 ECO cells, as in B14.
 
+
+S10: the release run of commit b25099e (layout B19)
+---------------------------------------------------
+
+``make NUM_CORES=14 SIGNOFF_CORES=8 signoff`` from a fresh clone of commit b25099e with an empty build
+folder (B19, runs/backend.rst), started at 10:11. Once the layout, GDS, views and flow timing were done
+(11:38), the make was stopped as its recipe started the sign-off command, and the same command
+(``signoff run signoff/scorodite_rsu.toml -j 8 --out build/signoff/full --record``) and ``make
+own-checks`` were started by hand side by side on that build, so that the own checks did not wait for
+the sign-off command. The command ended at 12:55 (4,344 s, DRC the last), the own checks at 12:20. The
+verdict::
+
+    SIGNOFF FAIL scorodite_rsu (not signed off): 27 passed; failed: slack; open: routing; not applicable:
+    frozen, rebuilt, levels, faults, record
+
+- slack: 72 of 78 items pass. The six that fail are output hold in func and bist at each corner, all at
+  ``rpt_valid`` and ``rpt_last``: -0.178 and -0.104 ns at fast, -0.187 and -0.056 at typical, and
+  ``rpt_valid`` -0.151 at slow. Their cause and the ECO that followed are in runs/backend.rst (B19, B20).
+  Capture-mode output setup at slow, which missed by up to 0.57 ns in B17's trial, passes: +0.605 ns at
+  ``rpt_valid`` and +0.269 at ``rpt_last``. Worst setup 0 ns at the borrowing lockup latches; worst hold
+  elsewhere +0.063 ns (capture, fast).
+- routing: top_layer on its 'tool:' row, tried again: the 42 signal ports' pins on their bond pads, as in
+  S4 to S9.
+- Every other check passed: lock, design, size, structure, bench (17 of 17), antenna, placement,
+  crossings, equiv, parasitics, electrical (37 of 37), corners, coverage (lines 99.29%, branches
+  98.18%), grid, exceptions, constrained, clocks (32 of 32; clock slew 39.6 ps, port skew 0.396 ns),
+  sdc, macros, lvs, power (134.09 mW on the BIST window), gatesim (24 of 24), ir (0.861%, 10.3 mV),
+  rtl, mutants (28 of 30 and 18 of 20; survivors 1, 30, 101 and 109), drc and goals (12.001 cycles a
+  set, none dropped). runs/signoff.csv gained the run's figures from ``--record``.
+
+All 18 own checks passed on B19, the bad cases failing as they should: core_clk insertion 2.639 ns and
+skew 0.425 ns at slow (0.305 typical, 0.247 fast); hold cells 0.65% (func and bist), 0.17% (shift),
+0.11% (capture); chain balance, scan flush and the scan table's replay on the final netlist; the BIST
+netlist runs; latency worst 21 of 24 core cycles; the four-state reset; the views' read-back.
+
+S11: timing, electrical limits and clocks of B20
+------------------------------------------------
+
+``signoff run signoff/scorodite_rsu.toml --only timing,electrical,clocks -j 6`` on B20 (the ECO of
+commit 7bd7ea4's flow on a copy of B19's routed database, runs/backend.rst), from a copy of that commit's
+tree. The verdict::
+
+    SIGNOFF FAIL ... failed: slack
+
+- slack: 74 of 78 items pass. Output hold in func and bist still misses at fast (``rpt_last`` -0.102 ns,
+  ``rpt_valid`` -0.049) and at typical (``rpt_last`` -0.054); at slow both pass (+0.110 and +0.165).
+  Capture output setup at slow +0.280 ns at ``rpt_valid`` and +0.267 at ``rpt_last``.
+- parasitics, electrical (37 of 37), corners, clocks, constrained, exceptions and sdc pass.
+
+S11 is a subset run and records no figures in runs/signoff.csv.

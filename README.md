@@ -8,67 +8,64 @@ elements to locate the transponder's lane, keeps a track table, and sends a 16-b
 over a byte port. It has ten SRAM macros, a 64-pad ring, full scan and a memory BIST run through an
 IEEE 1149.1 TAP.
 
-![Routed layout](runs/routed_layout.png)
+![Routed layout](runs/routed_review_b19.png)
 
-The picture is the layout of release 1.2 (B15 in runs/runs.rst, commit 273ae48): pads, the eight
-element buffers in two columns on the east side, the two track tables in the south-east, and the logic
-in the west. runs/routed_review_b15.png shows the same layout without fill and decaps, with the clock
-tree.
+The picture is the routed layout B19 (commit b25099e, runs/runs.rst) without fill and decaps, with the
+clock tree in red: pads, the eight element buffers in two columns on the east side, the two track tables
+in the south-east, and the logic in the west. runs/routed_layout.png is release 1.2's layout B15 with
+fill.
 
-**Status: the RTL was mended after release 1.2, and its layout is not signed off.** The receiver no
-longer loses a burst that starts right after the previous one, a frame longer than 512 bits with the
-subcarrier off nominal, or a frame whose bit boundary settled one cycle late in the bit sync; clean
-bursts count no aborted frames; a report soft reset keeps a record of which no byte has moved; and the
-report port runs on core_clk with a one-in-four enable, so that the RTL simulates what the netlist does.
-The layout of that RTL was built from an empty folder at commit b25099e (B19, runs/backend.rst) and is
-being judged by the release run S10 (runs/signoff.rst). All 18 own checks pass on it. Sign-off's timing
-fails at two report outputs, `rpt_valid` and `rpt_last`, whose output hold at the pins misses by 0.178
-and 0.104 ns at the fast corner (0.187 and 0.056 at typical) in func and bist mode, while capture-mode
-output setup at slow, on the same paths, leaves them 0.605 and 0.269 ns. Every other timing, electrical
-and clock item passed; the remaining checks of S10 were still running when this was written. Until S10
-is recorded, the layout figures below are release 1.2's (commit 273ae48, run S9, layout B15), whose RTL
-differs from the present one in the receiver's bit timing, frame counting and report port.
+**Status: not signed off.** The RTL was mended after release 1.2: the receiver no longer loses a burst
+that starts right after the previous one, a frame longer than 512 bits with the subcarrier off nominal,
+or a frame whose bit boundary settled one cycle late in the bit sync; clean bursts count no aborted
+frames; a report soft reset keeps a record of which no byte has moved; and the report port runs on
+core_clk with a one-in-four enable, so that the RTL simulates what the netlist does. Its layout was built
+from an empty folder at commit b25099e (B19) and judged by the release run S10 (runs/signoff.rst): SIGNOFF
+FAIL, 27 checks passed, routing's top layer open on its 'tool:' row as in every release, and slack failed
+on one thing, output hold at the pins of `rpt_valid` and `rpt_last` in func and bist (-0.187 ns worst, at
+typical). All 18 own checks passed on B19. The ECO that followed (B20, commit 7bd7ea4's flow on B19's
+routed database, sign-off subset S11) brought `rpt_valid` to -0.049 ns and left `rpt_last` at -0.102 ns
+at fast; both stand in signoff/pending (see Open below). Release 1.2 (commit 273ae48, tag v1.2, run S9)
+remains the last release; its verdict was SIGNOFF OPEN on the 'tool:' row alone.
 
 ## Targets and results
 
-Figures are from the release run S9 on layout B15 (commit 273ae48) and its build unless named otherwise.
-The flow and the sign-off command are deterministic at a fixed thread count, and B14 and B16 gave the
-same final.def as B15.
+Figures are from the release run S10 on layout B19 (commit b25099e) and its build unless named otherwise.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock | 120 MHz (8.333 ns) at slow 1.08 V 125 C | sign-off setup met in every mode at every corner; worst 0 ns at the scan lockup latches, which borrow (register margins in the table below) | S9, 273ae48 |
-| hold in every mode | met at every corner | sign-off +0.090 ns fast, +0.142 typical, +0.227 slow; output hold met (`rpt_valid` +0.247 ns at fast) | S9, 273ae48 |
-| uncertainty | 0.25 ns setup, 50 ps hold | in every mode's SDC; sign-off sdc check passes | S9 |
-| ADC input delay | 4.0 ns per edge, of 10 ns | in the SDC; sign-off sdc and constrained pass | S9 |
-| report output and ready | 14 ns of 33.3 ns | in the SDC; sign-off sdc and constrained pass | S9 |
-| ring and TAP ports | 20 ns of 50 ns | in the SDC; sign-off sdc passes | S9 |
-| insertion delay and skew of core_clk | at most 3.5 ns, skew at most 0.6 ns | own clock-tree script: insertion 2.678 ns, skew 0.337 ns at slow (0.267 typical, 0.216 fast), every clock net annotated | S9's build, 273ae48 |
-| clock slew and port skew | sign-off's limits (150 ps; 0.6 and 0.5 ns) | worst clock slew 45.9 ps; port skew 0.402 ns (sign-off clocks, 38 of 38) | S9 |
-| hold buffers | under 8% of cell area in every mode | `make hold-buffers`: func and bist 0.70%, shift 0.15%, capture 0.05% | S9's build, 273ae48 |
-| starting utilization | 54% in a square core, 16 pads a side | 53.31% of a 1,844.64 um square core (revision cells included); pads 16 a side in the plan's order (`make check-floorplan`) | S9's build |
-| static IR drop | 2% per rail at 1.25 x parallel-BIST power (1.6% at that power) | VSS 0.962%, VDD 0.80% at 134.3 mW (sign-off ir) | S9 |
-| latency, ADC pin to mixer output | at most 24 core cycles, identical in all eight elements | worst 21 cycles, identical in all eight; 20 for the first set after a core soft reset with the FIFO full | `make latency`, S9's build |
-| throughput | one set every 12 core cycles, none dropped | 12.001 cycles a set, 0 dropped | S9 goals |
-| scan | eight chains balanced within 1%, lockups at tree crossings | 8 x 1,275 flops (0.00%), 168 of them spare flops, 6 lockup latches and 7 scan-in latches (`make check-floorplan`); flush and the scan cycle table's replay pass on the final netlist (`make scan-shift-final`) | S9's build |
-| memory BIST | passes on clean models, logs an injected stuck-at bit | gate-level bench on the final netlist passes (S9 gatesim); the BIST cycle table's replay on the final netlist passes on clean models and logs a stuck bit in each of the ten macros with its address and bit (`make bist-netlist`) | S9 |
-| slew, capacitance, fanout | Liberty's limits | none over at any corner in any mode (release 1.0 missed one SRAM data pin, 0.6004 ns against 0.5952, in S4) | S9, 273ae48 |
-| DRC, LVS, antenna | clean | sign-off drc (kit deck and density), lvs and antenna pass | S9 |
-| coverage | 90% of lines and branches | lines 99.51%, branches 98.35% | S9 |
-| mutants | sign-off's bars (85% and 70%) | 28 of 30, 20 of 20 | S9 |
-| cells | about 32,000 (estimate); ceiling 64,000 | 68,428 synthesized, 63,458 without buffers and ties; 80,757 placed cells in the final layout (sign-off's count) | S9 |
+| core clock | 120 MHz (8.333 ns) at slow 1.08 V 125 C | sign-off setup met in every mode at every corner; worst 0 ns at the scan lockup latches, which borrow (register margins in the table below) | S10, b25099e |
+| hold in every mode | met at every corner | **missed** at two outputs: `rpt_valid` and `rpt_last` output hold in func and bist, -0.178 and -0.104 ns at fast, -0.187 and -0.056 at typical, `rpt_valid` -0.151 at slow; after the ECO of B20, -0.049 and -0.102 ns at fast (S11). Every other hold check met, worst +0.063 ns (capture, fast) | S10, S11 |
+| uncertainty | 0.25 ns setup, 50 ps hold | in every mode's SDC; sign-off sdc check passes | S10 |
+| ADC input delay | 4.0 ns per edge, of 10 ns | in the SDC; sign-off sdc and constrained pass | S10 |
+| report output and ready | 14 ns of 33.3 ns | in the SDC against `rpt_clk` at its pin, with a multicycle of 4 core_clk cycles; sign-off sdc, constrained and exceptions pass; output setup +16.2 ns at slow | S10 |
+| ring and TAP ports | 20 ns of 50 ns | in the SDC; sign-off sdc passes | S10 |
+| insertion delay and skew of core_clk | at most 3.5 ns, skew at most 0.6 ns | own clock-tree script: insertion 2.639 ns, skew 0.425 ns at slow (0.305 typical, 0.247 fast), every clock net annotated | S10's build, b25099e |
+| clock slew and port skew | sign-off's limits (150 ps; 0.6 and 0.5 ns) | worst clock slew 39.6 ps; port skew 0.396 ns (sign-off clocks, 32 of 32) | S10 |
+| hold buffers | under 8% of cell area in every mode | `make hold-buffers`: func and bist 0.65%, shift 0.17%, capture 0.11% | S10's build |
+| starting utilization | 54% in a square core, 16 pads a side | 53.35% of a 1,844.64 um square core (revision cells included); pads 16 a side in the plan's order (`make check-floorplan`) | S10's build |
+| static IR drop | 2% per rail at 1.25 x parallel-BIST power (1.6% at that power) | VSS 0.861%, VDD 0.813% at 134.09 mW (sign-off ir) | S10 |
+| latency, ADC pin to mixer output | at most 24 core cycles, identical in all eight elements | worst 21 cycles, identical in all eight | `make latency`, S10's build |
+| throughput | one set every 12 core cycles, none dropped | 12.001 cycles a set, 0 dropped | S10 goals |
+| scan | eight chains balanced within 1%, lockups at tree crossings | 8 chains of 1,275 or 1,276 flops (10,203 in all, spare flops included), 6 lockup latches and 7 scan-in latches (`make check-floorplan`); flush and the scan cycle table's replay pass on the final netlist (`make scan-shift-final`) | S10's build |
+| memory BIST | passes on clean models, logs an injected stuck-at bit | gate-level bench on the final netlist passes (S10 gatesim); the BIST cycle table's replay on the final netlist passes on clean models and logs a stuck bit in each of the ten macros (`make netlist-checks`) | S10 |
+| slew, capacitance, fanout | Liberty's limits | none over at any corner in any mode (sign-off electrical, 37 of 37) | S10 |
+| DRC, LVS, antenna | clean | sign-off drc (kit deck and density), lvs and antenna pass | S10 |
+| coverage | 90% of lines and branches | lines 99.29%, branches 98.18% | S10 |
+| mutants | sign-off's bars (85% and 70%) | 28 of 30, 18 of 20 | S10 |
+| cells | about 32,000 (estimate); ceiling 64,000 | 68,661 synthesized, 63,756 without buffers and ties; 80,906 cells in the final layout | S10's build |
 
 The setup row above gives 0 ns, which is the time that the scan lockup latches borrow. The margin of
 the registers themselves shows in sign-off's own timing reports. The figures below are worst setup slack
 at the slow corner (1.08 V, 125 C) by kind of endpoint, read from the per-endpoint slack tables of the
-release run S9 (its timing folder, one table a mode and corner).
+release run S10 (its timing folder, one table a mode and corner).
 
 | mode | flip-flops (ns) | worst flip-flop endpoint | SRAM macro pins (ns) | output ports (ns) | lockup latches (ns) |
 | --- | --- | --- | --- | --- | --- |
-| func | 0.876 | buffer tile 4 `rdata_q[0]` (SRAM read path) | 1.908 (buffer tile 3 `A_DIN[8]`) | 16.336 (`rpt_data[0]`) | 0 (borrowing) |
-| bist | 0.876 | buffer tile 4 `rdata_q[0]` | 1.908 | 16.336 | 0 (borrowing) |
-| capture | 0.118 | `tap_ctrl` `tdo_q` | 1.908 | 0.069 (`rpt_valid`) | 0 (borrowing) |
-| shift (25 MHz) | 1.964 | `adc_capture` `fall_data_q[14]` | 33.575 | 15.736 (`rpt_valid`) | 0 (borrowing) |
+| func | 0.302 | `report_tx` `store_q[31][2]` | 2.068 (track table A `A_DIN[52]`) | 16.204 (`rpt_data[0]`) | 0 (borrowing) |
+| bist | 0.302 | `report_tx` `store_q[31][2]` | 2.068 | 16.204 | 0 (borrowing) |
+| capture | 0.091 | `tap_ctrl` `dr_q[219]` | 2.068 | 0.269 (`rpt_last`) | 0 (borrowing) |
+| shift (25 MHz) | 0.760 | `tap_ctrl` `dr_q[110]` (reset pin) | 33.735 | 15.936 (`rpt_last`) | 0 (borrowing) |
 
 ## RTL freeze
 
@@ -83,19 +80,23 @@ Closed, with the run that shows it:
 - Reference model and test cases (`make cases-check`).
 - RTL of every unit at full size; `FRONTEND_DATAPATHS = 4` from the first synthesis (runs/first_synthesis.rst).
 - Bench: twelve runs pass on the RTL and, from four starting states each, on the synthesized and the final
-  netlist; coverage 99.51% of lines and 98.35% of branches; mutants 28 of 30 and 20 of 20 (S5, S9).
+  netlist; coverage 99.29% of lines and 98.18% of branches; mutants 28 of 30 and 18 of 20 (S10). The new
+  tests of the receiver and report port mends (cases restart, long, weak and steady, the report soft
+  reset with byte 0 offered, the port-edge check and rpt_ready pulses between edges) fail on commit
+  f665b95 where a defect was there to find (restart, long, weak, the soft reset test).
 - Layout from synthesis to a filled GDS with seal ring by the Makefile from an empty build folder (B7,
-  B15), timing in every mode and corner, slew, capacitance and fanout, clock slew, port skew, parasitics,
-  DRC, LVS, antenna and IR drop (S5, S9).
+  B15, B19), setup in every mode and corner, slew, capacitance and fanout, clock slew, port skew,
+  parasitics, DRC, LVS, antenna and IR drop (S5, S9, S10); hold in every mode and corner in S9, and in S10
+  everywhere but the two report outputs listed below.
 - Closure: the flow times every stage at sign-off's corners, and its routed figures agree with sign-off's
   within 1 ps (runs/signoff.rst, S4 and S5). core_clk skew is met at 0.576 ns (S5; 0.574 in S4), after
   0.690 (B3), 0.705 (B4) and 0.623 ns (B5), once the registers that the tree builder had left on branch
   nets got leaf buffers. In release 1.2 the tree stage regroups split leaves and moves clock gates
   beside their branches: 0.337 ns at slow in S9's build (0.712 ns on B10
-  before that change).
+  before that change), 0.425 ns in S10's.
 - Own checks, each with a bad input shown failing: floorplan and scan rules, scan flush and the scan
   cycle table's replay, BIST on the netlist and the BIST table's replay, four-state reset, latency, clock
-  insertion and skew, hold-buffer area, the views' read-back. All 18 passed in S5 and S9.
+  insertion and skew, hold-buffer area, the views' read-back. All 18 passed in S5, S9 and S10.
 - Production test procedures (doc/production_test.rst) with the chain order written from the final
   database, and the scan and BIST cycle tables written by tests/procedures/write_procedures.py and
   replayed by the final-netlist simulations. The capture cycle's unload is not strobed, since no ATPG run
@@ -115,7 +116,7 @@ Closed, with the run that shows it:
 - `make operating-power` estimates the functional power from the workload run: 105.9 mW at typical on
   the release layout, leakage 57.4 uW typical and 101.9 uW slow (doc/integration.rst). `make
   review-picture` draws the routed layout without fill and decaps, with the clock tree
-  (runs/routed_review_b15.png).
+  (runs/routed_review_b19.png).
 - The strict antenna check was removed: it re-judged with a modified copy of the kit's deck what
   sign-off's drc and antenna checks judge.
 
@@ -158,7 +159,7 @@ Open (each sign-off miss a row in signoff/pending):
   plan's per-cycle droop bound asks for (doc/plan.rst); the bound is not met.
 - Routing top_layer is the one item that the sign-off command cannot judge for this die: it counts a
   port's pins, and each of the 42 signal ports is a bond pad on TopMetal2, while no signal wire lies above
-  Metal5. Tried again with signoff 1.6d in S4 to S7 and in S9, with the same result. It stays a 'tool:' row in
+  Metal5. Tried again with signoff 1.6d in S4 to S7, S9 and S10, with the same result. It stays a 'tool:' row in
   signoff/pending, and `make check-final-layout` (own, signal wires on the routed layout; seen failing on
   a bad case with a TopMetal1 wire) stands in.
 - Mutants (the command's default draw on the present RTL, tests of the commit after 5f74ed6): 28 of 30 and
@@ -173,7 +174,7 @@ Open (each sign-off miss a row in signoff/pending):
   here as a weakness.
 - Sign-off simulates the SRAMs with the bench's own behavioural models (tb/sram_models.sv, named under
   [[macro]]), which can hold one bit stuck; `make bist-netlist` uses the kit's models.
-- The cell count is about twice the plan's estimate (68,428 synthesized in S9).
+- The cell count is about twice the plan's estimate (68,661 synthesized in S10).
 - TAP deviations from IEEE 1149.1 (rising-edge updates, TDO launched on the rising edge, no
   boundary-scan register) are listed in doc/interface.rst.
 
@@ -197,7 +198,9 @@ in seconds since its ring, TAP and verdict tasks each moved into a process of th
 copied them into every caller, 167,215 lines in one coroutine).
 
 `make signoff` builds the layout and the hand-off views, runs the whole sign-off with `--record` and then
-every own check. In S9, from an empty build folder at 8 threads on a shared host with a second layout
+every own check. In S10, from an empty build folder at 14 threads, the layout, views and flow timing took
+87 minutes; the sign-off command (77 minutes) and the own checks (42 minutes) were then run side by side
+by hand on the same build. In S9, from an empty build folder at 8 threads on a shared host with a second layout
 build beside it for two and a half hours, the whole target took 276 minutes (16:30 to 21:07): 166 minutes for the layout,
 views and flow timing, 68 for the sign-off command and 43 for the own checks. In S5 it took 176 minutes: 86 for
 the layout and views, 57 for the sign-off command and 33 for the own checks. The time depends on the host

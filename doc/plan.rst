@@ -326,7 +326,10 @@ The report port registers are core_clk registers that load only on a one-in-four
 decoded from a copy of the divider's count, so it is high in the cycle that ends with the core_clk edge
 at which the divider's output rises, and that output goes through ``u_rpt_div_buf`` and the test-mode mux
 to the ``rpt_clk`` pad alone. Data and clock therefore leave on the same core_clk edge through matched
-pads, and the receiver captures on the next rising edge. The report reset synchronizer is clocked
+pads, and the receiver captures on the next rising edge. The divider flop is clocked from a repeater line
+of its own ahead of the core tree, drives only its clock buffer (its toggle feedback has a buffer of its
+own), and has the stronger size, because every picosecond on the forwarded clock's path is taken from
+output hold at the report pins, while capture mode times the outputs against the core_clk pin. The report reset synchronizer is clocked
 through a clock gate on the same enable, so the port still leaves a report soft reset on the second or
 third rising ``rpt_clk`` edge after the clearing load. A divided clock tree of its own would let a
 simulation take, at an edge shared with core_clk, the value written at that edge, while the part takes

@@ -278,6 +278,32 @@ switch $step {
             $net setDoNotTouch 0
         }
 
+        # Forwarded report clock source
+        # The divider flop that makes rpt_clk also drove its toggle feedback
+        # 250 um away and a hold cell (77 fF, 0.275 ns at fast in B19), and
+        # that delay reaches the rpt_clk pin, where it is taken from output
+        # hold at the report pins while capture mode never sees it. Its other
+        # loads go behind a buffer of their own beside it, and it takes the
+        # stronger size.
+        set dbu [$block getDbUnitsPerMicron]
+        foreach inst [$block getInsts] {
+            if {![string match u_core/u_clk_rst/rpt_div_q* [$inst getName]]} continue
+            set others {}
+            foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+                if {[$iterm isInputSignal] && ![string match *u_rpt_div_buf* [[$iterm getInst] getName]]} {
+                    lappend others [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                }
+            }
+            lassign [$inst getLocation] x y
+            if {[llength $others]} {
+                insert_buffer -buffer_cell sg13g2_buf_2 -net [[[$inst findITerm Q] getNet] getName] -load_pins $others \
+                    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                    -buffer_name rpt_div_feedback -net_name rpt_div_feedback_net
+            }
+            $inst swapMaster [[ord::get_db] findMaster sg13g2_sdfrbpq_2]
+            puts "rpt_clk source [$inst getName]: [llength $others] other loads behind a buffer, now sg13g2_sdfrbpq_2"
+        }
+
         # Clock nets over the fanout limit
         # The tree builder gave the adc_clk root buffer 16 branches in run B5
         # (sign-off holds clock nets to Liberty's fanout of 8 too). Its loads

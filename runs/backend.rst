@@ -816,3 +816,50 @@ The two cells gave ``rpt_valid`` 0.13 ns of hold at fast for 0.33 ns of capture 
 passes the divider flop (0.275 ns at fast, driving 77 fF), a buffer, the test-mode mux and the pad driver
 before the pad's rising edge, and any time taken out of that path counts for hold at the pins and costs
 capture nothing, since capture times the outputs against the core_clk pin.
+
+B21: the forwarded clock's source isolated, on B19's routed database
+--------------------------------------------------------------------
+
+The third attempt at the two output hold misses takes time out of the forwarded clock instead of adding
+it to the data. The divider flop that makes ``rpt_clk`` drove its toggle feedback 250 um away and a hold
+cell as well as the clock buffer (77 fF, 0.275 ns at fast in B19), and all of that delay reaches the
+``rpt_clk`` pin, where it counts against output hold at the report pins, while capture mode, which times
+the outputs against the core_clk pin, never sees it. The ECO's design step now puts the flop's other
+loads behind an ``sg13g2_buf_2`` of their own beside it and gives the flop the stronger size
+(``sg13g2_sdfrbpq_2``)::
+
+    rpt_clk source u_core/u_clk_rst/rpt_div_q$_DFF_PN0_: 2 other loads behind a buffer, now sg13g2_sdfrbpq_2
+
+B21 is the ECO and finish stages of that flow (flow/eco.tcl and flow/backend.tcl of the commit that
+records this run) on a copy of B19's build folder, route.odb and all before it unchanged, at 8 threads:
+80,903 cells, 1,350,209 um2, hold cells 0.60%, 0 router markers, 0 antenna nets; the ECO added 381
+cells and removed 121 of 42,173 decaps for them. Its func hold session then read ``rpt_valid`` at
++0.015 ns (one short cell for the 0.1 ns margin) and ``rpt_last`` at +0.077 ns (its cell held back by the
+setup guard). Sign-off run S12 judged its timing, electrical limits and clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure (func and bist)
+     - B19 (S10)
+     - B20 (S11)
+     - B21 (S12)
+   * - ``rpt_valid`` output hold at fast
+     - -0.178 ns
+     - -0.049 ns
+     - +0.073 ns
+   * - ``rpt_last`` output hold at fast
+     - -0.104 ns
+     - -0.102 ns
+     - +0.055 ns
+   * - capture output setup at slow, ``rpt_valid`` / ``rpt_last``
+     - +0.605 / +0.269 ns
+     - +0.280 / +0.267 ns
+     - +0.374 / +0.274 ns
+   * - worst hold, every mode and corner
+     - -0.187 ns
+     - -0.102 ns
+     - +0.055 ns
+
+B21 is an ECO on a copy of B19's build, not a build of one commit from an empty folder: the release run
+of the commit that carries this ECO step has not been made.

@@ -262,3 +262,12 @@ Area is standard-cell area without fill.
      -
      - S11 ran no drc
      -
+   * - B21, the forwarded clock's source isolated, on B19's routed database (backend.rst; signoff.rst S12)
+     - this record's commit's flow on a copy of B19's build
+     - ECO and finish
+     - sign-off S12: met in every mode and corner
+     - 0
+     - +0.055 (S12)
+     - 0
+     - 0 router markers, 0 antenna nets; S12 ran no drc
+     - 1,350,209 final

@@ -620,3 +620,22 @@ tree. The verdict::
 - parasitics, electrical (37 of 37), corners, clocks, constrained, exceptions and sdc pass.
 
 S11 is a subset run and records no figures in runs/signoff.csv.
+
+S12: timing, electrical limits and clocks of B21
+------------------------------------------------
+
+``signoff run signoff/scorodite_rsu.toml --only timing,electrical,clocks -j 10`` on B21 (the ECO with the
+forwarded clock's source isolated, on a copy of B19's routed database, runs/backend.rst), from a copy of
+the tree that carries that ECO step, whose signoff/pending still held the output hold row. The verdict::
+
+    SIGNOFF FAIL scorodite_rsu (not signed off): 7 passed; failed: slack; not run: ...
+
+- slack: 78 of 79 items pass, every timing item of every mode and corner among them. The one failure is
+  the pending row itself: "nothing fails under the pending row scorodite_rsu:slack:output_hold/*: remove
+  the row", which was then removed. Output hold at fast +0.073 ns at ``rpt_valid`` and +0.055 at
+  ``rpt_last`` (the worst hold of the run); capture output setup at slow +0.374 and +0.274 ns; worst
+  setup 0 ns at the borrowing lockup latches.
+- parasitics, electrical (37 of 37), corners, clocks (clock slew 55.8 ps, port skew 0.398 ns),
+  constrained, exceptions and sdc pass.
+
+S12 is a subset run and records no figures in runs/signoff.csv.

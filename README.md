@@ -23,10 +23,12 @@ core_clk with a one-in-four enable, so that the RTL simulates what the netlist d
 from an empty folder at commit b25099e (B19) and judged by the release run S10 (runs/signoff.rst): SIGNOFF
 FAIL, 27 checks passed, routing's top layer open on its 'tool:' row as in every release, and slack failed
 on one thing, output hold at the pins of `rpt_valid` and `rpt_last` in func and bist (-0.187 ns worst, at
-typical). All 18 own checks passed on B19. The ECO that followed (B20, commit 7bd7ea4's flow on B19's
-routed database, sign-off subset S11) brought `rpt_valid` to -0.049 ns and left `rpt_last` at -0.102 ns
-at fast; both stand in signoff/pending (see Open below). Release 1.2 (commit 273ae48, tag v1.2, run S9)
-remains the last release; its verdict was SIGNOFF OPEN on the 'tool:' row alone.
+typical). All 18 own checks passed on B19. Two ECOs on B19's routed database followed. The
+second, which isolates the forwarded clock's source flop (B21, sign-off subset S12), met timing in every
+mode and corner: output hold +0.073 and +0.055 ns at fast, capture output setup +0.374 and +0.274 ns.
+That ECO step is in the flow from the commit that records S12 on, but no release run of that commit from
+an empty folder has been made, so nothing here is signed off. Release 1.2 (commit 273ae48, tag v1.2, run
+S9) remains the last release; its verdict was SIGNOFF OPEN on the 'tool:' row alone.
 
 ## Targets and results
 
@@ -35,7 +37,7 @@ Figures are from the release run S10 on layout B19 (commit b25099e) and its buil
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
 | core clock | 120 MHz (8.333 ns) at slow 1.08 V 125 C | sign-off setup met in every mode at every corner; worst 0 ns at the scan lockup latches, which borrow (register margins in the table below) | S10, b25099e |
-| hold in every mode | met at every corner | **missed** at two outputs: `rpt_valid` and `rpt_last` output hold in func and bist, -0.178 and -0.104 ns at fast, -0.187 and -0.056 at typical, `rpt_valid` -0.151 at slow; after the ECO of B20, -0.049 and -0.102 ns at fast (S11). Every other hold check met, worst +0.063 ns (capture, fast) | S10, S11 |
+| hold in every mode | met at every corner | S10 on B19 **missed** at two outputs: `rpt_valid` and `rpt_last` output hold in func and bist, -0.178 and -0.104 ns at fast, -0.187 and -0.056 at typical, `rpt_valid` -0.151 at slow; every other hold check met, worst +0.063 ns (capture, fast). On B21 (the forwarded clock's source isolated, an ECO on B19's routed database) met in every mode and corner, worst +0.055 ns at `rpt_last` (fast) | S10; S12 |
 | uncertainty | 0.25 ns setup, 50 ps hold | in every mode's SDC; sign-off sdc check passes | S10 |
 | ADC input delay | 4.0 ns per edge, of 10 ns | in the SDC; sign-off sdc and constrained pass | S10 |
 | report output and ready | 14 ns of 33.3 ns | in the SDC against `rpt_clk` at its pin, with a multicycle of 4 core_clk cycles; sign-off sdc, constrained and exceptions pass; output setup +16.2 ns at slow | S10 |
@@ -86,7 +88,7 @@ Closed, with the run that shows it:
   f665b95 where a defect was there to find (restart, long, weak, the soft reset test).
 - Layout from synthesis to a filled GDS with seal ring by the Makefile from an empty build folder (B7,
   B15, B19), setup in every mode and corner, slew, capacitance and fanout, clock slew, port skew,
-  parasitics, DRC, LVS, antenna and IR drop (S5, S9, S10); hold in every mode and corner in S9, and in S10
+  parasitics, DRC, LVS, antenna and IR drop (S5, S9, S10); hold in every mode and corner in S9 and S12 (B21), and in S10
   everywhere but the two report outputs listed below.
 - Closure: the flow times every stage at sign-off's corners, and its routed figures agree with sign-off's
   within 1 ps (runs/signoff.rst, S4 and S5). core_clk skew is met at 0.576 ns (S5; 0.574 in S4), after
@@ -121,14 +123,13 @@ Closed, with the run that shows it:
   sign-off's drc and antenna checks judge.
 
 Open (each sign-off miss a row in signoff/pending):
-- Output hold at `rpt_valid` and `rpt_last` in func and bist (S10 on B19, see the status above): their
-  registers are core_clk leaves, and the forwarded clock reaches the pins after their data. A delay cell
-  on those paths costs capture-mode output setup about 2.3 times what it gives hold. The ECO's hold steps
-  now fill the room that their setup guard leaves with the two shortest cells (commit 7bd7ea4): on B19's
-  routed database (B20, sign-off subset S11) that took `rpt_valid` to -0.049 ns at fast and left
-  `rpt_last` at -0.102 ns, with capture setup +0.280 and +0.267 ns. Both stand in signoff/pending.
-  What remains to be tried is the forwarded clock's own path (divider flop, buffer, test-mode mux, pad
-  driver), whose delay counts against hold at the pins and costs capture nothing.
+- A release run of the present commit from an empty build folder. S10 on B19 (commit b25099e) failed
+  output hold at `rpt_valid` and `rpt_last` in func and bist (-0.187 ns worst): their registers are
+  core_clk leaves, and the forwarded clock reached the pins after their data. A delay cell on those paths
+  costs capture-mode output setup about 2.3 times what it gives hold, so the ECO's short-cell fill (B20,
+  S11) closed neither. Taking the divider flop's feedback and hold cell off the forwarded clock's path and
+  upsizing the flop (B21, S12) met both with +0.073 and +0.055 ns, on a copy of B19's routed database.
+  The pending row for them was removed, since nothing fails under it on B21.
 - Frame losses that remain in the receiver (runs/receiver.rst, R1). `make receiver-stats` (seeded burst streams
   through the front ends, loop engine and frame recovery) on commit 439f383 lost 6 of 1,800 frames in
   bursts of one frame at 30 dB over zero samples with gaps of 10 to 150 sets and offsets at the limits

@@ -181,7 +181,7 @@ test-function:
 test-early: $(STAMPS)/detail_place.sum
 	signoff run $(SIGNOFF_CONFIG) --early $(DB)/detail_place.odb -j $(NUM_CORES) --out $(CI_OUT)/early
 
-test-checks: cases-check latency reset-x test-latency-bad test-reset-x-bad
+test-checks: cases-check latency reset-x clock-race test-latency-bad test-reset-x-bad test-clock-race-bad
 
 # Scan stitching and the back end (clock tree, routing, GDS)
 -include flow/scan.mk
@@ -204,7 +204,7 @@ SIGNOFF_OUT := build/signoff/full
 OWN_CHECKS := check-floorplan test-check-floorplan test-check-chains check-final-layout scan-shift-final test-scan-shift-bad \
               test-scan-shift-final-bad netlist-checks clock-tree test-clock-tree-bad hold-buffers test-hold-buffers-bad \
               test-view-checks-bad \
-              latency test-latency-bad reset-x test-reset-x-bad cases-check
+              latency test-latency-bad reset-x test-reset-x-bad clock-race test-clock-race-bad cases-check
 
 .PHONY: signoff signoff-run own-checks
 signoff: gds views backend-timing

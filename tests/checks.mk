@@ -2,7 +2,7 @@
 
 CHECK_BUILD := build/checks
 
-.PHONY: latency latency-bad reset-x reset-x-bad
+.PHONY: latency latency-bad reset-x reset-x-bad clock-race clock-race-bad test-clock-race-bad
 
 # Latency from the ADC pins to every element's mixer output
 latency:
@@ -30,3 +30,17 @@ reset-x-bad:
 	cp -r rtl $(CHECK_BUILD)/reset-x-bad/source/
 	patch -s -p1 -d $(CHECK_BUILD)/reset-x-bad/source < tests/reset_x/valid_without_reset.patch
 	python3 tests/reset_x/run_reset_x.py --source $(CHECK_BUILD)/reset-x-bad/source --out $(CHECK_BUILD)/reset-x-bad/run
+
+# No register on a clock made by a register samples a register of that clock's source tree
+clock-race:
+	python3 tests/clock_race/check_clock_race.py --out $(CHECK_BUILD)/clock_race
+
+# The same check on a small module whose divided clock samples a core_clk register
+clock-race-bad:
+	python3 tests/clock_race/check_clock_race.py --files rtl/lib/rsu_clk_buf.v tests/clock_race/divided_clock_read.v \
+	    --top divided_clock_read --out $(CHECK_BUILD)/clock_race/bad
+
+# must_fail is defined in the Makefile, after this file is included
+test-clock-race-bad:
+	@mkdir -p $(CHECK_BUILD)
+	$(call must_fail,clock-race-bad)

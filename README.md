@@ -119,6 +119,12 @@ Closed, with the run that shows it:
   the release layout, leakage 57.4 uW typical and 101.9 uW slow (doc/integration.rst). `make
   review-picture` draws the routed layout without fill and decaps, with the clock tree
   (runs/routed_review_b19.png).
+- The report port's registers run on core_clk with a one-in-four enable. `make clock-race`
+  (tests/clock_race, in `make test`) reads the RTL with Yosys and fails if a register on a clock made by
+  a register samples a register of that clock's source tree, the race that made RTL simulation one
+  rpt_clk cycle early at release 1.2. It passes on the present RTL (rpt_div_q clocks no register), fails
+  on commit f665b95's (five report_tx registers on rpt_div_q read commit_gray_q) and on its bad case. No
+  simulation shows the difference, since a netlist without delays has the same race.
 - The strict antenna check was removed: it re-judged with a modified copy of the kit's deck what
   sign-off's drc and antenna checks judge.
 
@@ -144,16 +150,13 @@ Open (each sign-off miss a row in signoff/pending):
 - With the ADC clock 50 to 200 ppm fast, the receiver sometimes places a bit boundary 2 to 6 sets away
   from where it does at 0 ppm (7 of 35 runs of the short, long and weak cases, from a probe simulation
   outside the repository); every frame was still decoded. The cause was not traced.
-- No test fails on the report port of release 1.2 and passes on the present one for the RTL-against-
-  netlist difference at a commit on a rising rpt_clk edge: the bench's port checks (outputs only right
-  after a rising rpt_clk edge, rpt_ready pulses between edges) pass on both. `make rtl-netlist-compare`
-  (tests/rtl_netlist) compares the record lines of every bench run on the RTL with those on the
-  synthesized and final netlists from sign-off's gate-level runs. It fails on both designs, because the
-  record times of four runs (workload, ppm_fast, ppm_slow, frames) shift by one rpt_clk cycle with the
-  starting state of the simulation, in the RTL as in the netlist, although every register has a reset.
-  From the same all-ones start the RTL and the netlist agree on all twelve runs of both designs. Which
-  unreset state (memory contents, the bench's own variables or the clock gates' latches) does it was not
-  traced.
+- `make rtl-netlist-compare` (tests/rtl_netlist) compares the record lines of every bench run on the RTL
+  with those on the synthesized and final netlists from sign-off's gate-level runs. It fails on the
+  present design and on release 1.2's, because the record times of four runs (workload, ppm_fast,
+  ppm_slow, frames) shift by one rpt_clk cycle with the starting state of the simulation, in the RTL as
+  in the netlist, although every register has a reset. From the same all-ones start the RTL and the
+  netlist agree on all twelve runs of both designs. Which unreset state (memory contents, the bench's
+  own variables or the clock gates' latches) does it was not traced.
 - No bench case has a zero-sample gap of exactly seven bit periods, which may end as a flag instead of an
   abort (review finding F1); the counters are exact either way.
 - The decap that fits outside the ECO's reserve, with the logic's own capacitance, is 22% of what the

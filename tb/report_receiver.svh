@@ -43,7 +43,13 @@
     rx_seen_time = $realtime;
   end
 
-  always @(posedge rpt_clk) begin
+  // Edges before the first rst_n come from unreset flops, so they must not
+  // step the ready pattern.
+  reg rx_chip_reset_seen = 1'b0;
+
+  always @(negedge rst_n) rx_chip_reset_seen = 1'b1;
+
+  always @(posedge rpt_clk) if (rx_chip_reset_seen) begin
     rx_rpt_period = $realtime - rx_rise_time;
     rx_rise_time = $realtime;
     rx_rpt_edges = rx_rpt_edges + 1;

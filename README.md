@@ -151,12 +151,14 @@ Open (each sign-off miss a row in signoff/pending):
   from where it does at 0 ppm (7 of 35 runs of the short, long and weak cases, from a probe simulation
   outside the repository); every frame was still decoded. The cause was not traced.
 - `make rtl-netlist-compare` (tests/rtl_netlist) compares the record lines of every bench run on the RTL
-  with those on the synthesized and final netlists from sign-off's gate-level runs. It fails on the
-  present design and on release 1.2's, because the record times of four runs (workload, ppm_fast,
-  ppm_slow, frames) shift by one rpt_clk cycle with the starting state of the simulation, in the RTL as
-  in the netlist, although every register has a reset. From the same all-ones start the RTL and the
-  netlist agree on all twelve runs of both designs. Which unreset state (memory contents, the bench's
-  own variables or the clock gates' latches) does it was not traced.
+  with those on the synthesized and final netlists from sign-off's gate-level runs. Up to S10 it failed
+  on the present design and on release 1.2's, because the record times of four runs (workload,
+  ppm_fast, ppm_slow, frames) moved by one or two rpt_clk cycles with the simulation's starting state.
+  The cause was the testbench: from a start with the divider flop rpt_div_q at 1, rpt_clk rose at time
+  0, before rst_n was first asserted, and the bench's receiver stepped its rpt_ready pattern on that
+  edge. The receiver now ignores rpt_clk until rst_n has been low. From seed 6 the ppm_fast run's record
+  lines moved before that change and now equal those of the zero and all-ones starts. The comparison
+  has not yet been run on a sign-off gate-level run with the changed bench.
 - No bench case has a zero-sample gap of exactly seven bit periods, which may end as a flag instead of an
   abort (review finding F1); the counters are exact either way.
 - The decap that fits outside the ECO's reserve, with the logic's own capacitance, is 22% of what the

@@ -45,18 +45,17 @@ pads are connected.
 Operating power
 ---------------
 
-The grid is sized for the parallel BIST run, which sign-off measures at 132.4 mW over its window. In
+The grid is sized for the parallel BIST run, which sign-off measures at 134.1 mW over its window (S13). In
 operation the chip draws less. The figures below are our own estimate, not a sign-off figure, made by
-``make operating-power`` on release 1.2's layout B15 (the estimate read B14's final database, whose
-final.def is byte for byte B15's; runs/runs.rst). The activity comes from the testbench's sustained workload run
+``make operating-power`` on release 1.3's layout B22 (runs/runs.rst). The activity comes from the testbench's sustained workload run
 (``+test=workload``) on the RTL, which Verilator traces into a SAIF file over 2.75 ms of simulated time,
 reset and configuration included. Every register of the final netlist whose name matches an RTL register
-bit takes that bit's toggle rate and duty (9,974 of 10,213, 97.7%, the spare flops and the re-encoded
+bit takes that bit's toggle rate and duty (9,977 of 10,216, 97.7%, the spare flops and the re-encoded
 state registers being left out), and so do the outputs of the pads, clock cells and SRAMs that the RTL
 instantiates, and the input ports. OpenSTA propagates activity to every other net and reads the typical
 SPEF of the final layout. Glitches are not counted.
 
-.. list-table:: Functional mode, typical corner (1.20 V, 25 C), layout B15
+.. list-table:: Functional mode, typical corner (1.20 V, 25 C), layout B22
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -66,20 +65,20 @@ SPEF of the final layout. Glitches are not counted.
      - Leakage (uW)
      - Total (mW)
    * - sequential
-     - 41.45
+     - 41.56
      - 0.61
      - 16.9
-     - 42.08
+     - 42.19
    * - combinational
-     - 5.53
-     - 9.83
-     - 12.3
-     - 15.37
+     - 5.48
+     - 10.22
+     - 12.2
+     - 15.70
    * - clock tree
-     - 29.34
-     - 14.05
-     - 15.1
-     - 43.41
+     - 29.07
+     - 14.02
+     - 15.0
+     - 43.11
    * - SRAM macros
      - 2.63
      - 0
@@ -87,16 +86,16 @@ SPEF of the final layout. Glitches are not counted.
      - 2.64
    * - pads (core side)
      - 0.58
-     - 1.80
+     - 1.79
      - 0.04
-     - 2.38
+     - 2.37
    * - total
-     - 79.52
-     - 26.29
-     - 57.4
-     - 105.87
+     - 79.31
+     - 26.64
+     - 57.2
+     - 106.00
 
-Leakage is 101.9 uW at the slow corner (1.08 V, 125 C), 57.4 uW at typical and 72.7 uW at the fast corner
+Leakage is 101.4 uW at the slow corner (1.08 V, 125 C), 57.2 uW at typical and 72.4 uW at the fast corner
 (1.32 V, -40 C), decap cells included. The I/O supply's own current is not in these figures.
 
 On-die decoupling holds about 1.9 nF (1.28 nF of decap cells and about 0.6 nF in the logic that does not
@@ -108,7 +107,7 @@ decoupling next to them.
 Pads
 ====
 
-The table below lists every pad of the final layout B19 (commit b25099e) in the order in which it sits on its side, with
+The table below lists every pad of the final layout B22 (release 1.3) in the order in which it sits on its side, with
 the centres of its I/O cell and of its 70 um bond pad. Every signal output is an ``sg13g2_IOPadOut16mA``
 fed by a core-side buffer that the table names. The table is generated from the final database by
 ``make pad-table``, so it changes only with the layout.
@@ -361,15 +360,12 @@ Sign-off status
 .. The figures in this section come from one sign-off run and the own checks on the same layout. For a
    later run, replace the run line and both tables from that run's record.
 
-The layout of the mended RTL, B19 (commit b25099e, sign-off run S10), is not signed off: output hold at
-the pins of ``rpt_valid`` and ``rpt_last`` misses in func and bist (by 0.187 ns at most), while every other
-check passed apart from the routing 'tool:' row. The section below is therefore still release 1.2's.
-
-**Run: sign-off run S9 on layout B15, release 1.2** (commit 273ae48, ``make signoff`` from a fresh
-clone with an empty build folder). The verdict was ``SIGNOFF OPEN``, so the design is not signed off:
-every check passed except one item of routing, the top layer, which the sign-off command cannot judge for
-this die and which stands as a fault of the check. The figures below are those of the sign-off run
-record (S9: the release run of release 1.2) and the back-end run records of B14 and B15.
+**Run: sign-off run S13 on layout B22, release 1.3** (commit dfb8d1f; the layout was built by ``make
+signoff`` from a fresh clone of commit 9cb46d3 with an empty build folder, and that commit's layout
+inputs equal dfb8d1f's). The verdict was ``SIGNOFF OPEN``, so the design is not signed off: every check
+passed except one item of routing, the top layer, which the sign-off command cannot judge for this die
+and which stands as a fault of the check. The figures below are those of the sign-off run record S13 and
+the back-end run record of B22.
 
 .. list-table:: Passed
    :header-rows: 1
@@ -379,42 +375,42 @@ record (S9: the release run of release 1.2) and the back-end run records of B14 
      - Result
      - Run
    * - setup and hold, every mode and corner
-     - setup met (0 ns at the scan lockup latches, which borrow); hold +0.090 ns fast, +0.142 ns typical,
-       +0.227 ns slow; output hold met
-     - S9 on B15
+     - setup met (0 ns at the scan lockup latches, which borrow); hold +0.055 ns at fast (output hold at
+       ``rpt_last``), +0.059 ns at a register (capture, fast); output hold met at every report output
+     - S13 on B22
    * - electrical
      - no slew, capacitance or fanout over Liberty's limits at any corner in any mode
-     - S9 on B15
+     - S13 on B22
    * - clocks
-     - worst clock slew 45.9 ps; port skew 0.402 ns against 0.6
-     - S9 on B15
+     - worst clock slew 55.8 ps; port skew 0.398 ns against 0.6
+     - S13 on B22
    * - parasitics
      - every loaded net extracted whole at every corner
-     - S9 on B15
+     - S13 on B22
    * - drc, lvs, antenna, routing rules
      - no marker of the kit's deck or the density deck outside the black-boxed macro and pad cells; lvs
        24 of 24 items; 0 antenna nets; 0 router rule violations, opens or shorts
-     - S9 on B15
+     - S13 on B22
    * - equiv, rtl, gatesim, bench, coverage, mutants
-     - the bench runs pass on the RTL, the synthesized and the final netlist; lines 99.51%, branches
-       98.35%; mutants 28 of 30 and 20 of 20
-     - S9 on B15
+     - the bench runs pass on the RTL, the synthesized and the final netlist; lines 99.29%, branches
+       98.18%; mutants 28 of 30 and 18 of 20
+     - S13 on B22
    * - crossings, constrained, exceptions, sdc
-     - 14 of 14 crossings listed; every endpoint constrained in every mode; 28 exceptions, each with a
+     - 14 of 14 crossings listed; every endpoint constrained in every mode; 30 exceptions, each with a
        reason
-     - S9 on B15
+     - S13 on B22
    * - power, ir
-     - 134.3 mW at the typical corner over the parallel-BIST window; VSS 0.96%, VDD 0.80% against 1.6%
-     - S9 on B15
+     - 134.1 mW at the typical corner over the parallel-BIST window; VSS 0.86%, VDD 0.81% against 1.6%
+     - S13 on B22
    * - goals
      - 12.001 core cycles a set, 0 sets dropped, die 6,606,956 um2
-     - S9 on B15
+     - S13 on B22
    * - own checks
-     - ``core_clk`` insertion 2.678 ns and skew 0.337 ns at slow; hold buffers under 1% of the cell
+     - ``core_clk`` insertion 2.638 ns and skew 0.418 ns at slow; hold buffers under 1% of the cell
        area in every mode; scan flush and the scan table's replay through every chain, spare flops
        included; BIST on clean models and with a stuck bit in each of the ten macros, logged with its
        address and bit
-     - ``make signoff``, S9's build
+     - ``make own-checks``, S13's build
 
 .. list-table:: Open
    :header-rows: 1
@@ -426,4 +422,4 @@ record (S9: the release run of release 1.2) and the back-end run records of B14 
    * - routing top layer
      - the 42 signal ports counted above Metal5 at their TopMetal2 bond-pad pins, with no wire above
        Metal5; listed as a fault of the check, with the own layout check standing in
-     - S9 on B15
+     - S13 on B22

@@ -863,3 +863,28 @@ setup guard). Sign-off run S12 judged its timing, electrical limits and clocks.
 
 B21 is an ECO on a copy of B19's build, not a build of one commit from an empty folder: the release run
 of the commit that carries this ECO step has not been made.
+
+B22: the release build of commit 9cb46d3
+----------------------------------------
+
+``make NUM_CORES=14 SIGNOFF_CORES=8 signoff`` from a fresh clone of commit 9cb46d3 with an empty build
+folder, started at 14:09. The layout, GDS, views and flow timing were done at 15:48 (99 minutes at 14
+threads, with two short simulations beside it), when the make was stopped as its recipe started the
+sign-off command. The clone was then moved on to commit dfb8d1f, which changes only the testbench, an own
+check, the Makefile's lists of checks and the README. ``make gds views backend-timing`` on that tree
+found every stage up to date (the stages are stamped by the content of their inputs), and the sign-off
+run S13 and the own checks were started on B22 from there (runs/signoff.rst).
+
+Final stage: 80,903 cells, 1,350,209 um2 of cell area, hold cells 0.60% of it, 0 router markers, 0
+antenna nets. The ECO added 381 cells and removed 121 of 42,173 decaps for them. Its design step and
+func hold step printed what they printed on B21::
+
+    rpt_clk source u_core/u_clk_rst/rpt_div_q$_DFF_PN0_: 2 other loads behind a buffer, now sg13g2_sdfrbpq_2
+    rpt_valid: 0.015 ns, 1 delay cells (sg13g2_dlygate4sd1_1)
+    rpt_last: 0.077 ns, setup slack 0.332 ns at slow through pad_driver_rpt_last26591/A with 0 earlier cells: 1 of 1 delay cells held back
+
+Cells, area and every sign-off timing figure equal B21's, the ECO of the same flow on a copy of B19's
+routed database. final.def has sha256 3a7a9c44bb24eb5220eeb5aa76730d836486c065faa7c3e03a25c24e086d04b8.
+No second build of this commit was made, so the repeat of the layout from an empty folder was not
+checked this time. The review picture is runs/routed_review_b22.png and the picture with fill
+runs/routed_layout.png.

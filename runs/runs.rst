@@ -271,3 +271,12 @@ Area is standard-cell area without fill.
      - 0
      - 0 router markers, 0 antenna nets; S12 ran no drc
      - 1,350,209 final
+   * - B22, release build of commit 9cb46d3 (backend.rst; signoff.rst S13)
+     - 9cb46d3, from an empty build folder, 14 threads; signed off at dfb8d1f (no layout input changed)
+     - GDS, views and sign-off
+     - sign-off S13: setup and hold met in every mode and corner
+     - 0
+     - +0.055 (S13, rpt_last at fast)
+     - 0
+     - S13 drc, lvs and antenna pass; 0 router markers
+     - 1,350,209 final

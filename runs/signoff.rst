@@ -639,3 +639,48 @@ the tree that carries that ECO step, whose signoff/pending still held the output
   constrained, exceptions and sdc pass.
 
 S12 is a subset run and records no figures in runs/signoff.csv.
+
+S13: the release run of commit dfb8d1f (layout B22)
+---------------------------------------------------
+
+The layout B22 was built by ``make NUM_CORES=14 SIGNOFF_CORES=8 signoff`` from a fresh clone of commit
+9cb46d3 with an empty build folder (runs/backend.rst). Its make was stopped as the recipe started the
+sign-off command, the clone was moved on to commit dfb8d1f (testbench, own checks and README only), and
+``make gds views backend-timing`` found nothing to rebuild. The sign-off command (``signoff run
+signoff/scorodite_rsu.toml -j 8 --out build/signoff/full --record``) and ``make NUM_CORES=6 own-checks``
+were then started side by side at 15:50. The command ended at 17:17 (5,190 s, DRC the last), the own
+checks at 16:57. The verdict::
+
+    SIGNOFF OPEN scorodite_rsu (not signed off): 28 passed; open: routing; not applicable: frozen,
+    rebuilt, levels, faults, record
+
+- slack: 78 of 78 items pass. Worst setup 0 ns at the borrowing lockup latches; worst hold +0.055 ns
+  (output hold at ``rpt_last`` in func and bist at fast), then +0.059 ns (capture, fast, an ADC capture
+  register). Output hold at ``rpt_valid`` +0.073 ns at fast. Capture output setup at slow +0.274 ns at
+  ``rpt_last``.
+- routing: top_layer on its 'tool:' row, tried again with signoff 1.6d: the 42 signal ports' pins on
+  their bond pads (adc_clk on TopMetal2 at 105, 2168 um and 41 more), as in S4 to S10. No signal wire
+  lies above Metal5 (TopMetal1 and TopMetal2 wire length 0 in the same run).
+- Every other check passed: lock, design, size, structure, bench (17 of 17), placement, antenna, equiv,
+  grid, crossings (14 of 14), coverage (lines 99.29%, branches 98.18%), parasitics, electrical (37 of
+  37), corners, macros, clocks (32 of 32; clock slew 55.8 ps, port skew 0.398 ns), exceptions,
+  constrained, sdc, power (134.10 mW on the BIST window), ir (VSS 0.861%, VDD 0.813%), lvs (24 of 24),
+  gatesim (24 of 24), rtl, mutants (28 of 30 and 18 of 20; survivors 1, 30, 101 and 109, as in S10), drc
+  and goals (12.001 cycles a set, none dropped). runs/signoff.csv gained the run's figures from
+  ``--record``.
+
+All 20 own checks passed on B22, the bad cases failing as they should: core_clk insertion 2.638 ns and
+skew 0.418 ns at slow (0.317 typical, 0.257 fast); hold cells 0.65% (func and bist), 0.17% (shift),
+0.11% (capture); chain balance, scan flush and the scan table's replay on the final netlist; the BIST
+netlist runs; latency worst 21 of 24 core cycles; the four-state reset; the clock race check on the
+RTL; the views' read-back.
+
+``make rtl-netlist-compare SIGNOFF_OUT=build/signoff/full`` on this run's bench and gatesim logs passed:
+the record lines of all twelve runs are equal on the RTL and on the synthesized and final netlists, from
+each of the four starts. It had failed on every earlier design because the bench's report receiver
+stepped its rpt_ready pattern on a rising rpt_clk edge at time 0, which an unreset divider flop gives from
+some starts before rst_n is first asserted. Since commit dfb8d1f the receiver ignores rpt_clk until rst_n
+has been low.
+
+After the run, ``make operating-power`` gave 106.0 mW at typical (leakage 57.2 uW typical, 101.4 uW
+slow), and ``make pad-table`` wrote a pad table equal to the committed one.

@@ -8,66 +8,65 @@ elements to locate the transponder's lane, keeps a track table, and sends a 16-b
 over a byte port. It has ten SRAM macros, a 64-pad ring, full scan and a memory BIST run through an
 IEEE 1149.1 TAP.
 
-![Routed layout](runs/routed_review_b19.png)
+![Routed layout](runs/routed_review_b22.png)
 
-The picture is the routed layout B19 (commit b25099e, runs/runs.rst) without fill and decaps, with the
-clock tree in red: pads, the eight element buffers in two columns on the east side, the two track tables
-in the south-east, and the logic in the west. runs/routed_layout.png is release 1.2's layout B15 with
+The picture is the routed layout B22 (built from commit 9cb46d3, runs/runs.rst) without fill and decaps,
+with the clock tree in red: pads, the eight element buffers in two columns on the east side, the two
+track tables in the south-east, and the logic in the west. runs/routed_layout.png is the same layout with
 fill.
 
-**Status: not signed off.** The RTL was mended after release 1.2: the receiver no longer loses a burst
-that starts right after the previous one, a frame longer than 512 bits with the subcarrier off nominal,
-or a frame whose bit boundary settled one cycle late in the bit sync; clean bursts count no aborted
-frames; a report soft reset keeps a record of which no byte has moved; and the report port runs on
-core_clk with a one-in-four enable, so that the RTL simulates what the netlist does. Its layout was built
-from an empty folder at commit b25099e (B19) and judged by the release run S10 (runs/signoff.rst): SIGNOFF
-FAIL, 27 checks passed, routing's top layer open on its 'tool:' row as in every release, and slack failed
-on one thing, output hold at the pins of `rpt_valid` and `rpt_last` in func and bist (-0.187 ns worst, at
-typical). All 18 own checks passed on B19. Two ECOs on B19's routed database followed. The
-second, which isolates the forwarded clock's source flop (B21, sign-off subset S12), met timing in every
-mode and corner: output hold +0.073 and +0.055 ns at fast, capture output setup +0.374 and +0.274 ns.
-That ECO step is in the flow from the commit that records S12 on, but no release run of that commit from
-an empty folder has been made, so nothing here is signed off. Release 1.2 (commit 273ae48, tag v1.2, run
-S9) remains the last release; its verdict was SIGNOFF OPEN on the 'tool:' row alone.
+**Status: release 1.3, commit dfb8d1f, release run S13 on layout B22: SIGNOFF OPEN**, 28 checks passed,
+and the one open item is routing's top layer on its 'tool:' row, which the sign-off command cannot judge
+for this die (see below). The design is therefore not signed off by the command's own verdict, which
+only SIGNOFF PASS gives. Every other check passed, setup and hold among them in every mode and corner
+(worst hold +0.055 ns at `rpt_last`, fast), and all 20 own checks passed on the same build. The layout
+was built by `make signoff` from a fresh clone of commit 9cb46d3 with an empty build folder; commit
+dfb8d1f changes only the testbench, an own check and the README, and the make on that commit rebuilt no
+stage (runs/signoff.rst, S13). Since release 1.2 the receiver no longer loses a burst that starts right
+after the previous one, a frame longer than 512 bits with the subcarrier off nominal, or a frame whose
+bit boundary settled one cycle late in the bit sync; clean bursts count no aborted frames; a report soft
+reset keeps a record of which no byte has moved; and the report port runs on core_clk with a one-in-four
+enable, so that the RTL simulates what the netlist does.
 
 ## Targets and results
 
-Figures are from the release run S10 on layout B19 (commit b25099e) and its build unless named otherwise.
+Figures are from the release run S13 on layout B22 and its build unless named otherwise.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock | 120 MHz (8.333 ns) at slow 1.08 V 125 C | sign-off setup met in every mode at every corner; worst 0 ns at the scan lockup latches, which borrow (register margins in the table below) | S10, b25099e |
-| hold in every mode | met at every corner | S10 on B19 **missed** at two outputs: `rpt_valid` and `rpt_last` output hold in func and bist, -0.178 and -0.104 ns at fast, -0.187 and -0.056 at typical, `rpt_valid` -0.151 at slow; every other hold check met, worst +0.063 ns (capture, fast). On B21 (the forwarded clock's source isolated, an ECO on B19's routed database) met in every mode and corner, worst +0.055 ns at `rpt_last` (fast) | S10; S12 |
-| uncertainty | 0.25 ns setup, 50 ps hold | in every mode's SDC; sign-off sdc check passes | S10 |
-| ADC input delay | 4.0 ns per edge, of 10 ns | in the SDC; sign-off sdc and constrained pass | S10 |
-| report output and ready | 14 ns of 33.3 ns | in the SDC against `rpt_clk` at its pin, with a multicycle of 4 core_clk cycles; sign-off sdc, constrained and exceptions pass; output setup +16.2 ns at slow | S10 |
-| ring and TAP ports | 20 ns of 50 ns | in the SDC; sign-off sdc passes | S10 |
-| insertion delay and skew of core_clk | at most 3.5 ns, skew at most 0.6 ns | own clock-tree script: insertion 2.639 ns, skew 0.425 ns at slow (0.305 typical, 0.247 fast), every clock net annotated | S10's build, b25099e |
-| clock slew and port skew | sign-off's limits (150 ps; 0.6 and 0.5 ns) | worst clock slew 39.6 ps; port skew 0.396 ns (sign-off clocks, 32 of 32) | S10 |
-| hold buffers | under 8% of cell area in every mode | `make hold-buffers`: func and bist 0.65%, shift 0.17%, capture 0.11% | S10's build |
-| starting utilization | 54% in a square core, 16 pads a side | 53.35% of a 1,844.64 um square core (revision cells included); pads 16 a side in the plan's order (`make check-floorplan`) | S10's build |
-| static IR drop | 2% per rail at 1.25 x parallel-BIST power (1.6% at that power) | VSS 0.861%, VDD 0.813% at 134.09 mW (sign-off ir) | S10 |
-| latency, ADC pin to mixer output | at most 24 core cycles, identical in all eight elements | worst 21 cycles, identical in all eight | `make latency`, S10's build |
-| throughput | one set every 12 core cycles, none dropped | 12.001 cycles a set, 0 dropped | S10 goals |
-| scan | eight chains balanced within 1%, lockups at tree crossings | 8 chains of 1,275 or 1,276 flops (10,203 in all, spare flops included), 6 lockup latches and 7 scan-in latches (`make check-floorplan`); flush and the scan cycle table's replay pass on the final netlist (`make scan-shift-final`) | S10's build |
-| memory BIST | passes on clean models, logs an injected stuck-at bit | gate-level bench on the final netlist passes (S10 gatesim); the BIST cycle table's replay on the final netlist passes on clean models and logs a stuck bit in each of the ten macros (`make netlist-checks`) | S10 |
-| slew, capacitance, fanout | Liberty's limits | none over at any corner in any mode (sign-off electrical, 37 of 37) | S10 |
-| DRC, LVS, antenna | clean | sign-off drc (kit deck and density), lvs and antenna pass | S10 |
-| coverage | 90% of lines and branches | lines 99.29%, branches 98.18% | S10 |
-| mutants | sign-off's bars (85% and 70%) | 28 of 30, 18 of 20 | S10 |
-| cells | about 32,000 (estimate); ceiling 64,000 | 68,661 synthesized, 63,756 without buffers and ties; 80,906 cells in the final layout | S10's build |
+| core clock | 120 MHz (8.333 ns) at slow 1.08 V 125 C | sign-off setup met in every mode at every corner; worst 0 ns at the scan lockup latches, which borrow (register margins in the table below) | S13 |
+| hold in every mode | met at every corner | sign-off hold met in every mode and corner; worst +0.055 ns at `rpt_last` output hold in func and bist (fast), `rpt_valid` +0.073 ns; worst at a register +0.059 ns (capture, fast) | S13 |
+| uncertainty | 0.25 ns setup, 50 ps hold | in every mode's SDC; sign-off sdc check passes | S13 |
+| ADC input delay | 4.0 ns per edge, of 10 ns | in the SDC; sign-off sdc and constrained pass | S13 |
+| report output and ready | 14 ns of 33.3 ns | in the SDC against `rpt_clk` at its pin, with a multicycle of 4 core_clk cycles; sign-off sdc, constrained and exceptions pass; output setup +16.3 ns at slow | S13 |
+| ring and TAP ports | 20 ns of 50 ns | in the SDC; sign-off sdc passes | S13 |
+| insertion delay and skew of core_clk | at most 3.5 ns, skew at most 0.6 ns | own clock-tree script: insertion 2.638 ns, skew 0.418 ns at slow (0.317 typical, 0.257 fast), every clock net annotated | S13's build |
+| clock slew and port skew | sign-off's limits (150 ps; 0.6 and 0.5 ns) | worst clock slew 55.8 ps; port skew 0.398 ns (sign-off clocks, 32 of 32) | S13 |
+| hold buffers | under 8% of cell area in every mode | `make hold-buffers`: func and bist 0.65%, shift 0.17%, capture 0.11% | S13's build |
+| starting utilization | 54% in a square core, 16 pads a side | 53.35% of a 1,844.64 um square core (revision cells included); pads 16 a side in the plan's order (`make check-floorplan`) | S13's build |
+| static IR drop | 2% per rail at 1.25 x parallel-BIST power (1.6% at that power) | VSS 0.861%, VDD 0.813% at 134.10 mW (sign-off ir) | S13 |
+| latency, ADC pin to mixer output | at most 24 core cycles, identical in all eight elements | worst 21 cycles, identical in all eight | `make latency`, S13's build |
+| throughput | one set every 12 core cycles, none dropped | 12.001 cycles a set, 0 dropped | S13 goals |
+| scan | eight chains balanced within 1%, lockups at tree crossings | 8 chains of 1,275 or 1,276 flops (10,203 in all, spare flops included), 6 lockup latches and 7 scan-in latches (`make check-floorplan`); flush and the scan cycle table's replay pass on the final netlist (`make scan-shift-final`) | S13's build |
+| memory BIST | passes on clean models, logs an injected stuck-at bit | gate-level bench on the final netlist passes (S13 gatesim); the BIST cycle table's replay on the final netlist passes on clean models and logs a stuck bit in each of the ten macros (`make netlist-checks`) | S13 |
+| slew, capacitance, fanout | Liberty's limits | none over at any corner in any mode (sign-off electrical, 37 of 37) | S13 |
+| DRC, LVS, antenna | clean | sign-off drc (kit deck and density), lvs and antenna pass | S13 |
+| coverage | 90% of lines and branches | lines 99.29%, branches 98.18% | S13 |
+| mutants | sign-off's bars (85% and 70%) | 28 of 30, 18 of 20 | S13 |
+| cells | about 32,000 (estimate); ceiling 64,000 | 68,661 synthesized, 63,756 without buffers and ties; 80,903 cells in the final layout | S13's build |
 
 The setup row above gives 0 ns, which is the time that the scan lockup latches borrow. The margin of
 the registers themselves shows in sign-off's own timing reports. The figures below are worst setup slack
 at the slow corner (1.08 V, 125 C) by kind of endpoint, read from the per-endpoint slack tables of the
-release run S10 (its timing folder, one table a mode and corner).
+release run S13 (its timing folder, one table a mode and corner). The shift row counts the reset
+pins' recovery checks with the flip-flops.
 
 | mode | flip-flops (ns) | worst flip-flop endpoint | SRAM macro pins (ns) | output ports (ns) | lockup latches (ns) |
 | --- | --- | --- | --- | --- | --- |
-| func | 0.302 | `report_tx` `store_q[31][2]` | 2.068 (track table A `A_DIN[52]`) | 16.204 (`rpt_data[0]`) | 0 (borrowing) |
-| bist | 0.302 | `report_tx` `store_q[31][2]` | 2.068 | 16.204 | 0 (borrowing) |
-| capture | 0.091 | `tap_ctrl` `dr_q[219]` | 2.068 | 0.269 (`rpt_last`) | 0 (borrowing) |
-| shift (25 MHz) | 0.760 | `tap_ctrl` `dr_q[110]` (reset pin) | 33.735 | 15.936 (`rpt_last`) | 0 (borrowing) |
+| func | 0.276 | `report_tx` `store_q[31][2]` | 2.064 (track table A `A_DIN[52]`) | 16.344 (`rpt_data[7]`) | 0 (borrowing) |
+| bist | 0.276 | `report_tx` `store_q[31][2]` | 2.064 | 16.344 | 0 (borrowing) |
+| capture | 0.090 | `tap_ctrl` `dr_q[219]` | 2.064 | 0.274 (`rpt_last`) | 0 (borrowing) |
+| shift (25 MHz) | 0.759 | `tap_ctrl` `dr_q[110]` (reset pin) | 33.731 | 15.941 (`rpt_last`) | 0 (borrowing) |
 
 ## RTL freeze
 
@@ -82,23 +81,28 @@ Closed, with the run that shows it:
 - Reference model and test cases (`make cases-check`).
 - RTL of every unit at full size; `FRONTEND_DATAPATHS = 4` from the first synthesis (runs/first_synthesis.rst).
 - Bench: twelve runs pass on the RTL and, from four starting states each, on the synthesized and the final
-  netlist; coverage 99.29% of lines and 98.18% of branches; mutants 28 of 30 and 18 of 20 (S10). The new
+  netlist; coverage 99.29% of lines and 98.18% of branches; mutants 28 of 30 and 18 of 20 (S13). The new
   tests of the receiver and report port mends (cases restart, long, weak and steady, the report soft
   reset with byte 0 offered, the port-edge check and rpt_ready pulses between edges) fail on commit
-  f665b95 where a defect was there to find (restart, long, weak, the soft reset test).
+  f665b95 where a defect was there to find (restart, long, weak, the soft reset test). The record lines
+  of every run are equal on the RTL and on both netlists from every start (`make rtl-netlist-compare`
+  on S13's logs).
 - Layout from synthesis to a filled GDS with seal ring by the Makefile from an empty build folder (B7,
-  B15, B19), setup in every mode and corner, slew, capacitance and fanout, clock slew, port skew,
-  parasitics, DRC, LVS, antenna and IR drop (S5, S9, S10); hold in every mode and corner in S9 and S12 (B21), and in S10
-  everywhere but the two report outputs listed below.
+  B15, B19, B22), setup in every mode and corner, slew, capacitance and fanout, clock slew, port skew,
+  parasitics, DRC, LVS, antenna and IR drop (S5, S9, S10, S13); hold in every mode and corner in S9 and
+  S13. In S10 (B19) output hold missed at `rpt_valid` and `rpt_last` by up to 0.187 ns, because the
+  forwarded clock reached the pins after their data. The ECO's design step now isolates the divider flop
+  that makes `rpt_clk` and upsizes it (B21 and S12 on B19's database, then B22 from an empty folder).
 - Closure: the flow times every stage at sign-off's corners, and its routed figures agree with sign-off's
   within 1 ps (runs/signoff.rst, S4 and S5). core_clk skew is met at 0.576 ns (S5; 0.574 in S4), after
   0.690 (B3), 0.705 (B4) and 0.623 ns (B5), once the registers that the tree builder had left on branch
   nets got leaf buffers. In release 1.2 the tree stage regroups split leaves and moves clock gates
   beside their branches: 0.337 ns at slow in S9's build (0.712 ns on B10
-  before that change), 0.425 ns in S10's.
+  before that change), 0.418 ns in S13's.
 - Own checks, each with a bad input shown failing: floorplan and scan rules, scan flush and the scan
   cycle table's replay, BIST on the netlist and the BIST table's replay, four-state reset, latency, clock
-  insertion and skew, hold-buffer area, the views' read-back. All 18 passed in S5, S9 and S10.
+  insertion and skew, hold-buffer area, the views' read-back, and the RTL clock race check. All 20
+  passed in S13 (the 18 that existed then in S5, S9 and S10).
 - Production test procedures (doc/production_test.rst) with the chain order written from the final
   database, and the scan and BIST cycle tables written by tests/procedures/write_procedures.py and
   replayed by the final-netlist simulations. The capture cycle's unload is not strobed, since no ATPG run
@@ -108,17 +112,17 @@ Closed, with the run that shows it:
   budgets.
 - Release 1.0: commit b79957a, release run S4 (SIGNOFF FAIL on one SRAM pin's slew).
 - Release 1.1: commit f5cef3e, release run S5 (SIGNOFF OPEN on the 'tool:' row alone).
-
 - Release 1.2: commit 273ae48 (tag v1.2), release run S9 (SIGNOFF OPEN on the 'tool:' row alone), layout
   B15; a second build, B16, gives the same final.def.
+- Release 1.3: commit dfb8d1f (tag v1.3), release run S13 (SIGNOFF OPEN on the 'tool:' row alone),
+  layout B22 built from an empty folder at commit 9cb46d3, whose layout inputs equal dfb8d1f's.
 - Spare modules (84 on a 205 um grid, 1,344 cells, every row point within 147.0 um of one), decoupling
   cells (42,057 with 1,276 pF after the ECO) and four revision pairs are in the layout as doc/plan.rst
   states (B15), the spare-cell view lists them, and the floorplan check holds the revision pairs (its
   bad case fails).
-- `make operating-power` estimates the functional power from the workload run: 105.9 mW at typical on
-  the release layout, leakage 57.4 uW typical and 101.9 uW slow (doc/integration.rst). `make
-  review-picture` draws the routed layout without fill and decaps, with the clock tree
-  (runs/routed_review_b19.png).
+- `make operating-power` estimates the functional power from the workload run: 106.0 mW at typical on
+  B22, leakage 57.2 uW typical and 101.4 uW slow (doc/integration.rst). `make review-picture` draws the
+  routed layout without fill and decaps, with the clock tree (runs/routed_review_b22.png).
 - The report port's registers run on core_clk with a one-in-four enable. `make clock-race`
   (tests/clock_race, in `make test`) reads the RTL with Yosys and fails if a register on a clock made by
   a register samples a register of that clock's source tree, the race that made RTL simulation one
@@ -129,13 +133,6 @@ Closed, with the run that shows it:
   sign-off's drc and antenna checks judge.
 
 Open (each sign-off miss a row in signoff/pending):
-- A release run of the present commit from an empty build folder. S10 on B19 (commit b25099e) failed
-  output hold at `rpt_valid` and `rpt_last` in func and bist (-0.187 ns worst): their registers are
-  core_clk leaves, and the forwarded clock reached the pins after their data. A delay cell on those paths
-  costs capture-mode output setup about 2.3 times what it gives hold, so the ECO's short-cell fill (B20,
-  S11) closed neither. Taking the divider flop's feedback and hold cell off the forwarded clock's path and
-  upsizing the flop (B21, S12) met both with +0.073 and +0.055 ns, on a copy of B19's routed database.
-  The pending row for them was removed, since nothing fails under it on B21.
 - Frame losses that remain in the receiver (runs/receiver.rst, R1). `make receiver-stats` (seeded burst streams
   through the front ends, loop engine and frame recovery) on commit 439f383 lost 6 of 1,800 frames in
   bursts of one frame at 30 dB over zero samples with gaps of 10 to 150 sets and offsets at the limits
@@ -150,22 +147,15 @@ Open (each sign-off miss a row in signoff/pending):
 - With the ADC clock 50 to 200 ppm fast, the receiver sometimes places a bit boundary 2 to 6 sets away
   from where it does at 0 ppm (7 of 35 runs of the short, long and weak cases, from a probe simulation
   outside the repository); every frame was still decoded. The cause was not traced.
-- `make rtl-netlist-compare` (tests/rtl_netlist) compares the record lines of every bench run on the RTL
-  with those on the synthesized and final netlists from sign-off's gate-level runs. Up to S10 it failed
-  on the present design and on release 1.2's, because the record times of four runs (workload,
-  ppm_fast, ppm_slow, frames) moved by one or two rpt_clk cycles with the simulation's starting state.
-  The cause was the testbench: from a start with the divider flop rpt_div_q at 1, rpt_clk rose at time
-  0, before rst_n was first asserted, and the bench's receiver stepped its rpt_ready pattern on that
-  edge. The receiver now ignores rpt_clk until rst_n has been low. From seed 6 the ppm_fast run's record
-  lines moved before that change and now equal those of the zero and all-ones starts. The comparison
-  has not yet been run on a sign-off gate-level run with the changed bench.
 - No bench case has a zero-sample gap of exactly seven bit periods, which may end as a flag instead of an
   abort (review finding F1); the counters are exact either way.
+- B22 was built once. The repeat of the layout from an empty folder was last checked on release 1.2
+  (B15 and B16 give the same final.def), not on this commit.
 - The decap that fits outside the ECO's reserve, with the logic's own capacitance, is 22% of what the
   plan's per-cycle droop bound asks for (doc/plan.rst); the bound is not met.
 - Routing top_layer is the one item that the sign-off command cannot judge for this die: it counts a
   port's pins, and each of the 42 signal ports is a bond pad on TopMetal2, while no signal wire lies above
-  Metal5. Tried again with signoff 1.6d in S4 to S7, S9 and S10, with the same result. It stays a 'tool:' row in
+  Metal5. Tried again with signoff 1.6d in S4 to S7, S9, S10 and S13, with the same result. It stays a 'tool:' row in
   signoff/pending, and `make check-final-layout` (own, signal wires on the routed layout; seen failing on
   a bad case with a TopMetal1 wire) stands in.
 - Mutants (the command's default draw on the present RTL, tests of the commit after 5f74ed6): 28 of 30 and
@@ -180,7 +170,7 @@ Open (each sign-off miss a row in signoff/pending):
   here as a weakness.
 - Sign-off simulates the SRAMs with the bench's own behavioural models (tb/sram_models.sv, named under
   [[macro]]), which can hold one bit stuck; `make bist-netlist` uses the kit's models.
-- The cell count is about twice the plan's estimate (68,661 synthesized in S10).
+- The cell count is about twice the plan's estimate (68,661 synthesized in S13's build).
 - TAP deviations from IEEE 1149.1 (rising-edge updates, TDO launched on the rising edge, no
   boundary-scan register) are listed in doc/interface.rst.
 
@@ -204,9 +194,9 @@ in seconds since its ring, TAP and verdict tasks each moved into a process of th
 copied them into every caller, 167,215 lines in one coroutine).
 
 `make signoff` builds the layout and the hand-off views, runs the whole sign-off with `--record` and then
-every own check. In S10, from an empty build folder at 14 threads, the layout, views and flow timing took
-87 minutes; the sign-off command (77 minutes) and the own checks (42 minutes) were then run side by side
-by hand on the same build. In S9, from an empty build folder at 8 threads on a shared host with a second layout
+every own check. In S13, from an empty build folder at 14 threads, the layout, views and flow timing took
+99 minutes; the sign-off command (87 minutes) and the own checks (67 minutes) were then run side by side
+by hand on the same build. In S10 the same steps took 87, 77 and 42 minutes. In S9, from an empty build folder at 8 threads on a shared host with a second layout
 build beside it for two and a half hours, the whole target took 276 minutes (16:30 to 21:07): 166 minutes for the layout,
 views and flow timing, 68 for the sign-off command and 43 for the own checks. In S5 it took 176 minutes: 86 for
 the layout and views, 57 for the sign-off command and 33 for the own checks. The time depends on the host

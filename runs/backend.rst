@@ -885,6 +885,7 @@ func hold step printed what they printed on B21::
 
 Cells, area and every sign-off timing figure equal B21's, the ECO of the same flow on a copy of B19's
 routed database. final.def has sha256 3a7a9c44bb24eb5220eeb5aa76730d836486c065faa7c3e03a25c24e086d04b8.
-No second build of this commit was made, so the repeat of the layout from an empty folder was not
-checked this time. The review picture is runs/routed_review_b22.png and the picture with fill
+B23, a second build (``make NUM_CORES=14 gds`` from a fresh clone of commit dfb8d1f with an empty build
+folder, 17:44 to 18:58), gives the same final.def, and its final.gds equals B22's under strmcmp (the
+files differ only in their time stamps). The review picture is runs/routed_review_b22.png and the picture with fill
 runs/routed_layout.png.

@@ -280,3 +280,12 @@ Area is standard-cell area without fill.
      - 0
      - S13 drc, lvs and antenna pass; 0 router markers
      - 1,350,209 final
+   * - B23, second build of release 1.3 (backend.rst)
+     - dfb8d1f, from an empty build folder, 14 threads
+     - GDS
+     - final.def equal to B22's
+     -
+     -
+     -
+     -
+     - 1,350,209 final

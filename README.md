@@ -115,7 +115,8 @@ Closed, with the run that shows it:
 - Release 1.2: commit 273ae48 (tag v1.2), release run S9 (SIGNOFF OPEN on the 'tool:' row alone), layout
   B15; a second build, B16, gives the same final.def.
 - Release 1.3: commit dfb8d1f (tag v1.3), release run S13 (SIGNOFF OPEN on the 'tool:' row alone),
-  layout B22 built from an empty folder at commit 9cb46d3, whose layout inputs equal dfb8d1f's.
+  layout B22 built from an empty folder at commit 9cb46d3, whose layout inputs equal dfb8d1f's; a second
+  build, B23, of dfb8d1f from an empty folder gives the same final.def and the same GDS geometry.
 - Spare modules (84 on a 205 um grid, 1,344 cells, every row point within 147.0 um of one), decoupling
   cells (42,057 with 1,276 pF after the ECO) and four revision pairs are in the layout as doc/plan.rst
   states (B15), the spare-cell view lists them, and the floorplan check holds the revision pairs (its
@@ -149,8 +150,6 @@ Open (each sign-off miss a row in signoff/pending):
   outside the repository); every frame was still decoded. The cause was not traced.
 - No bench case has a zero-sample gap of exactly seven bit periods, which may end as a flag instead of an
   abort (review finding F1); the counters are exact either way.
-- B22 was built once. The repeat of the layout from an empty folder was last checked on release 1.2
-  (B15 and B16 give the same final.def), not on this commit.
 - The decap that fits outside the ECO's reserve, with the logic's own capacitance, is 22% of what the
   plan's per-cycle droop bound asks for (doc/plan.rst); the bound is not met.
 - Routing top_layer is the one item that the sign-off command cannot judge for this die: it counts a
@@ -186,7 +185,8 @@ timing in every mode, the floorplan and scan check and its bad case), `signoff r
 database, the reference model's case check, the latency check and the four-state reset check, with the
 bad inputs of the own checks shown failing.
 
-From a fresh clone at commit a88a672 (CI=true, empty HOME) it passed in 10 minutes 27 seconds, with the
+From a fresh clone at commit 747670a (CI=true, empty HOME) it passed in 14 minutes, with nothing beside
+it. From a fresh clone at commit a88a672 it passed in 10 minutes 27 seconds, with the
 release run S9 beside it; at commit ca94428 it took 14 minutes, with a sign-off run and its DRC beside it; at
 commit 2ea1668 it took 11 minutes 39 seconds, with two layout runs of 8 threads beside it; from commit 9b23139 it took 9 minutes 8 seconds, with a long KLayout job
 running beside it (7 minutes 56 seconds at f9c8de0, 9 minutes 28 seconds at 8917c98). The bench compiles

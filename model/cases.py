@@ -96,25 +96,28 @@ class GatedCase:
         self.bursts = []
         self.amplitudes = []
         self.generators = []
+        self.ratios = []
 
     def generator(self):
         return np.random.default_rng([self.seed, len(self.bursts)])
 
-    def burst(self, rng, frames, gap_sets, amplitude, angle_deg, carrier_offset_hz, subcarrier_ppm):
+    def burst(self, rng, frames, gap_sets, amplitude, angle_deg, carrier_offset_hz, subcarrier_ppm, gains=None,
+              snr_db=None):
         if self.bursts:
             start = self.bursts[-1].end() + gap_sets + rng.random()
         else:
             start = LEAD_SETS + rng.random()
-        self.bursts.append(channel.Burst(frames, angle_deg, carrier_offset_hz, start, subcarrier_ppm,
+        self.bursts.append(channel.Burst(frames, angle_deg, carrier_offset_hz, start, subcarrier_ppm, gains,
                                          carrier_phase=rng.uniform(0, 2 * np.pi)))
         self.amplitudes.append(amplitude)
         self.generators.append(rng)
+        self.ratios.append(self.snr_db if snr_db is None else snr_db)
 
     def sets(self):
         return int(np.ceil(self.bursts[-1].end())) + TAIL_SETS
 
     def render(self):
-        return channel.render_gated(self.bursts, self.amplitudes, self.generators, self.sets(), self.snr_db)
+        return channel.render_gated(self.bursts, self.amplitudes, self.generators, self.sets(), self.ratios)
 
 
 def workload_case():
@@ -213,6 +216,31 @@ def steady_case(seed=7):
     rng = case.generator()
     transponder_id = int(rng.integers(0, 1 << 32))
     case.burst(rng, [Frame(payload(transponder_id, 0, rng))], 0, 300.0, 0.0, 0.0, 0.0)
+    return case
+
+
+# Two bursts of two frames each, all at 10 dB: a strong burst and, close behind
+# it, a weak one with both offsets at the other limit.
+def pairs_case(seed=1, gap_sets=170):
+    case = GatedCase(seed, WEAK_SNR_DB)
+    for amplitude, sign, gap in ((480.0, -1.0, 0), (64.0, 1.0, gap_sets)):
+        rng = case.generator()
+        frames = [Frame(payload(int(rng.integers(0, 1 << 32)), int(rng.integers(1, 5)), rng)) for _ in range(2)]
+        case.burst(rng, frames, gap, amplitude, clear_angle(rng), sign * CARRIER_SPAN_HZ, step_ppm(sign * 1000.0))
+    return case
+
+
+# Bursts of two to five frames with every element at its own amplitude and
+# offsets, signal to noise and gaps drawn inside the conditions
+def drawn_case(seed=1, counts=(2, 2), ratios=(10.0, 30.0), gaps=(400.0, 800.0)):
+    case = GatedCase(seed, WEAK_SNR_DB)
+    for count in counts:
+        rng = case.generator()
+        frames = [Frame(payload(int(rng.integers(0, 1 << 32)), int(rng.integers(1, 5)), rng)) for _ in range(count)]
+        gains = rng.uniform(64.0, 480.0, channel.ELEMENTS) / 480.0
+        case.burst(rng, frames, rng.uniform(*gaps), 480.0, clear_angle(rng),
+                   rng.uniform(-CARRIER_SPAN_HZ, CARRIER_SPAN_HZ), step_ppm(rng.uniform(-1000.0, 1000.0)),
+                   gains=gains, snr_db=rng.uniform(*ratios))
     return case
 
 

@@ -65,12 +65,16 @@ def render(bursts, sets, amplitude, snr_db, rng):
 
 
 def render_gated(bursts, amplitudes, generators, sets, snr_db):
-    """Zero samples between bursts, and each burst at its own amplitude with noise while it lasts."""
+    """Zero samples between bursts, and each burst at its own amplitude with noise while it lasts.
+
+    snr_db is one figure for every burst or a list with one per burst. Each element's noise is set
+    against its own amplitude, the burst's amplitude times the element's gain."""
     signal = np.zeros((sets, ELEMENTS), complex)
-    for burst, amplitude, rng in zip(bursts, amplitudes, generators):
+    ratios = snr_db if isinstance(snr_db, (list, tuple)) else [snr_db] * len(bursts)
+    for burst, amplitude, rng, ratio in zip(bursts, amplitudes, generators, ratios):
         first = int(np.ceil(burst.start))
         last = int(np.ceil(burst.end()))
-        sigma = amplitude / np.sqrt(10 ** (snr_db / 10))
+        sigma = amplitude * np.abs(burst.gains)[:, None] / np.sqrt(10 ** (ratio / 10))
         noise = rng.normal(0.0, sigma / np.sqrt(2), (last - first, ELEMENTS, 2))
         signal[first:last] += noise[:, :, 0] + 1j * noise[:, :, 1]
         burst.add_to(signal, amplitude)

@@ -28,6 +28,8 @@ SUBCARRIER_CORRECTION_LIMIT = EIGHTH
 CORRECTION_DELAY = 10
 LEVEL_SHIFT = 3
 ALIGN_SHIFT = 3
+SHARE_SHIFT = 3
+SHARE_LIMIT = 128
 
 # Bit timing
 BIN_SCALE = 16
@@ -283,7 +285,10 @@ class Receiver:
 
         # sign-aligned combining
         decision = 1 if p_re[self.reference] >= 0 else -1
-        self.align_acc += decision * self.reference_sign * p_re - (self.align_acc >> ALIGN_SHIFT)
+        # Each bit's share is limited, so the accumulators turn within a few bits of a new burst whatever
+        # the amplitude of the burst before it.
+        share = np.clip(p_re >> SHARE_SHIFT, -SHARE_LIMIT, SHARE_LIMIT)
+        self.align_acc += decision * self.reference_sign * share - (self.align_acc >> ALIGN_SHIFT)
         self.align = np.where(self.align_acc >= 0, 1, -1)
         self.align[self.reference] = self.reference_sign
         symbol = 1 if int(np.sum(self.align * p_re)) > 0 else -1

@@ -5,8 +5,9 @@
 // transition in that cycle; the count goes into a leaky bin for the cycle's
 // position within the bit. A bin that exceeds the boundary's bin by a margin
 // becomes the bit boundary, and while a frame is open it must exceed twice the
-// boundary's bin. A move takes effect at the next bit and may not shorten a bit
-// below bit_cycles - 2 cycles.
+// boundary's bin. A move takes effect at the next bit, or ends the bit in
+// progress early when it moves the boundary back by more than two cycles and
+// at most half a bit, and no bit is shorter than bit_cycles - 2 cycles.
 module bit_timing (
     input  wire        clk,
     input  wire        rst_n,
@@ -86,21 +87,6 @@ module bit_timing (
         end
     end
 
-    // Boundary of the bit in progress
-    // A move is decided only after the cycle of the new boundary has passed, so
-    // the bit in progress keeps its planned end and the move counts from the
-    // next bit on. Waiting for the new boundary's next turn would merge two
-    // bits whenever the boundary moves back by two cycles.
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            end_boundary_q <= 3'd0;
-        end else if (odd_arrival && bit_ends) begin
-            end_boundary_q <= boundary_q;
-        end else if (end_boundary_q > last_index[2:0]) begin
-            end_boundary_q <= 3'd0;
-        end
-    end
-
     assign cycle_end = cycle_end_q;
     assign bit_end = bit_end_q;
 
@@ -158,6 +144,39 @@ module bit_timing (
     assign frame_threshold = {bin_boundary, 1'b0} + 9'd2;
     assign bin_threshold = frame_open ? frame_threshold : idle_threshold;
     assign move = (index_q != boundary_q) && ({1'b0, bin_next_q} > bin_threshold);
+
+    // Boundary of the bit in progress
+    // A move is decided only after the cycle of the new boundary has passed, so
+    // the bit in progress normally keeps its planned end and the move counts
+    // from the next bit on. Waiting for the new boundary's next turn would merge
+    // two bits whenever the boundary moves back by two cycles. A move back by
+    // three cycles would still leave a next bit of five and merge it with the
+    // one after, which loses a bit, so the bit in progress then ends one cycle
+    // after the new boundary, and both bits keep at least bit_cycles - 2 cycles.
+    // That is the case when the new boundary lies half a bit or more and less
+    // than bit_cycles - 2 cycles after the start of the bit in progress. A move
+    // by exactly half a bit could be taken either way. It is taken this way,
+    // which lost fewer frames than a long bit in the receiver statistics. Any
+    // other move lengthens the next bit or leaves it long enough, as before.
+    wire       early_end;
+    wire [3:0] early_boundary_sum;
+    wire [3:0] early_boundary;
+
+    assign early_end = !bit_end_q && ({1'b0, since_q} + 5'd2 < {1'b0, cycles}) && ({since_q, 1'b0} >= {1'b0, cycles});
+    assign early_boundary_sum = {1'b0, index_q} + 4'd2;
+    assign early_boundary = (early_boundary_sum > last_index) ? early_boundary_sum - cycles : early_boundary_sum;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            end_boundary_q <= 3'd0;
+        end else if (odd_arrival && bit_ends) begin
+            end_boundary_q <= boundary_q;
+        end else if (bin_step && move && early_end) begin
+            end_boundary_q <= early_boundary[2:0];
+        end else if (end_boundary_q > last_index[2:0]) begin
+            end_boundary_q <= 3'd0;
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

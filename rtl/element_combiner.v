@@ -1,9 +1,9 @@
 // Coherent combining of the eight loop-corrected prompts.
 // Each element's real prompt enters the bit sum with its alignment sign. The
-// sign is that of a leaky accumulator of the element's real prompt times the
-// aligned sign of the reference element's, so the data sign cancels and loops
-// locked at 0 or 180 degrees add; it is updated once per bit and held in
-// between, so no single bit of any element decides the combined bit. The
+// sign is that of a leaky accumulator of the element's real prompt, limited,
+// times the aligned sign of the reference element's, so the data sign cancels
+// and loops locked at 0 or 180 degrees add; it is updated once per bit and held
+// in between, so no single bit of any element decides the combined bit. The
 // reference is the element with the largest averaged prompt level; another
 // element takes over when its level exceeds the reference's by half. It keeps
 // its own alignment sign when it takes over, so the combined polarity does not
@@ -139,17 +139,30 @@ module element_combiner (
         end
     end
 
-    // Alignment update: a <= a - a/16 + r * P/256, r the reference's aligned sign
+    // Alignment update: a <= a - a/8 + r * P/8, r the reference's aligned sign
+    // The share P/8 is limited to +-128, which every prompt of a signal at the
+    // smallest amplitude reaches. The accumulator then holds +-1024 after a few
+    // bits of any burst and turns within about five bits of the next one,
+    // whatever the two bursts' amplitudes.
     reg  [11:0] alignment_decayed_q;
     reg  [11:0] share_q;
+    wire [12:0] share_full;
+    wire        share_high;
+    wire        share_low;
+    wire [11:0] share_limited;
+
+    assign share_full = prompt_i[15:3];
+    assign share_high = !share_full[12] && (share_full[11:7] != 5'b00000);
+    assign share_low = share_full[12] && (share_full[11:7] != 5'b11111);
+    assign share_limited = share_high ? 12'd128 : (share_low ? 12'hF80 : share_full[11:0]);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             alignment_decayed_q <= 12'd0;
             share_q <= 12'd0;
         end else if (align) begin
-            alignment_decayed_q <= alignment - {{4{alignment[11]}}, alignment[11:4]};
-            share_q <= {{4{prompt_i[15]}}, prompt_i[15:8]};
+            alignment_decayed_q <= alignment - {{3{alignment[11]}}, alignment[11:3]};
+            share_q <= share_limited;
         end
     end
 

@@ -27,7 +27,27 @@ SCENARIOS = {
                     label="long 254 octets +0.05%"),
     "weak": dict(kind="weak", bursts=50, ppm=1000.0, octets=120, seeds="1-40",
                  label="weak, 10 dB"),
+    "corners": dict(kind="corners", bursts=20, gaps=(5.0, 400.0), seeds="1-32",
+                    label="corners, gaps 0.5-40 us"),
+    "corners_far": dict(kind="corners", bursts=20, gaps=(400.0, 800.0), seeds="101-120",
+                        label="corners, gaps 40-80 us"),
+    "drawn": dict(kind="drawn", bursts=20, gaps=(400.0, 800.0), seeds="1-64",
+                  label="drawn, gaps 40-80 us"),
+    "trains": dict(kind="trains", bursts=20, gaps=(5.0, 400.0), seeds="1-60",
+                   label="trains, 12 dB, 3-5 frames"),
 }
+
+# Streams of the array kinds: each burst has its own element amplitudes and
+# signal to noise per element, with zero samples between bursts.
+ARRAY_KINDS = ("corners", "drawn", "trains")
+
+# subcarrier_step 26214 sets 2 MHz less 15.26 ppm
+STEP_PPM = 1e6 * (26214 / 26214.4 - 1)
+
+
+def step_ppm(offset_ppm):
+    """Subcarrier offset from 2 MHz of a transponder offset_ppm off the frequency of subcarrier_step."""
+    return 1e6 * ((1 + 1e-6 * STEP_PPM) * (1 + 1e-6 * offset_ppm) - 1)
 
 
 def transponder_id(rng):
@@ -70,6 +90,66 @@ def draw_burst(kind, rng, ppm, octets):
     raise ValueError(f"unknown stream {kind}")
 
 
+def draw_array_burst(kind, rng):
+    """Element amplitudes, carrier offset, subcarrier ppm, signal to noise and frames of one burst."""
+    if kind == "corners":
+        amplitudes = np.full(channel.ELEMENTS, 64.0 if rng.random() < 0.5 else 480.0)
+        offset = 20e3 if rng.random() < 0.5 else -20e3
+        subcarrier_ppm = step_ppm(1000.0 if rng.random() < 0.5 else -1000.0)
+        snr_db = 10.0
+        count = 2
+    elif kind == "drawn":
+        amplitudes = rng.uniform(64.0, 480.0, channel.ELEMENTS)
+        offset = rng.uniform(-20e3, 20e3)
+        subcarrier_ppm = step_ppm(rng.uniform(-1000.0, 1000.0))
+        snr_db = rng.uniform(10.0, 30.0)
+        count = 2
+    elif kind == "trains":
+        amplitudes = rng.uniform(64.0, 480.0, channel.ELEMENTS)
+        offset = rng.uniform(-20e3, 20e3)
+        subcarrier_ppm = step_ppm(rng.uniform(-1000.0, 1000.0))
+        snr_db = 12.0
+        count = int(rng.integers(3, 6))
+    else:
+        raise ValueError(f"unknown stream {kind}")
+    frames = [Frame(payload(transponder_id(rng), int(rng.integers(1, 5)), rng)) for _ in range(count)]
+    return amplitudes, offset, subcarrier_ppm, snr_db, frames
+
+
+def write_array(scenario, seed, out):
+    """As write(), for the array kinds."""
+    settings = SCENARIOS[scenario]
+    rng = np.random.default_rng(seed)
+    bursts, expected = [], []
+    start = 400 + rng.random()
+    for index in range(settings["bursts"]):
+        angle = rng.uniform(-70, 70)
+        phase = rng.uniform(0, 2 * np.pi)
+        amplitudes, offset, subcarrier_ppm, snr_db, frames = draw_array_burst(settings["kind"], rng)
+        gap = rng.uniform(*settings["gaps"])
+        if bursts:
+            start = bursts[-1][0].end() + gap
+        burst = channel.Burst(frames, angle, offset, start, subcarrier_ppm, gains=amplitudes, carrier_phase=phase)
+        bursts.append((burst, amplitudes, snr_db))
+        for frame, end in zip(frames, burst.frame_ends):
+            expected.append({"burst": index, "id": sum(frame.payload[i] << (8 * i) for i in range(4)),
+                             "end_set": burst.set_after_bit(end), "gap": gap, "amplitude": float(np.mean(amplitudes)),
+                             "offset": offset, "ppm": subcarrier_ppm, "snr": snr_db, "angle": angle})
+
+    sets = int(np.ceil(bursts[-1][0].end())) + 400
+    signal = np.zeros((sets, channel.ELEMENTS), complex)
+    for burst, amplitudes, snr_db in bursts:
+        burst.add_to(signal, 1.0)
+        first = int(np.ceil(burst.start))
+        last = min(int(np.ceil(burst.end())), sets)
+        sigma = amplitudes / np.sqrt(10 ** (snr_db / 10))
+        signal[first:last] += complex_noise(rng, 1.0, (last - first, channel.ELEMENTS)) * sigma[None, :]
+    samples_i = np.clip(np.rint(signal.real), -512, 511).astype(np.int64)
+    samples_q = np.clip(np.rint(signal.imag), -512, 511).astype(np.int64)
+    save(out, scenario, seed, sets, expected, samples_i, samples_q)
+    return expected
+
+
 # noise in dB below the signal, and whether it fills the gaps too
 NOISE = {"restart": (30.0, False), "restart_clean": (None, False), "long": (30.0, True), "weak": (10.0, True)}
 
@@ -99,6 +179,8 @@ def write(scenario, seed, out):
     """Writes stim.hex (one set a line) and expect.json (the transmitted frames) into out."""
     settings = SCENARIOS[scenario]
     kind = settings["kind"]
+    if kind in ARRAY_KINDS:
+        return write_array(scenario, seed, out)
     rng = np.random.default_rng(seed)
     bursts, amplitudes, expected = [], [], []
     start = 400 + rng.random()
@@ -119,10 +201,14 @@ def write(scenario, seed, out):
     sets = int(np.ceil(bursts[-1].end())) + 400
     snr_db, everywhere = NOISE[kind]
     samples_i, samples_q = render(bursts, amplitudes, sets, snr_db, everywhere, rng)
+    save(out, scenario, seed, sets, expected, samples_i, samples_q)
+    return expected
+
+
+def save(out, scenario, seed, sets, expected, samples_i, samples_q):
     out = Path(out)
     out.mkdir(parents=True, exist_ok=True)
     with open(out / "stim.hex", "w") as stream:
         stream.writelines(f"{word:040x}\n" for word in channel.set_words(samples_i, samples_q))
     with open(out / "expect.json", "w") as stream:
         json.dump({"scenario": scenario, "seed": seed, "sets": sets, "frames": expected}, stream)
-    return expected

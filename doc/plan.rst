@@ -189,6 +189,23 @@ eight zeros before the flags change the symbol at every bit, so the function acq
 burst starts. Without bit timing a transponder that starts 20 samples off the chip's own bit count would
 be integrated over half of one bit and half of the next, and its frames would be lost.
 
+A move is decided after the cycle of the new boundary has passed. When the new boundary lies four or five
+cycles after the start of the bit in progress (with 8 cycles a bit), the next bit would have four or five
+cycles, below the minimum of six, and would be merged with the one after, which loses a line bit. Such a
+move takes the boundary back by three or four cycles, so the bit in progress ends one cycle after the new
+boundary instead, and the next bit has ``bit_cycles`` - 2 cycles. With the boundary on cycle 5 and a
+move to cycle 2, for example, the bit in progress runs from cycle 5 to cycle 3 (7 cycles) and the next
+from cycle 4 to cycle 1 (6 cycles), and each still covers most of one line bit. A move by half a bit is
+ambiguous and is taken the same way. A boundary that stays on the previous burst's grid through a noisy
+bit sync and is found only in the opening flags or the first octets of a frame then costs no bit.
+
+The loop engine's two passes over the elements take about 306 core cycles from the bit start, which
+comes 18 cycles after the bit end. At 2 MHz the shortest bit, six cycles of 60 core cycles, leaves 36
+cycles to spare. At 1.5 MHz a cycle lasts 80 core cycles, and the shortest bit of four cycles lasts 13 or
+14 decimated samples (312 or 336 core cycles), so its end can come while the engine is still busy. Such an
+end is then taken at the next cycle end, and the bit after it is one cycle shorter, rather than the bit
+running on to the boundary's next turn and covering two line bits.
+
 Inside a frame the boundary must not follow stray votes. With the subcarrier 0.1% off, all eight
 subcarrier loops correct together about every 25 bits, and in that bit the votes land on every cycle.
 One visit adds at most 8 votes, and a bin at rest holds at most 7 (below 8 it no longer leaks), so such a
@@ -199,7 +216,10 @@ cycle off in a noisy bit sync, still pass that within a few bits once the old bi
 Frame recovery reports a frame as open from any flag to an abort, whatever its length, because any
 closing flag may open the next frame. The first 40 bits after a flag keep the outside rule, since after a
 closing flag they are mostly the gap and the next burst's preamble and bit sync, where the boundary must
-be free to acquire.
+be free to acquire. A frame that follows another in the same burst has the outside rule in its first 40
+bits too, and a joint subcarrier step there can move the boundary by three cycles, after which the
+frame's own transitions move it back. Neither move costs a bit: the first ends the bit in progress early
+as above, and the second, forward by three cycles, lengthens one bit to eleven cycles.
 
 Combining
 ---------
@@ -210,6 +230,16 @@ prompt times the aligned sign of the reference element's prompt. The data sign i
 cancels in the product, so the accumulated sign reflects only the loops. It is updated once per bit and
 held in between. The reference is the element with the largest averaged prompt level. The sign of the
 aligned sum is the line symbol, and NRZI removes the remaining common ambiguity.
+
+The accumulator adds the real prompt over 8, limited to +-128, and loses an eighth of itself every bit,
+so it stands at +-1024 after a few bits of any burst. The prompt of a bit at the smallest amplitude
+(64 LSB, about 1,500) already reaches the limit, so the weight of a bit does not depend on the burst's
+amplitude. When the loops of the next burst lock with other relative signs, an accumulator at +1024
+runs 768, 544, 348, 177, 27 and -104 under full opposite shares, so it turns at the sixth bit, well
+inside the 16 bits of the preamble. A share in proportion to the prompt would not
+do: a burst at 480 LSB leaves accumulators that the prompts of a burst at 64 LSB starting a few
+microseconds later turn only after some 35 bits, so its bit sync and opening flags are summed with
+partly cancelling signs and its first frame is lost.
 
 A per-bit alignment would not do. With seven elements at +10, a reference that noise has made -1 would
 flip all seven, and the sum would be -71 instead of +69, so no other element could ever correct the

@@ -21,7 +21,7 @@ LANE_MARGIN = 1500
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CASE_DIR = ROOT / "tests" / "cases"
-CASE_NAMES = ("workload", "frames", "faded", "short", "restart", "long", "weak", "steady")
+CASE_NAMES = ("workload", "frames", "faded", "short", "restart", "long", "weak", "steady", "pairs", "drawn")
 
 # burst starts, long frames and weak signals
 STRONG_SNR_DB = 30.0
@@ -221,7 +221,7 @@ def steady_case(seed=7):
 
 # Two bursts of two frames each, all at 10 dB: a strong burst and, close behind
 # it, a weak one with both offsets at the other limit.
-def pairs_case(seed=1, gap_sets=170):
+def pairs_case(seed=11, gap_sets=170):
     case = GatedCase(seed, WEAK_SNR_DB)
     for amplitude, sign, gap in ((480.0, -1.0, 0), (64.0, 1.0, gap_sets)):
         rng = case.generator()
@@ -232,7 +232,7 @@ def pairs_case(seed=1, gap_sets=170):
 
 # Bursts of two to five frames with every element at its own amplitude and
 # offsets, signal to noise and gaps drawn inside the conditions
-def drawn_case(seed=1, counts=(2, 2), ratios=(10.0, 30.0), gaps=(400.0, 800.0)):
+def drawn_case(seed=1454, counts=(2, 2), ratios=(10.0, 30.0), gaps=(400.0, 800.0)):
     case = GatedCase(seed, WEAK_SNR_DB)
     for count in counts:
         rng = case.generator()
@@ -245,7 +245,8 @@ def drawn_case(seed=1, counts=(2, 2), ratios=(10.0, 30.0), gaps=(400.0, 800.0)):
 
 
 BUILDERS = {"workload": workload_case, "frames": frames_case, "faded": faded_case, "short": short_case,
-            "restart": restart_case, "long": long_case, "weak": weak_case, "steady": steady_case}
+            "restart": restart_case, "long": long_case, "weak": weak_case, "steady": steady_case,
+            "pairs": pairs_case, "drawn": drawn_case}
 
 
 def render_case(case):

@@ -16,8 +16,10 @@ class Burst:
     """One burst from one transponder, placed in the stream at sample `start` (fractional)."""
 
     def __init__(self, frames, angle_deg, carrier_offset_hz, start, subcarrier_ppm=0.0,
-                 gains=None, carrier_phase=0.0):
+                 gains=None, carrier_phase=0.0, subcarrier_hz=SUBCARRIER_HZ, bit_cycles=BIT_CYCLES):
         self.frames = frames
+        self.subcarrier_hz = subcarrier_hz
+        self.bit_cycles = bit_cycles
         self.angle_deg = angle_deg
         self.carrier_offset_hz = carrier_offset_hz
         self.start = start
@@ -29,7 +31,7 @@ class Burst:
 
     @property
     def bit_period(self):
-        return SAMPLE_RATE * BIT_CYCLES / (SUBCARRIER_HZ * (1 + 1e-6 * self.subcarrier_ppm))
+        return SAMPLE_RATE * self.bit_cycles / (self.subcarrier_hz * (1 + 1e-6 * self.subcarrier_ppm))
 
     @property
     def element_step(self):
@@ -45,8 +47,8 @@ class Burst:
         first = int(np.ceil(self.start))
         last = min(int(np.ceil(self.end())), signal.shape[0])
         n = np.arange(first, last)
-        cycles = (n - self.start) * BIT_CYCLES / self.bit_period
-        bit = np.minimum((cycles // BIT_CYCLES).astype(int), len(self.symbols) - 1)
+        cycles = (n - self.start) * self.bit_cycles / self.bit_period
+        bit = np.minimum((cycles // self.bit_cycles).astype(int), len(self.symbols) - 1)
         square = np.where(cycles % 1.0 < 0.5, 1.0, -1.0)
         carrier = np.exp(1j * (2 * np.pi * self.carrier_offset_hz * n / SAMPLE_RATE + self.carrier_phase))
         wave = amplitude * self.symbols[bit] * square * carrier

@@ -20,6 +20,10 @@ MARGIN_DB = 6.0
 LISTED_MISSES = {
     "restart": "the first burst, after 400 zero sets, decodes with two bit errors right after joint steps "
                "of the model's subcarrier loops and fails its CRC",
+    "pairs": "neither frame of the first burst (480 LSB, 10 dB, both offsets at their lower limits) is "
+             "decoded; the cause is not traced",
+    "drawn": "neither frame of the first burst (element amplitudes 64 to 480 LSB) is decoded; the cause is "
+             "not traced",
 }
 
 

@@ -7,7 +7,8 @@
 // becomes the bit boundary, and while a frame is open it must exceed twice the
 // boundary's bin. A move takes effect at the next bit, or ends the bit in
 // progress early when it moves the boundary back by more than two cycles and
-// at most half a bit, and no bit is shorter than bit_cycles - 2 cycles.
+// at most half a bit, and no bit is shorter than bit_cycles - 2 cycles. A
+// bit end that the loop engine is not ready for waits for the next cycle end.
 module bit_timing (
     input  wire        clk,
     input  wire        rst_n,
@@ -67,11 +68,26 @@ module bit_timing (
     reg  [3:0] since_q;
     wire [2:0] before_boundary;
     wire       length_ok;
+    wire       end_due;
     wire       bit_ends;
+    reg        end_waiting_q;
 
     assign before_boundary = (end_boundary_q == 3'd0) ? last_index[2:0] : end_boundary_q - 3'd1;
     assign length_ok = ({1'b0, since_q} + 5'd3 >= {1'b0, cycles});
-    assign bit_ends = phase_next[16] && (index_q == before_boundary) && length_ok && !busy;
+    assign end_due = phase_next[16] && (((index_q == before_boundary) && length_ok) || end_waiting_q);
+    assign bit_ends = end_due && !busy;
+
+    // A bit end that finds the loop engine still busy with the bit before
+    // waits for the next cycle end, not for the boundary's next turn. With
+    // bit_cycles at 6 a bit of four cycles can end before the engine's two
+    // passes (about 306 core cycles) are done.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            end_waiting_q <= 1'b0;
+        end else if (odd_arrival && phase_next[16]) begin
+            end_waiting_q <= end_due && busy;
+        end
+    end
 
     // Sample flags
     reg cycle_end_q;

@@ -142,8 +142,8 @@ module element_combiner (
     // Alignment update: a <= a - a/8 + r * P/8, r the reference's aligned sign
     // The share P/8 is limited to +-128, which every prompt of a signal at the
     // smallest amplitude reaches. The accumulator then holds +-1024 after a few
-    // bits of any burst and turns within about five bits of the next one,
-    // whatever the two bursts' amplitudes.
+    // bits of any burst and turns within six bits of the next one, whatever
+    // the two bursts' amplitudes.
     reg  [11:0] alignment_decayed_q;
     reg  [11:0] share_q;
     wire [12:0] share_full;

@@ -191,13 +191,19 @@
 
   // Four frames in one burst; a frame of 120 payload octets with its
   // subcarrier 0.1% fast; bursts over zero samples that start at any
-  // distance from the one before, back to back included
+  // distance from the one before, back to back included; a burst at 64 LSB
+  // 17 us after one at 480 LSB, both at 10 dB with the offsets at opposite
+  // limits, whose carrier loops lock with other relative signs
   task automatic test_frames;
     run_case("frames", READY_PATTERN);
     run_case("long", READY_PATTERN);
     run_case("restart", READY_PATTERN);
+    run_case("pairs", READY_PATTERN);
   endtask
 
+  // Blocked, inverted, turned and weak elements; and two bursts with every
+  // element at an amplitude of its own, where the second burst's bit boundary
+  // is found only in its first frame and moves back by three cycles
   task automatic test_faded;
     run_case("faded", READY_HIGH);
     test_common_elements;
@@ -207,6 +213,7 @@
     test_opposed_pair;
     test_steady_carrier;
     run_case("weak", READY_HIGH);
+    run_case("drawn", READY_HIGH);
   endtask
 
   // A case with element 0's samples on every element, arranged by adc_shift,
@@ -285,11 +292,11 @@
   // with element 1 turned by half a turn. In the first burst the two carrier
   // loops lock half a turn apart, so element 1's prompt is element 0's
   // negated, 272 to 401 LSB, and element 0 stays the reference. Element 1's
-  // alignment share (its prompt over 256, rounded down, against the
-  // reference's sign) is then -1 or -2 in every bit, and its accumulator must
-  // settle between -32 and -1: with a positive sign the two prompts cancel in
-  // the bit sum and the first frame is lost. The loops lock in step in the
-  // second burst. The phase is not defined with six silent elements.
+  // alignment share (its prompt over 8 against the reference's sign) is then
+  // -34 to -50 in every bit, and its accumulator must settle near eight times
+  // that, below zero: with a positive sign the two prompts cancel in the bit
+  // sum and the first frame is lost. The loops lock in step in the second
+  // burst. The phase is not defined with six silent elements.
   task automatic test_opposed_pair;
     adc_gain = 3;
     adc_shift = 5;

@@ -66,7 +66,17 @@ module receiver_tb;
   wire [8:0]   buf_waddr;
   wire [255:0] buf_wdata;
 
-  // configuration ring at its reset values
+  // configuration ring at its reset values, or the 1.5 MHz subcarrier
+  reg [15:0] subcarrier_step = 16'd26214;
+  reg [3:0]  bit_cycles = 4'd8;
+
+  initial begin
+    if ($test$plusargs("slow")) begin
+      subcarrier_step = 16'd19661;
+      bit_cycles = 4'd6;
+    end
+  end
+
   loop_engine u_loop_engine (
     .clk                       (clk),
     .rst_n                     (rst_n),
@@ -75,8 +85,8 @@ module receiver_tb;
     .cfg_carrier_ki            (4'd5),
     .cfg_sub_k                 (4'd8),
     .cfg_carrier_step          (24'd0),
-    .cfg_subcarrier_step       (16'd26214),
-    .cfg_bit_cycles            (4'd8),
+    .cfg_subcarrier_step       (subcarrier_step),
+    .cfg_bit_cycles            (bit_cycles),
     .cycle_end                 (cycle_end),
     .bit_end                   (bit_end),
     .loop_element              (loop_element),
@@ -127,6 +137,19 @@ module receiver_tb;
     .frames_aborted (frames_aborted)
   );
 
+  // Bits of more than one and a half bit periods (60 sets), each two line
+  // bits merged into one
+  integer long_bits = 0;
+  integer last_bit_set = 0;
+
+  always @(posedge clk) begin
+    if (bit_valid) begin
+      if (last_bit_set != 0 && set_index - last_bit_set > 60)
+        long_bits = long_bits + 1;
+      last_bit_set = set_index;
+    end
+  end
+
   // frame log, one line at every counter step
   integer    set_index = 0;
   reg [15:0] last_good = 16'd0;
@@ -176,6 +199,7 @@ module receiver_tb;
     end
 
     repeat (TAIL_CYCLES) @(posedge clk);
+    $display("LONG_BITS %0d", long_bits);
     $display("DONE sets %0d good %0d bad_crc %0d aborted %0d", set_index, frames_good, frames_bad_crc,
              frames_aborted);
     $finish;

@@ -47,14 +47,18 @@ def score(text, expected):
     """Counts from the DONE line, and the transmitted frames whose ID never came out good."""
     good_ids = set()
     done = None
+    long_bits = None
     for line in text.splitlines():
         words = line.split()
         if len(words) >= 4 and words[0] == "FRAME" and words[2] == "good":
             good_ids.add(int(words[3], 16))
+        elif len(words) == 2 and words[0] == "LONG_BITS":
+            long_bits = int(words[1])
         elif len(words) == 9 and words[0] == "DONE":
             done = {"good": int(words[4]), "bad_crc": int(words[6]), "aborted": int(words[8])}
-    if done is None:
+    if done is None or long_bits is None:
         return None
+    done["long_bits"] = long_bits
     done["frames"] = len(expected)
     done["lost"] = [frame for frame in expected if frame["id"] not in good_ids]
     return done
@@ -63,8 +67,9 @@ def score(text, expected):
 def run(binary, scenario, seed, folder, timeout, keep):
     expected = stimulus.write(scenario, seed, folder)
     try:
-        result = subprocess.run([str(binary), f"+stim={folder / 'stim.hex'}"], capture_output=True, text=True,
-                                timeout=timeout)
+        options = ["+slow"] if stimulus.SCENARIOS[scenario].get("slow") else []
+        result = subprocess.run([str(binary), f"+stim={folder / 'stim.hex'}"] + options, capture_output=True,
+                                text=True, timeout=timeout)
     except subprocess.TimeoutExpired:
         return {"error": f"timed out after {timeout:g} s"}
     text = result.stdout + result.stderr
@@ -73,7 +78,7 @@ def run(binary, scenario, seed, folder, timeout, keep):
         return {"error": f"simulation exit {result.returncode}"}
     counts = score(text, expected)
     if counts is None:
-        return {"error": "no DONE line in the log"}
+        return {"error": "no DONE or LONG_BITS line in the log"}
     if not keep:
         (folder / "stim.hex").unlink()
     return counts
@@ -95,14 +100,15 @@ def scenario_line(name, results):
               for seed, counts in sorted(results.items())
               if counts["lost"] or counts["bad_crc"] or counts["aborted"]]
     return (f"{name:14s} seeds {ranges(results):8s} frames {total['frames']:5d} good {total['good']:5d} "
-            f"bad_crc {total['bad_crc']:3d} aborted {total['aborted']:4d} lost {total['lost']:3d}  {' '.join(marked)}")
+            f"bad_crc {total['bad_crc']:3d} aborted {total['aborted']:4d} lost {total['lost']:3d} "
+            f"long_bits {total['long_bits']:4d}  {' '.join(marked)}")
 
 
 def totals(runs):
-    total = {"runs": 0, "frames": 0, "good": 0, "bad_crc": 0, "aborted": 0, "lost": 0}
+    total = {"runs": 0, "frames": 0, "good": 0, "bad_crc": 0, "aborted": 0, "lost": 0, "long_bits": 0}
     for counts in runs:
         total["runs"] += 1
-        for key in ("frames", "good", "bad_crc", "aborted"):
+        for key in ("frames", "good", "bad_crc", "aborted", "long_bits"):
             total[key] += counts[key]
         total["lost"] += len(counts["lost"])
     return total
@@ -110,7 +116,7 @@ def totals(runs):
 
 def table(results):
     rows = [f"{'scenario':14s} {'stream':24s} {'runs':>5s} {'frames':>7s} {'good':>7s} {'bad CRC':>8s} "
-            f"{'aborted':>8s} {'lost':>6s} {'lost %':>7s}"]
+            f"{'aborted':>8s} {'lost':>6s} {'lost %':>7s} {'long bits':>9s}"]
     everything = []
     for name, runs in results.items():
         everything += runs.values()
@@ -122,7 +128,7 @@ def table(results):
 def table_row(name, label, total):
     rate = 100.0 * total["lost"] / total["frames"] if total["frames"] else 0.0
     return (f"{name:14s} {label:24s} {total['runs']:5d} {total['frames']:7d} {total['good']:7d} "
-            f"{total['bad_crc']:8d} {total['aborted']:8d} {total['lost']:6d} {rate:7.3f}")
+            f"{total['bad_crc']:8d} {total['aborted']:8d} {total['lost']:6d} {rate:7.3f} {total['long_bits']:9d}")
 
 
 def main():

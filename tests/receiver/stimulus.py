@@ -35,19 +35,25 @@ SCENARIOS = {
                   label="drawn, gaps 40-80 us"),
     "trains": dict(kind="trains", bursts=20, gaps=(5.0, 400.0), seeds="1-60",
                    label="trains, 12 dB, 3-5 frames"),
+    "corners_slow": dict(kind="corners", bursts=20, gaps=(5.0, 400.0), seeds="1-32", slow=True,
+                         label="corners at 1.5 MHz"),
+    "trains_slow": dict(kind="trains", bursts=20, gaps=(5.0, 400.0), seeds="1-30", slow=True,
+                        label="trains at 1.5 MHz"),
 }
+
+# Subcarrier steps of the two subcarrier frequencies, and the cycles of a bit at each
+STEPS = {False: (26214, 8), True: (19661, 6)}
 
 # Streams of the array kinds: each burst has its own element amplitudes and
 # signal to noise per element, with zero samples between bursts.
 ARRAY_KINDS = ("corners", "drawn", "trains")
 
-# subcarrier_step 26214 sets 2 MHz less 15.26 ppm
-STEP_PPM = 1e6 * (26214 / 26214.4 - 1)
-
-
-def step_ppm(offset_ppm):
-    """Subcarrier offset from 2 MHz of a transponder offset_ppm off the frequency of subcarrier_step."""
-    return 1e6 * ((1 + 1e-6 * STEP_PPM) * (1 + 1e-6 * offset_ppm) - 1)
+def step_ppm(offset_ppm, slow=False):
+    """Subcarrier offset from the nominal frequency of a transponder offset_ppm off the frequency of
+    subcarrier_step (26214 sets 2 MHz less 15.26 ppm, 19661 sets 1.5 MHz less 10.17 ppm)."""
+    step, cycles = STEPS[slow]
+    nominal = 65536 * cycles / 20
+    return 1e6 * ((step / nominal) * (1 + 1e-6 * offset_ppm) - 1)
 
 
 def transponder_id(rng):
@@ -90,24 +96,24 @@ def draw_burst(kind, rng, ppm, octets):
     raise ValueError(f"unknown stream {kind}")
 
 
-def draw_array_burst(kind, rng):
+def draw_array_burst(kind, rng, slow):
     """Element amplitudes, carrier offset, subcarrier ppm, signal to noise and frames of one burst."""
     if kind == "corners":
         amplitudes = np.full(channel.ELEMENTS, 64.0 if rng.random() < 0.5 else 480.0)
         offset = 20e3 if rng.random() < 0.5 else -20e3
-        subcarrier_ppm = step_ppm(1000.0 if rng.random() < 0.5 else -1000.0)
+        subcarrier_ppm = step_ppm(1000.0 if rng.random() < 0.5 else -1000.0, slow)
         snr_db = 10.0
         count = 2
     elif kind == "drawn":
         amplitudes = rng.uniform(64.0, 480.0, channel.ELEMENTS)
         offset = rng.uniform(-20e3, 20e3)
-        subcarrier_ppm = step_ppm(rng.uniform(-1000.0, 1000.0))
+        subcarrier_ppm = step_ppm(rng.uniform(-1000.0, 1000.0), slow)
         snr_db = rng.uniform(10.0, 30.0)
         count = 2
     elif kind == "trains":
         amplitudes = rng.uniform(64.0, 480.0, channel.ELEMENTS)
         offset = rng.uniform(-20e3, 20e3)
-        subcarrier_ppm = step_ppm(rng.uniform(-1000.0, 1000.0))
+        subcarrier_ppm = step_ppm(rng.uniform(-1000.0, 1000.0), slow)
         snr_db = 12.0
         count = int(rng.integers(3, 6))
     else:
@@ -125,11 +131,13 @@ def write_array(scenario, seed, out):
     for index in range(settings["bursts"]):
         angle = rng.uniform(-70, 70)
         phase = rng.uniform(0, 2 * np.pi)
-        amplitudes, offset, subcarrier_ppm, snr_db, frames = draw_array_burst(settings["kind"], rng)
+        slow = settings.get("slow", False)
+        amplitudes, offset, subcarrier_ppm, snr_db, frames = draw_array_burst(settings["kind"], rng, slow)
         gap = rng.uniform(*settings["gaps"])
         if bursts:
             start = bursts[-1][0].end() + gap
-        burst = channel.Burst(frames, angle, offset, start, subcarrier_ppm, gains=amplitudes, carrier_phase=phase)
+        burst = channel.Burst(frames, angle, offset, start, subcarrier_ppm, gains=amplitudes, carrier_phase=phase,
+                              subcarrier_hz=channel.SUBCARRIER_HZ * STEPS[slow][1] / 8, bit_cycles=STEPS[slow][1])
         bursts.append((burst, amplitudes, snr_db))
         for frame, end in zip(frames, burst.frame_ends):
             expected.append({"burst": index, "id": sum(frame.payload[i] << (8 * i) for i in range(4)),

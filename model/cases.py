@@ -21,7 +21,8 @@ LANE_MARGIN = 1500
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CASE_DIR = ROOT / "tests" / "cases"
-CASE_NAMES = ("workload", "frames", "faded", "short", "restart", "long", "weak", "steady", "pairs", "drawn")
+CASE_NAMES = ("workload", "frames", "faded", "short", "restart", "long", "weak", "steady", "pairs", "drawn",
+              "slow")
 
 # burst starts, long frames and weak signals
 STRONG_SNR_DB = 30.0
@@ -29,8 +30,12 @@ WEAK_SNR_DB = 10.0
 AMPLITUDES = (200.0, 480.0)
 CARRIER_SPAN_HZ = 20000.0
 
-# subcarrier_step 26214 sets 2 MHz less 15.26 ppm
+# subcarrier_step 26214 sets 2 MHz less 15.26 ppm, and 19661 sets 1.5 MHz
+# plus 10.17 ppm
 STEP_PPM = 1e6 * (26214 / 26214.4 - 1)
+SLOW_STEP_PPM = 1e6 * (19661 / 19660.8 - 1)
+SLOW_SUBCARRIER_HZ = 1.5e6
+SLOW_BIT_CYCLES = 6
 
 
 def payload(transponder_id, extra, rng):
@@ -71,9 +76,10 @@ class Case:
         return channel.render(self.bursts, self.sets(), AMPLITUDE, self.snr_db, self.rng)
 
 
-def step_ppm(offset_ppm):
-    """Subcarrier offset from 2 MHz of a transponder offset_ppm off the frequency of subcarrier_step."""
-    return 1e6 * ((1 + 1e-6 * STEP_PPM) * (1 + 1e-6 * offset_ppm) - 1)
+def step_ppm(offset_ppm, slow=False):
+    """Subcarrier offset from the nominal frequency of a transponder offset_ppm off the frequency of
+    subcarrier_step."""
+    return 1e6 * ((1 + 1e-6 * (SLOW_STEP_PPM if slow else STEP_PPM)) * (1 + 1e-6 * offset_ppm) - 1)
 
 
 def clear_angle(rng):
@@ -102,13 +108,15 @@ class GatedCase:
         return np.random.default_rng([self.seed, len(self.bursts)])
 
     def burst(self, rng, frames, gap_sets, amplitude, angle_deg, carrier_offset_hz, subcarrier_ppm, gains=None,
-              snr_db=None):
+              snr_db=None, slow=False):
         if self.bursts:
             start = self.bursts[-1].end() + gap_sets + rng.random()
         else:
             start = LEAD_SETS + rng.random()
+        subcarrier = (SLOW_SUBCARRIER_HZ, SLOW_BIT_CYCLES) if slow else (channel.SUBCARRIER_HZ, channel.BIT_CYCLES)
         self.bursts.append(channel.Burst(frames, angle_deg, carrier_offset_hz, start, subcarrier_ppm, gains,
-                                         carrier_phase=rng.uniform(0, 2 * np.pi)))
+                                         carrier_phase=rng.uniform(0, 2 * np.pi), subcarrier_hz=subcarrier[0],
+                                         bit_cycles=subcarrier[1]))
         self.amplitudes.append(amplitude)
         self.generators.append(rng)
         self.ratios.append(self.snr_db if snr_db is None else snr_db)
@@ -232,21 +240,26 @@ def pairs_case(seed=11, gap_sets=170):
 
 # Bursts of two to five frames with every element at its own amplitude and
 # offsets, signal to noise and gaps drawn inside the conditions
-def drawn_case(seed=1454, counts=(2, 2), ratios=(10.0, 30.0), gaps=(400.0, 800.0)):
+def drawn_case(seed=1454, counts=(2, 2), ratios=(10.0, 30.0), gaps=(400.0, 800.0), slow=False):
     case = GatedCase(seed, WEAK_SNR_DB)
     for count in counts:
         rng = case.generator()
         frames = [Frame(payload(int(rng.integers(0, 1 << 32)), int(rng.integers(1, 5)), rng)) for _ in range(count)]
         gains = rng.uniform(64.0, 480.0, channel.ELEMENTS) / 480.0
         case.burst(rng, frames, rng.uniform(*gaps), 480.0, clear_angle(rng),
-                   rng.uniform(-CARRIER_SPAN_HZ, CARRIER_SPAN_HZ), step_ppm(rng.uniform(-1000.0, 1000.0)),
-                   gains=gains, snr_db=rng.uniform(*ratios))
+                   rng.uniform(-CARRIER_SPAN_HZ, CARRIER_SPAN_HZ), step_ppm(rng.uniform(-1000.0, 1000.0), slow),
+                   gains=gains, snr_db=rng.uniform(*ratios), slow=slow)
     return case
+
+
+# The 1.5 MHz subcarrier, with drawn bursts as in drawn_case
+def slow_case(seed=13):
+    return drawn_case(seed, slow=True)
 
 
 BUILDERS = {"workload": workload_case, "frames": frames_case, "faded": faded_case, "short": short_case,
             "restart": restart_case, "long": long_case, "weak": weak_case, "steady": steady_case,
-            "pairs": pairs_case, "drawn": drawn_case}
+            "pairs": pairs_case, "drawn": drawn_case, "slow": slow_case}
 
 
 def render_case(case):

@@ -24,6 +24,7 @@ LISTED_MISSES = {
              "decoded; the cause is not traced",
     "drawn": "neither frame of the first burst (element amplitudes 64 to 480 LSB) is decoded; the cause is "
              "not traced",
+    "slow": "neither frame of the second burst is decoded; the cause is not traced",
 }
 
 
@@ -68,9 +69,14 @@ def generate_case(name, snr_db):
     return samples_i, samples_q, expected, [outcomes.count(kind) for kind in range(3)]
 
 
-def check(label, samples_i, samples_q, expected, outcomes, start, verbose):
+# Configuration fields of the cases that the testbench runs with other than reset values
+CASE_CONFIGS = {"slow": {"subcarrier_step": 19661, "bit_cycles": 6}}
+
+
+def check(label, samples_i, samples_q, expected, outcomes, start, verbose, fields=None):
     began = time.time()
-    rx = receiver.Receiver(**(split_start() if start == "split" else {})).run(samples_i, samples_q)
+    settings = split_start() if start == "split" else {}
+    rx = receiver.Receiver(config=receiver.Config(**(fields or {})), **settings).run(samples_i, samples_q)
     seconds = time.time() - began
 
     counts = rx.frame.counts
@@ -117,7 +123,7 @@ def main(argv=None):
     for name in cases.CASE_NAMES:
         stream = read_case(name)
         for start in ("reset", "split"):
-            ok, worst = check(f"{name} files", *stream, start, not args.quiet)
+            ok, worst = check(f"{name} files", *stream, start, not args.quiet, CASE_CONFIGS.get(name))
             if name in LISTED_MISSES:
                 # A listed miss must still fail, or the list is out of date.
                 print(f"    listed miss: {LISTED_MISSES[name]}")

@@ -3,6 +3,8 @@
   function automatic real run_time_limit(input string name);
     if (name == "faded" || name == "frames")
       run_time_limit = 14.0e6;
+    else if (name == "config")
+      run_time_limit = 5.0e6;
     else if (name == "workload" || name == "backpressure" || name == "bist" || name == "reset_core"
              || name == "reset_report")
       run_time_limit = 4.0e6;
@@ -133,12 +135,13 @@
   endfunction
 
   // Whole case with the counters read all along, every record and counter
-  task automatic run_case(input string name, input integer ready_mode);
+  task automatic run_case(input string name, input integer ready_mode, input [127:0] config_word = CONFIG_RESET);
     expect_clear;
     case_load(name);
     expect_case_records;
     rx_ready_mode = ready_mode;
     chip_start(1'b1);
+    ring_config = config_word;
     monitor_start;
     final_checks(case_info[3], case_record_count, 0, case_info[4], case_info[5]);
     check_frame_counters;
@@ -970,7 +973,10 @@
   endfunction
 
   // Counters read all along; report_enable off for the first frame; new lane
-  // edges in the middle of the second frame
+  // edges in the middle of the second frame. Then the 1.5 MHz subcarrier
+  // (subcarrier_step 19661, 6 cycles a bit) with the slow case.
+  localparam [127:0] SLOW_CONFIG = {CONFIG_RESET[127:60], 4'd6, 16'd19661, CONFIG_RESET[39:0]};
+
   task automatic test_config;
     reg [127:0] edges_config;
     case_load("short");
@@ -988,4 +994,6 @@
     ring_config = edges_config;
     final_checks(2, 1, 0, 0, 0);
     check_frame_counters;
+
+    run_case("slow", READY_PATTERN, SLOW_CONFIG);
   endtask

@@ -20,6 +20,13 @@ way and gave F1. The review found no fault in the 38-bit bound on what a gap, a 
 one missed opening flag can give, the move rules against a joint subcarrier step, the multicycle paths of
 the report port in every mode, or the report reset's clock-gated synchronizer.
 
+The receiver changes after release 1.3 (a limited alignment share in the combiner, the early end of a bit
+after a late boundary move) were reviewed the same way, against the RTL as well, and gave G1 to G3. The
+review found no fault in the wrap of the early boundary for ``bit_cycles`` 2 to 8, the minimum bit
+lengths, two moves within one bit, a move decided in the cycle of a bit end, the accumulator's range (at
+most 1,032 of 2,047), or the combiner with a blocked, inverted or noise-only element and with the opposed
+pair of ``+test=faded``.
+
 No fault was found in the pad count, the pad pitch against the die, the macro stack, the SRAM read path,
 the insertion delay, or the ADC and report port budgets. The first synthesis came out at about twice the
 planned cell count, and the core, die, pad pitch and regions were derived again from it in the plan.
@@ -268,6 +275,30 @@ with B16, a second build of the release commit.
        of seven as an abort or a flag. Either ends no frame, so the counters stay exact.
      - the specification's wording. No bench case has a gap of exactly seven bit periods; the
        ``restart`` bursts in ``+test=frames`` (gaps of 28, 0, 90 and 300 sets) keep the counters exact
+   * - G1
+     - moderate
+     - With ``bit_cycles`` 6 (1.5 MHz) a bit of four cycles lasts 312 or 336 core cycles, and the loop
+       engine is busy until about 324 cycles after the bit end (18 to the bit start, 306 for its two
+       passes). A four-cycle bit that ended earlier was refused and ran on to the boundary's next turn,
+       ten cycles over two line bits. The early end makes four-cycle bits more frequent at 1.5 MHz; a move
+       back by two cycles had the same fault before it.
+     - A bit end that finds the engine busy is taken at the next cycle end. The plan states the engine's
+       time against the shortest bit at both subcarrier frequencies.
+     - ``+test=config`` ends with the ``slow`` case at 1.5 MHz, in which one bit end waits a cycle in the
+       receiver harness; receiver statistics at 1.5 MHz (runs/receiver.rst, R2)
+   * - G2
+     - minor
+     - The plan said that the move back after a wrong move in a frame's first 40 bits is forward by two
+       cycles and gives a bit of ten cycles. Undoing a move back by three cycles is a move forward by
+       three, which gives eleven cycles.
+     - The plan's wording
+     - the plan
+   * - G3
+     - minor
+     - The plan and the combiner's comment said that an accumulator turns within about five bits. From
+       +1024 under full opposite shares it runs 768, 544, 348, 177, 27 and -104, so it turns at the sixth.
+     - The plan's and the comment's wording
+     - the plan and ``rtl/element_combiner.v``
 
 The checks that had to wait for the final layout passed in the release runs S4 and S5: the scan shift
 through every chain on the final netlist, insertion delay and skew of the clock trees (core_clk 2.874 ns
@@ -316,3 +347,36 @@ within five core_clk edges, during the reset or, if core_clk stops during it, af
 recovery, which the same reset clears. A good frame needs a flag, at least 48 frame bits and a closing
 flag after the release, far more than five cycles, so ``spacing_q`` is 0 in both designs at the first
 cycle in which a read could start, and they are identical from then on.
+
+Three more survivors came with the limited alignment share and the early bit end, after which the
+receiver decodes the bench's cases despite them. Each can change an output, but only where the
+specification asks for nothing or the checks allow the change, so no test of the bench should catch them.
+
+Mutant 7 (``element_combiner.v``, line 119) holds bit 1 of element 1's alignment word at 1. Forcing the bit
+never flips the word's sign by itself; it raises the word by at most about 16 to 24 in its steady state,
+since the word leaks an eighth a bit. The word settles at eight times element 1's mean share, the prompt
+over 8 limited to 128, so the sign can change only if element 1's prompt averages about -16 to -24 against
+the reference, an amplitude of about 1 LSB. From 64 LSB on the share sits at its limit and the word at
++-1024, and an element with noise alone adds a few LSB to a bit sum that the others carry. The faded run
+gives byte-identical records with and without it.
+
+Mutant 90 (``frontend_nco.v``, line 225) makes element 4's replica octant for the even sample follow the
+odd one, so its replica is the square wave sampled at the odd set alone, half a set late and without zero
+samples. Element 4's subcarrier loop takes out the shift and sits about a tenth of a cycle from the other
+elements, well short of the quarter cycle at which stored prompts are negated. A real replica leaves the
+carrier angle alone, and element 4's angle enters pairs 3 and 4 with opposite signs, so the mean phase
+moves by 1 to 4 LSB in the exact-phase sub-tests (tolerance 8) and by up to 129 LSB with element 4 the
+strongest (tolerance 546). The only arrangement that exposes it puts element 4 half a turn from the
+others, where the specification does not check the phase.
+
+Mutant 97 (``subcarrier_correlator.v``, line 272) stops elements 2 and 3 from voting for symbol
+transitions and changes nothing else. Under the specification every element carries the same symbols at
+10 dB or more, and a vote does not depend on amplitude, so the six other voters place the same boundary
+with slightly slower bin growth. The weak, pairs, drawn and strong cases pass with it. It showed before
+only with elements 2 to 5 alone carrying signal, which the specification does not ask to decode.
+
+Mutant 98 (``loop_engine.v``, line 517), which keeps element 2's previous carrier angle at 0, also came
+through the faded run after the change, because seven other elements decode without element 2. The
+``strong`` case, with element 2 at 480 LSB and the others at 100 LSB at the carrier offset limit, makes
+element 2 the reference, and its frame is lost with the mutant.
+

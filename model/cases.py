@@ -22,7 +22,7 @@ LANE_MARGIN = 1500
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CASE_DIR = ROOT / "tests" / "cases"
 CASE_NAMES = ("workload", "frames", "faded", "short", "restart", "long", "weak", "steady", "pairs", "drawn",
-              "slow")
+              "slow", "strong")
 
 # burst starts, long frames and weak signals
 STRONG_SNR_DB = 30.0
@@ -257,9 +257,22 @@ def slow_case(seed=13):
     return drawn_case(seed, slow=True)
 
 
+# One element at 480 LSB and the others at 100 LSB, all at 10 dB, so that the
+# strong element is the reference for the whole burst
+def strong_case(seed=1, element=2):
+    case = GatedCase(seed, WEAK_SNR_DB)
+    rng = case.generator()
+    gains = np.full(channel.ELEMENTS, 100.0 / 480.0)
+    gains[element] = 1.0
+    frame = Frame(payload(int(rng.integers(0, 1 << 32)), 1, rng))
+    case.burst(rng, [frame], 0, 480.0, clear_angle(rng), CARRIER_SPAN_HZ, step_ppm(rng.uniform(-1000.0, 1000.0)),
+               gains=gains)
+    return case
+
+
 BUILDERS = {"workload": workload_case, "frames": frames_case, "faded": faded_case, "short": short_case,
             "restart": restart_case, "long": long_case, "weak": weak_case, "steady": steady_case,
-            "pairs": pairs_case, "drawn": drawn_case, "slow": slow_case}
+            "pairs": pairs_case, "drawn": drawn_case, "slow": slow_case, "strong": strong_case}
 
 
 def render_case(case):

@@ -25,6 +25,7 @@ LISTED_MISSES = {
     "drawn": "neither frame of the first burst (element amplitudes 64 to 480 LSB) is decoded; the cause is "
              "not traced",
     "slow": "neither frame of the second burst is decoded; the cause is not traced",
+    "strong": "the frame (element 2 at 480 LSB, the others at 100 LSB) is not decoded; the cause is not traced",
 }
 
 

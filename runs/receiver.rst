@@ -37,3 +37,87 @@ cases of R1: an opening flag missed while the bit sync settles (the frame then d
 flag or is lost), a boundary move of three cycles or more in the preamble or flags, and decision slips at
 a burst's start that break a flag or make a false one. The weak stream's loss (seed 30, burst 18) is a
 bad CRC at 10 dB.
+
+R2: first frames after a burst, and bits lost at a late boundary move
+---------------------------------------------------------------------
+
+Four streams were added to ``make receiver-stats`` for the cases below, each with zero samples between
+bursts and noise set per element against that element's own amplitude. ``corners`` is twenty bursts of
+two frames at 10 dB, with both offsets at their limits and 64 or 480 LSB on every element, drawn per
+burst, and gaps of 0.5 to 40 us; ``corners_far`` the same with gaps of 40 to 80 us. ``drawn`` has element
+amplitudes of 64 to 480 LSB, offsets inside the conditions and 10 to 30 dB drawn per burst, with gaps of
+40 to 80 us; ``trains`` has three to five frames a burst at 12 dB and gaps of 0.5 to 40 us.
+``corners_slow`` and ``trains_slow`` are the same streams at the 1.5 MHz subcarrier. The last column counts
+bits longer than 60 sets, each of which merged two line bits.
+
+Commit 5a314ad (release 1.3's receiver), 4 jobs, 10.7 minutes::
+
+    scenario       stream                    runs  frames    good  bad CRC  aborted   lost  lost % long bits
+    restart        restart, 30 dB gated       150    1800    1794        1        2      6   0.333       264
+    restart_clean  restart, clean              10      80      80        0        0      0   0.000         3
+    long_fast      long 120 octets +0.1%        4      48      48        0        0      0   0.000         6
+    long_slow      long 120 octets -0.1%        3      36      36        0        0      0   0.000         8
+    longest        long 254 octets +0.05%       3      24      24        0        0      0   0.000         3
+    weak           weak, 10 dB                 40    4000    3999        1        0      1   0.025        26
+    corners        corners, gaps 0.5-40 us     32    1280    1264        8        0     16   1.250        80
+    corners_far    corners, gaps 40-80 us      20     800     798        1        0      2   0.250        66
+    drawn          drawn, gaps 40-80 us        64    2560    2558        2        0      2   0.078       178
+    trains         trains, 12 dB, 3-5 frames    60    4867    4865        2        0      2   0.041       163
+    corners_slow   corners at 1.5 MHz          32    1280    1266        8        0     14   1.094        71
+    trains_slow    trains at 1.5 MHz           30    2444    2444        0        0      0   0.000        69
+    total                                     448   19219   19176       23        2     43   0.224       937
+
+Commit 53a9f78, the same streams::
+
+    scenario       stream                    runs  frames    good  bad CRC  aborted   lost  lost % long bits
+    restart        restart, 30 dB gated       150    1800    1796        0        0      4   0.222         0
+    restart_clean  restart, clean              10      80      80        0        0      0   0.000         0
+    long_fast      long 120 octets +0.1%        4      48      48        0        0      0   0.000         0
+    long_slow      long 120 octets -0.1%        3      36      36        0        0      0   0.000         0
+    longest        long 254 octets +0.05%       3      24      24        0        0      0   0.000         0
+    weak           weak, 10 dB                 40    4000    3998        0        0      2   0.050         0
+    corners        corners, gaps 0.5-40 us     32    1280    1280        0        0      0   0.000         0
+    corners_far    corners, gaps 40-80 us      20     800     800        0        0      0   0.000         0
+    drawn          drawn, gaps 40-80 us        64    2560    2560        0        0      0   0.000         0
+    trains         trains, 12 dB, 3-5 frames    60    4867    4867        0        0      0   0.000         0
+    corners_slow   corners at 1.5 MHz          32    1280    1280        0        0      0   0.000         0
+    trains_slow    trains at 1.5 MHz           30    2444    2444        0        0      0   0.000         0
+    total                                     448   19219   19213        0        0      6   0.031         0
+
+The losses of ``corners`` were nearly all the first frame of a weak burst that followed a strong one. The
+combiner's alignment accumulators, which added the real prompt over 256 and leaked a sixteenth a bit,
+stood at about +-600 after a burst at 480 LSB, while the prompts of a burst at 64 LSB (about 1,500) added
+about 6 a bit. When the next burst's carrier loops locked with other relative signs, some elements kept
+their old signs for some 35 bits, through the preamble, bit sync and both opening flags. The accumulator
+now adds the prompt over 8 limited to +-128 and leaks an eighth a bit, so it turns at the sixth bit
+whatever the amplitudes. With that change alone (the bit timing of 5a314ad) ``corners`` lost none of its
+1,280 frames and ``corners_far`` 1 of 800.
+
+The other losses came from the bit boundary. When the votes of a burst's bit sync spread over every cycle,
+the boundary stayed on the previous burst's grid and moved only in the opening flags or the first octets,
+back by three or four cycles. The next bit was then shorter than ``bit_cycles`` - 2 and was merged with the
+one after, and a line bit was lost. The same happened after a wrong move in the first 40 bits of a frame
+that follows another, where a joint subcarrier step spreads the votes and the outside rule applies. The
+bit in progress now ends one cycle after the new boundary, so no bit is shorter than ``bit_cycles`` - 2.
+The long bits above are those merges, and none is left. A half-bit move could be taken either way. On the
+default seeds of ``weak``, ``trains`` and ``drawn`` an early end there lost 2 frames and a long bit 2. On
+further seeds (weak 41-100, trains 61-120, drawn 65-160, 14,607 frames) an early end lost 2 and a long
+bit 7, so the early end was taken.
+
+A trial that held the frame rule across a flag that closed a frame of five octets or more, so that a
+following frame had it from its first bit, lost 1 of 1,280 ``corners`` frames and 2 of 4,867 ``trains``
+frames, against 0 and 1 without it at that point, and was not taken. A following frame therefore still
+has the outside rule in its first 40 bits; a wrong move there costs no bit now.
+
+The bench cases ``pairs`` and ``drawn`` (tests/cases/README.rst) come from these streams' builders. On
+commit 5a314ad's RTL ``+test=frames`` fails on ``pairs`` and ``+test=faded`` on ``drawn``, each with the
+second burst's first frame missing; on commit 53a9f78 all 17 bench items pass. In the receiver harness
+``pairs`` fails with the new bit timing alone and passes with the new combiner alone, and ``drawn`` the
+other way round, so each case tests its own mend.
+
+What is still lost is a miss against the specification. ``restart`` seed 92, burst 2, was traced: the
+prompts of all eight elements stayed small through the preamble and bit sync (alignment shares well
+under the limit), and the combined decisions did not follow the bit sync, so no opening flag was seen.
+Seeds 117, 136 and 148 of ``restart`` were not traced. ``weak`` seed 13, burst 21, lost its first frame
+after a move in the noise between bursts and a half-bit move at the opening flags, taken as an early end,
+that lost the first flag; seed 26 was not traced.

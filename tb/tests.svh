@@ -206,7 +206,10 @@
 
   // Blocked, inverted, turned and weak elements; and two bursts with every
   // element at an amplitude of its own, where the second burst's bit boundary
-  // is found only in its first frame and moves back by three cycles
+  // is found only in its first frame and moves back by three cycles. Last, a
+  // burst at the carrier offset limit with element 2 at 480 LSB and the others
+  // at 100 LSB. Element 2 becomes the reference within the preamble, so the
+  // frame is lost unless its own carrier loop pulls in.
   task automatic test_faded;
     run_case("faded", READY_HIGH);
     test_common_elements;
@@ -217,6 +220,7 @@
     test_steady_carrier;
     run_case("weak", READY_HIGH);
     run_case("drawn", READY_HIGH);
+    run_case("strong", READY_HIGH);
   endtask
 
   // A case with element 0's samples on every element, arranged by adc_shift,

@@ -134,17 +134,26 @@ Closed, with the run that shows it:
   sign-off's drc and antenna checks judge.
 
 Open (each sign-off miss a row in signoff/pending):
-- Frame losses that remain in the receiver (runs/receiver.rst, R1). `make receiver-stats` (seeded burst streams
-  through the front ends, loop engine and frame recovery) on commit 439f383 lost 6 of 1,800 frames in
-  bursts of one frame at 30 dB over zero samples with gaps of 10 to 150 sets and offsets at the limits
-  (two of them cut short and counted aborted), and 1 of 4,000 frames at 10 dB with noise between bursts;
-  clean bursts (80 frames) and long frames at +-0.1% (108 frames) lost none. The same streams on commit
-  f665b95 lost 17 of the first 360 and counted 24 aborted frames on 80 clean ones. Traced causes: an
-  opening flag missed while the bit sync settles, a boundary move of three cycles or more in the preamble
-  or flags, and decision slips at a burst's start. The specification asks that every frame be decoded,
-  so these are misses.
-- The reference model's receiver does not decode the bench case `restart` (its first burst fails its CRC
-  after joint steps of the model's subcarrier loops); `model.verify` runs it as a listed miss.
+- Frame losses that remain in the receiver (runs/receiver.rst, R2). `make receiver-stats` (seeded burst
+  streams through the front ends, loop engine and frame recovery) on commit 53a9f78 lost 4 of 1,800
+  frames in bursts of one frame at 30 dB over zero samples with gaps of 10 to 150 sets and offsets at the
+  limits, and 2 of 4,000 frames at 10 dB with noise between bursts. It lost none of the 13,419 frames of
+  the other streams: clean bursts, long frames at +-0.1%, bursts of two frames at 10 dB with offsets at their
+  limits and 64 or 480 LSB after bursts of the other amplitude, drawn element amplitudes at 10 to 30 dB,
+  bursts of three to five frames at 12 dB, and the last two at 1.5 MHz. The same streams on commit
+  5a314ad lost 43 frames, 16 of the 1,280 in bursts that followed a burst of the other amplitude. In
+  the traced `restart` loss the prompts of every element stayed small through the preamble and bit sync
+  and no opening flag was seen; in the traced `weak` loss a half-bit boundary move at the opening flags,
+  which either rule may take wrongly, lost the first flag. The specification asks that every frame be decoded, so these are misses.
+- The reference model's receiver does not decode the bench cases `restart` (its first burst fails its CRC
+  after joint steps of the model's subcarrier loops), `pairs` and `drawn` (neither frame of the first
+  burst) or `slow` (neither frame of the second burst); `model.verify` runs them as listed misses. The
+  causes of the last three are not traced. The model's bit timing has no early bit end.
+- With the 1.5 MHz subcarrier, one frame (`restart` stream seed 6, burst 7, in a probe simulation with a
+  channel retuned outside the repository) was lost on commit 53a9f78 and decoded on 5a314ad: the
+  reference element's carrier loop sat near 90 degrees for about 115 bits, so its aligned sign carried no
+  data. The reference is chosen by prompt level whatever its carrier lock. Listed as a weakness; why the
+  loop sat there was not traced.
 - With the ADC clock 50 to 200 ppm fast, the receiver sometimes places a bit boundary 2 to 6 sets away
   from where it does at 0 ppm (7 of 35 runs of the short, long and weak cases, from a probe simulation
   outside the repository); every frame was still decoded. The cause was not traced.

@@ -212,6 +212,60 @@ proc remove_decaps {cells reach rows_around} {
     return $removed
 }
 
+# Short cells at output ports that hold reads too close
+# Sign-off reads the fast hold of the report outputs up to 0.052 ns below this
+# session: in B24 rpt_last had +0.049 ns here, where delay_endpoints held its
+# cell back for capture setup, and -0.003 ns in sign-off run S14. An output
+# port under target here gets the mix of sg13g2_buf_1 (0.08 ns at fast, 0.19
+# at slow) and sg13g2_dlygate4sd1_1 (0.12 and 0.30) that reaches target at the
+# least cost at slow, if it fits in the setup slack through its hold pin less
+# 0.05 ns. A pin that an ECO step has already given a cell is left alone.
+proc fill_output_hold {target setup_slack} {
+    set block [ord::get_db_block]
+    set cells {sg13g2_buf_1 0.08 0.19 sg13g2_dlygate4sd1_1 0.12 0.30}
+    set served [dict create]
+    foreach inst [$block getInsts] {
+        set property [odb::dbStringProperty_find $inst hold_for]
+        if {$property ne "NULL" && [odb::dbStringProperty_find $inst eco] ne "NULL"} {
+            dict set served [$property getValue] 1
+        }
+    }
+    foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $target] {
+        set endpoint [get_property $path endpoint]
+        if {![get_property $endpoint is_port]} continue
+        set slack [get_property $path slack]
+        set load [hold_load_pin $endpoint]
+        set load_name [get_full_name $load]
+        if {[dict exists $served $load_name] || ![dict exists $setup_slack $load_name]} continue
+        set room [expr {[dict get $setup_slack $load_name] - 0.05}]
+        set best {}
+        set best_slow 1e9
+        for {set buffers 0} {$buffers <= 3} {incr buffers} {
+            for {set delays 0} {$delays <= 3} {incr delays} {
+                set fast_sum [expr {$buffers * [lindex $cells 1] + $delays * [lindex $cells 4]}]
+                set slow_sum [expr {$buffers * [lindex $cells 2] + $delays * [lindex $cells 5]}]
+                if {$buffers + $delays > 0 && $fast_sum >= $target - $slack && $slow_sum <= $room
+                    && $slow_sum < $best_slow} {
+                    set best [concat [lrepeat $buffers [lindex $cells 0]] [lrepeat $delays [lindex $cells 3]]]
+                    set best_slow $slow_sum
+                }
+            }
+        }
+        foreach master $best {
+            insert_buffer -buffer_cell $master -net [get_full_name [get_nets -of_objects $load]] \
+                -load_pins $load -buffer_name hold_endpoint -net_name hold_endpoint_net
+            set cell [driver_of [[sta::sta_to_db_pin $load] getNet]]
+            if {[[$cell getMaster] getName] ne $master} {
+                utl::error FLW 643 "no cell in front of $load_name after insert_buffer"
+            }
+            odb::dbStringProperty_create $cell hold_for $load_name
+            odb::dbStringProperty_create $cell hold_mode func
+        }
+        puts [format "%s: %.3f ns of hold, setup slack %.3f ns at slow through %s: %s" [get_full_name $endpoint] \
+            $slack [dict get $setup_slack $load_name] $load_name [expr {[llength $best] ? $best : "no fill fits"}]]
+    }
+}
+
 proc decap_count {} {
     set count 0
     foreach inst [[ord::get_db_block] getInsts] {
@@ -440,6 +494,9 @@ switch $step {
         # An endpoint gets no more delay cells than its setup slack at slow
         # allows in the two modes with a setup step (shift runs at 25 MHz).
         delay_endpoints $mode 0.1 [setup_slack_within {func capture}]
+        if {$mode eq "func"} {
+            fill_output_hold 0.05 [setup_slack_within {func capture}]
+        }
         tag_changes $before hold_$mode
         report_eco_figures eco_hold_$mode
     }

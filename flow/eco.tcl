@@ -392,6 +392,40 @@ switch $step {
             puts "clock net [$net getName]: [llength $loads] loads split over $groups buffers"
         }
 
+        # Leaf nets whose registers lie in two places
+        # Where the tree stage could not regroup a branch's leaves (a leaf
+        # would have been left without registers), a leaf of track table B's
+        # BIST tree in B24 drove three registers beside it and three 420 um
+        # away, with 170 ps of clock slew at typical in sign-off run S14. The
+        # registers of a leaf net (one that drives flip-flops alone) more than
+        # 200 um from its driver go behind an sg13g2_buf_8 at their centre.
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+            if {[catch {driver_of $net} driver]} continue
+            lassign [$driver getLocation] driver_x driver_y
+            set far {}
+            set leaf 1
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal] || [string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} continue
+                if {[[$iterm getMTerm] getName] ne "CLK" || ![string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
+                    set leaf 0
+                    break
+                }
+                lassign [$iterm getAvgXY] - x y
+                if {hypot($x - $driver_x, $y - $driver_y) > 200 * $dbu} {
+                    lappend far $iterm
+                }
+            }
+            if {!$leaf || ![llength $far]} continue
+            set x [expr {[mean [lmap iterm $far {lindex [$iterm getAvgXY] 1}]] / double($dbu)}]
+            set y [expr {[mean [lmap iterm $far {lindex [$iterm getAvgXY] 2}]] / double($dbu)}]
+            set pins [lmap iterm $far {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+            insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name [get_nets -of_objects [lindex $pins 0]]] \
+                -load_pins $pins -location [list $x $y] -buffer_name clock_far -net_name clock_far_net
+            puts [format "clock leaf %s: %d registers over 200 um from its driver behind a buffer at (%.0f, %.0f)" \
+                [$net getName] [llength $far] $x $y]
+        }
+
         # Slew and capacitance that repair_design leaves
         # A one-size gate (o21ai_1 into an SRAM data pin) on a short net gets
         # no buffer from the repair, though the extracted load still breaks the

@@ -398,7 +398,10 @@ switch $step {
         # BIST tree in B24 drove three registers beside it and three 420 um
         # away, with 170 ps of clock slew at typical in sign-off run S14. The
         # registers of a leaf net (one that drives flip-flops alone) more than
-        # 200 um from its driver go behind an sg13g2_buf_8 at their centre.
+        # 200 um from its driver move to the nearest sibling leaf within 200 um
+        # of their centre that stays within the fanout of 8, so that they keep
+        # the tree's depth. A buffer of their own instead (layout B25) added
+        # 0.19 ns at slow and took core_clk skew to 0.624 ns in run S15.
         foreach net [$block getNets] {
             if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
             if {[catch {driver_of $net} driver]} continue
@@ -419,11 +422,39 @@ switch $step {
             if {!$leaf || ![llength $far]} continue
             set x [expr {[mean [lmap iterm $far {lindex [$iterm getAvgXY] 1}]] / double($dbu)}]
             set y [expr {[mean [lmap iterm $far {lindex [$iterm getAvgXY] 2}]] / double($dbu)}]
-            set pins [lmap iterm $far {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-            insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name [get_nets -of_objects [lindex $pins 0]]] \
-                -load_pins $pins -location [list $x $y] -buffer_name clock_far -net_name clock_far_net
-            puts [format "clock leaf %s: %d registers over 200 um from its driver behind a buffer at (%.0f, %.0f)" \
-                [$net getName] [llength $far] $x $y]
+
+            # Nearest sibling with room
+            set sibling_net ""
+            set nearest 200.0
+            set parent [[$driver findITerm A] getNet]
+            foreach iterm [$parent getITerms] {
+                set sibling [$iterm getInst]
+                if {![$iterm isInputSignal] || $sibling eq $driver || [[$sibling getMaster] getName] ne [[$driver getMaster] getName]} continue
+                set output [[$sibling findITerm X] getNet]
+                if {$output eq "NULL"} continue
+                lassign [net_loads $output] loads diodes
+                if {$loads + [llength $far] > 8} continue
+                lassign [$sibling getLocation] sibling_x sibling_y
+                set distance [expr {hypot($sibling_x / double($dbu) - $x, $sibling_y / double($dbu) - $y)}]
+                if {$distance < $nearest} {
+                    set nearest $distance
+                    set sibling_net $output
+                }
+            }
+            if {$sibling_net ne ""} {
+                foreach iterm $far {
+                    $iterm disconnect
+                    $iterm connect $sibling_net
+                    if {[odb::dbStringProperty_find [$iterm getInst] eco] eq "NULL"} {
+                        odb::dbStringProperty_create [$iterm getInst] eco design
+                    }
+                }
+                puts [format "clock leaf %s: %d registers over 200 um from its driver moved to %s, %.0f um from their centre" \
+                    [$net getName] [llength $far] [$sibling_net getName] $nearest]
+                continue
+            }
+            puts [format "clock leaf %s: %d registers over 200 um from its driver left as built, no sibling with room" \
+                [$net getName] [llength $far]]
         }
 
         # Slew and capacitance that repair_design leaves

@@ -45,7 +45,7 @@ pads are connected.
 Operating power
 ---------------
 
-The grid is sized for the parallel BIST run, which sign-off measures at 134.1 mW over its window (S13). In
+The grid is sized for the parallel BIST run, which sign-off measures at 134.6 mW over its window (S15). In
 operation the chip draws less. The figures below are our own estimate, not a sign-off figure, made by
 ``make operating-power`` on release 1.3's layout B22 (runs/runs.rst). The activity comes from the testbench's sustained workload run
 (``+test=workload``) on the RTL, which Verilator traces into a SAIF file over 2.75 ms of simulated time,
@@ -107,7 +107,7 @@ decoupling next to them.
 Pads
 ====
 
-The table below lists every pad of the final layout B22 (release 1.3) in the order in which it sits on its side, with
+The table below lists every pad of layout B25 in the order in which it sits on its side, with
 the centres of its I/O cell and of its 70 um bond pad. Every signal output is an ``sg13g2_IOPadOut16mA``
 fed by a core-side buffer that the table names. The table is generated from the final database by
 ``make pad-table``, so it changes only with the layout.
@@ -360,12 +360,12 @@ Sign-off status
 .. The figures in this section come from one sign-off run and the own checks on the same layout. For a
    later run, replace the run line and both tables from that run's record.
 
-**Run: sign-off run S13 on layout B22, release 1.3** (commit dfb8d1f; the layout was built by ``make
-signoff`` from a fresh clone of commit 9cb46d3 with an empty build folder, and that commit's layout
-inputs equal dfb8d1f's). The verdict was ``SIGNOFF OPEN``, so the design is not signed off: every check
-passed except one item of routing, the top layer, which the sign-off command cannot judge for this die
-and which stands as a fault of the check. The figures below are those of the sign-off run record S13 and
-the back-end run record of B22.
+**Run: sign-off run S15 on layout B25** (B24, built by ``make signoff`` from a fresh clone of commit
+53a9f78 with an empty build folder, with the ECO stage of commit 7701bad run on a copy of its build). The
+verdict was ``SIGNOFF OPEN``, so the design is not signed off: every check passed except one item of
+routing, the top layer, which the sign-off command cannot judge for this die and which stands as a fault
+of the check. The own clock-tree check failed on core_clk skew at slow (0.624 ns against 0.6). The
+figures below are those of the sign-off run record S15 and the back-end run record of B25.
 
 .. list-table:: Passed
    :header-rows: 1
@@ -375,42 +375,42 @@ the back-end run record of B22.
      - Result
      - Run
    * - setup and hold, every mode and corner
-     - setup met (0 ns at the scan lockup latches, which borrow); hold +0.055 ns at fast (output hold at
-       ``rpt_last``), +0.059 ns at a register (capture, fast); output hold met at every report output
-     - S13 on B22
+     - setup met (0 ns at the scan lockup latches, which borrow); hold +0.011 ns at fast (output hold at
+       ``rpt_valid``), +0.076 ns at a register (capture and shift, fast); output hold met at every report
+       output
+     - S15 on B25
    * - electrical
      - no slew, capacitance or fanout over Liberty's limits at any corner in any mode
-     - S13 on B22
+     - S15 on B25
    * - clocks
-     - worst clock slew 55.8 ps; port skew 0.398 ns against 0.6
-     - S13 on B22
+     - worst clock slew 53.4 ps; port skew 0.395 ns against 0.6
+     - S15 on B25
    * - parasitics
      - every loaded net extracted whole at every corner
-     - S13 on B22
+     - S15 on B25
    * - drc, lvs, antenna, routing rules
      - no marker of the kit's deck or the density deck outside the black-boxed macro and pad cells; lvs
        24 of 24 items; 0 antenna nets; 0 router rule violations, opens or shorts
-     - S13 on B22
+     - S15 on B25
    * - equiv, rtl, gatesim, bench, coverage, mutants
      - the bench runs pass on the RTL, the synthesized and the final netlist; lines 99.29%, branches
-       98.18%; mutants 28 of 30 and 18 of 20
-     - S13 on B22
+       98.20%; mutants 27 of 30 and 16 of 20
+     - S15 on B25
    * - crossings, constrained, exceptions, sdc
      - 14 of 14 crossings listed; every endpoint constrained in every mode; 30 exceptions, each with a
        reason
-     - S13 on B22
+     - S15 on B25
    * - power, ir
-     - 134.1 mW at the typical corner over the parallel-BIST window; VSS 0.86%, VDD 0.81% against 1.6%
-     - S13 on B22
+     - 134.6 mW at the typical corner over the parallel-BIST window; VSS 0.96%, VDD 0.81% against 1.6%
+     - S15 on B25
    * - goals
      - 12.001 core cycles a set, 0 sets dropped, die 6,606,956 um2
-     - S13 on B22
+     - S15 on B25
    * - own checks
-     - ``core_clk`` insertion 2.638 ns and skew 0.418 ns at slow; hold buffers under 1% of the cell
-       area in every mode; scan flush and the scan table's replay through every chain, spare flops
+     - ``core_clk`` insertion 2.859 ns at slow; hold buffers under 1% of the cell area in every mode; scan flush and the scan table's replay through every chain, spare flops
        included; BIST on clean models and with a stuck bit in each of the ten macros, logged with its
        address and bit
-     - ``make own-checks``, S13's build
+     - ``make own-checks``, S15's build
 
 .. list-table:: Open
    :header-rows: 1
@@ -422,4 +422,8 @@ the back-end run record of B22.
    * - routing top layer
      - the 42 signal ports counted above Metal5 at their TopMetal2 bond-pad pins, with no wire above
        Metal5; listed as a fault of the check, with the own layout check standing in
-     - S13 on B22
+     - S15 on B25
+   * - ``core_clk`` skew
+     - 0.624 ns at slow against 0.6 (own clock-tree check), from an ECO buffer in front of three BIST
+       registers of track table B
+     - ``make own-checks``, S15's build

@@ -887,5 +887,55 @@ Cells, area and every sign-off timing figure equal B21's, the ECO of the same fl
 routed database. final.def has sha256 3a7a9c44bb24eb5220eeb5aa76730d836486c065faa7c3e03a25c24e086d04b8.
 B23, a second build (``make NUM_CORES=14 gds`` from a fresh clone of commit dfb8d1f with an empty build
 folder, 17:44 to 18:58), gives the same final.def, and its final.gds equals B22's under strmcmp (the
-files differ only in their time stamps). The review picture is runs/routed_review_b22.png and the picture with fill
-runs/routed_layout.png.
+files differ only in their time stamps). Its review picture and picture with fill are in commit 747670a
+(runs/routed_review_b22.png and runs/routed_layout.png).
+
+B24: the release build of commit 53a9f78
+----------------------------------------
+
+The receiver's combiner and bit timing changed (runs/receiver.rst, R2), so the layout was built again.
+``make NUM_CORES=12 SIGNOFF_CORES=8 signoff`` ran from a fresh clone of commit 53a9f78 with an empty build
+folder, from 21:26 to 23:05 (99 minutes at 12 threads, with receiver simulations, a CI run and a mutant
+run beside it). The make was stopped as its recipe started the sign-off command, the clone was moved on
+to commit 18feb94 (testbench, cases, model and documents only), and ``make gds views backend-timing``
+found every stage up to date. The sign-off run S14 and the own checks then ran on B24
+(runs/signoff.rst). An earlier build of commit 04a831e was stopped in detailed routing when review
+finding G1 changed the bit timing again.
+
+Final stage: 81,036 cells, 1,352,287 um2 of cell area, hold cells 0.48% of it, 0 router markers, 0
+antenna nets. The ECO added 506 cells and removed 163 of 42,432 decaps for them. Its design step and
+output hold step printed::
+
+    rpt_clk source u_core/u_clk_rst/rpt_div_q$_DFF_PN0_: 2 other loads behind a buffer, now sg13g2_sdfrbpq_2
+    rpt_last: 0.049 ns, setup slack 0.242 ns at slow through pad_driver_rpt_last26476/A with 0 earlier cells: 1 of 1 delay cells held back
+    rpt_valid: 0.062 ns, setup slack 0.229 ns at slow through pad_driver_rpt_valid26477/A with 0 earlier cells: 1 of 1 delay cells held back
+
+Decap after the ECO: 40,998 cells with 1,243.7 pF (west 873.5, centre channel 197.3, channels A, B and C
+76.9, 42.9 and 53.2 pF). final.def has sha256
+2beb32884e1c58b67ca99153efd75219be4b37c6064f7c46197349fd3c200671. No second build of this commit was
+made.
+
+B25: the ECO of commit 7701bad on B24's routed database
+--------------------------------------------------------
+
+Sign-off run S14 on B24 failed on output hold at ``rpt_last`` (-0.003 ns at fast) and on clock slew at
+three registers of track table B's BIST tree (169.7 ps at typical). Both were answered in the ECO stage
+(commits 882b3cd and 7701bad), which changes only flow/eco.tcl. B24's build folder was copied without its
+sign-off and check folders, a fresh clone of commit 7701bad was pointed at the copy, and ``make
+NUM_CORES=6 gds views backend-timing`` ran the ECO stage and the stages after it, from 23:26 to 00:15;
+every earlier stage was found up to date. B25 is therefore not a build from an empty folder. Since commit
+7701bad's stages up to routing have the same inputs as 53a9f78's, a build of it from an empty folder at
+12 threads should give B24's routed database, but that was not run.
+
+The ECO's design step put the far registers of three clock leaf nets behind a buffer each, and its func
+hold step gave ``rpt_last`` a short cell::
+
+    clock leaf clknet_3_4__leaf_u_core\/u_trk_tile_b\/bist_clk: 3 registers over 200 um from its driver behind a buffer at (1642, 958)
+    clock leaf clknet_3_1__leaf_u_core\/g_buf_tile\[7\].u_buf_tile\/bist_clk: 2 registers over 200 um from its driver behind a buffer at (1824, 1332)
+    clock leaf clknet_3_3__leaf_u_core\/g_buf_tile\[7\].u_buf_tile\/bist_clk: 2 registers over 200 um from its driver behind a buffer at (1854, 1353)
+    rpt_last: 0.049 ns of hold, setup slack 0.242 ns at slow through pad_driver_rpt_last26476/A: sg13g2_buf_1
+
+Final stage: 81,043 cells, 1,352,363 um2 of cell area, 0 router markers, 0 antenna nets. The ECO had 508
+cells and removed 174 of 42,432 decaps for them; 40,946 decaps with 1,242.2 pF remain. final.def has
+sha256 0f6b2cf36fda2fcd2a8614a613f00e2bfefd2364b0c8814c9e5247357d7ec933. Sign-off run S15 checks B25.
+The review picture is runs/routed_review_b25.png and the picture with fill runs/routed_layout.png.

@@ -289,3 +289,21 @@ Area is standard-cell area without fill.
      -
      -
      - 1,350,209 final
+   * - B24, build of the receiver mends (backend.rst; signoff.rst S14)
+     - 53a9f78, from an empty build folder, 12 threads; signed off at 18feb94 (no layout input changed)
+     - GDS, views and sign-off
+     - sign-off S14: setup met; output hold -0.003 at rpt_last (fast); clock slew 169.7 ps
+     - 0
+     - -0.003 (S14)
+     - 0
+     - S14 drc, lvs and antenna pass; 0 router markers
+     - 1,352,287 final
+   * - B25, ECO of 7701bad on a copy of B24's build (backend.rst; signoff.rst S15)
+     - 7701bad, ECO stage and later on B24's routed database, 6 threads
+     - GDS, views and sign-off
+     - sign-off S15: setup and hold met in every mode and corner; own core_clk skew 0.624 at slow
+     - 0
+     - +0.011 (S15, rpt_valid at fast)
+     - 0
+     - S15 drc (0), lvs and antenna pass; 0 router markers
+     - 1,352,363 final

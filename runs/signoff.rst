@@ -684,3 +684,83 @@ has been low.
 
 After the run, ``make operating-power`` gave 106.0 mW at typical (leakage 57.2 uW typical, 101.4 uW
 slow), and ``make pad-table`` wrote a pad table equal to the committed one.
+
+S14: the release run of commit 18feb94 (layout B24)
+---------------------------------------------------
+
+The layout B24 was built by ``make NUM_CORES=12 SIGNOFF_CORES=8 signoff`` from a fresh clone of commit
+53a9f78 with an empty build folder (runs/backend.rst). Its make was stopped as the recipe started the
+sign-off command, the clone was moved on to commit 18feb94 (testbench, cases, model and documents), and
+``make gds views backend-timing`` found nothing to rebuild. The sign-off command (``signoff run
+signoff/scorodite_rsu.toml -j 8 --out build/signoff/full --record``) ran from 23:11 to 00:09, with ``make
+NUM_CORES=6 own-checks`` beside it from 23:05. A first start of the command at 23:05 was stopped after
+six minutes, because the clone's parent folder had no copy of the locked limits and lock came out not
+applicable. The verdict::
+
+    SIGNOFF FAIL scorodite_rsu (not signed off): 26 passed; failed: slack, clocks; open: routing; not
+    applicable: frozen, rebuilt, levels, faults, record
+
+- slack: 76 of 78 items pass. Output hold at ``rpt_last`` misses by 0.00286 ns at fast in func and bist::
+
+      fail output_hold/func/fast_1p32V_m40C: -0.00286 ns (at least 0), u_core/u_report_tx/last_q$_DFFE_PN0P_/Q to rpt_last; 1 of 12 endpoints miss, by 0.00286 ns in all
+
+  The ECO's func hold step had read +0.049 ns there and held its delay cell back, since the shortest one
+  (0.30 ns at slow) did not fit in capture's output setup slack (0.242 ns) less its 0.1 ns margin.
+  ``rpt_valid`` reads +0.010 ns; capture output setup +0.237 ns at ``rpt_last`` and +0.224 ns at
+  ``rpt_valid``.
+- clocks: 28 of 32 items pass. Clock slew of 169.68 ps at typical (limit 150) at three registers of
+  track table B's BIST tree, in every mode::
+
+      fail slew/func/typ_1p20V_25C: 169.68 ps (at most 150), u_core/u_trk_tile_b/fail_count_q[5]$_DFFE_PN0P_/CLK; 3 of 10218 pins over
+
+  Their leaf net, clknet_3_4__leaf_u_core/u_trk_tile_b/bist_clk, drives three registers beside its
+  buffer and these three 420 um away (187 fF of wire). The tree stage had left that branch as built
+  ("a leaf would be left without registers").
+- routing: top_layer on its 'tool:' row, as in earlier runs.
+- Every other check passed: lock, design, size, structure, bench (17 of 17), placement, antenna, equiv,
+  grid, crossings, parasitics, electrical (37 of 37), corners, coverage (lines 99.29%, branches 98.20%),
+  constrained, exceptions, sdc, macros, power (134.60 mW on the BIST window), ir (VSS 0.955%, VDD
+  0.814%), gatesim (24 of 24), rtl, mutants (27 of 30 and 16 of 20; survivors 1, 7, 30, 90, 97, 101 and
+  109), lvs (24 of 24), drc and goals (12.001 cycles a set, none dropped).
+
+All 20 own checks passed on B24: core_clk insertion 2.673 ns and skew 0.440 ns at slow (0.340 typical,
+0.269 fast); hold cells 0.57% (func and bist), 0.22% (shift), 0.12% (capture); chain balance, scan flush
+and the scan table's replay; the BIST netlist runs; latency worst 21 of 24 core cycles; the four-state
+reset; the clock race check; the views' read-back. ``make operating-power`` gave 106.60 mW at typical.
+
+Both misses are answered in the ECO stage (commits 882b3cd and 7701bad), which run S15 checks on B25.
+
+
+S15: the ECO of commit 7701bad on B24 (layout B25)
+---------------------------------------------------
+
+B25 is B24 with the ECO stage of commit 7701bad run on a copy of its build folder (runs/backend.rst).
+The sign-off command ran from a fresh clone of 7701bad pointed at that copy, from 00:15 to 01:40, with
+``make NUM_CORES=6 own-checks`` beside it and, from 01:04, a second ECO build. The verdict::
+
+    SIGNOFF OPEN scorodite_rsu (not signed off): 28 passed; open: routing; not applicable: frozen,
+    rebuilt, levels, faults, record
+
+- slack: 78 of 78. Worst hold +0.011 ns at ``rpt_valid`` output hold (func and bist, fast), +0.029 ns at
+  ``rpt_last`` (-0.003 in S14); worst at a register +0.076 ns (capture and shift, fast). Capture output
+  setup at slow +0.151 ns at ``rpt_last`` (+0.237 in S14, the cost of its sg13g2_buf_1) and +0.225 ns at
+  ``rpt_valid``.
+- clocks: 32 of 32. Worst clock slew 53.4 ps at typical (169.7 ps in S14); port skew 0.395 ns (adc_clk,
+  slow).
+- routing: top_layer on its 'tool:' row, as before.
+- Every other check passed: lock, design, size, structure, bench (17 of 17), placement, antenna, equiv,
+  grid, crossings, parasitics, electrical, corners, coverage (lines 99.29%, branches 98.20%),
+  constrained, exceptions, sdc, macros, power (134.63 mW), ir (VSS 0.955%, VDD 0.814%), gatesim (24 of
+  24), rtl, mutants (27 of 30 and 16 of 20, the survivors of S14), lvs, drc (0 violations) and goals.
+
+Own checks on B25: 19 of 20 passed. The clock-tree check failed::
+
+    FAIL core_clk skew: 0.624 ns at slow (latest minus earliest sink), limit 0.6 ns
+
+The latest sink is u_trk_tile_b/fail_count_q[2], one of the three registers that the ECO put behind an
+sg13g2_buf_8 (insertion 2.859 ns at slow against 2.673 on B24). Typical and fast skew pass (0.440 and
+0.324 ns). Commit a1814c0 moves such registers to the nearest sibling leaf of the same tree instead
+(92 um away for these three), which keeps the tree's depth. Hold cells 0.57% (func and bist), 0.22%
+(shift), 0.12% (capture); latency worst 21 of 24 core cycles; the other checks as in S14. ``make
+operating-power`` gave 106.60 mW at typical, and ``make pad-table`` changed one row (the driver of
+``rpt_last`` is now sg13g2_buf_8). ``make rtl-netlist-compare`` was not run on this run's logs.

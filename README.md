@@ -8,65 +8,69 @@ elements to locate the transponder's lane, keeps a track table, and sends a 16-b
 over a byte port. It has ten SRAM macros, a 64-pad ring, full scan and a memory BIST run through an
 IEEE 1149.1 TAP.
 
-![Routed layout](runs/routed_review_b22.png)
+![Routed layout](runs/routed_review_b25.png)
 
-The picture is the routed layout B22 (built from commit 9cb46d3, runs/runs.rst) without fill and decaps,
-with the clock tree in red: pads, the eight element buffers in two columns on the east side, the two
-track tables in the south-east, and the logic in the west. runs/routed_layout.png is the same layout with
-fill.
+The picture is the routed layout B25 (runs/runs.rst) without fill and decaps, with the clock tree in red:
+pads, the eight element buffers in two columns on the east side, the two track tables in the south-east,
+and the logic in the west. runs/routed_layout.png is the same layout with fill.
 
-**Status: release 1.3, commit dfb8d1f, release run S13 on layout B22: SIGNOFF OPEN**, 28 checks passed,
-and the one open item is routing's top layer on its 'tool:' row, which the sign-off command cannot judge
-for this die (see below). The design is therefore not signed off by the command's own verdict, which
-only SIGNOFF PASS gives. Every other check passed, setup and hold among them in every mode and corner
-(worst hold +0.055 ns at `rpt_last`, fast), and all 20 own checks passed on the same build. The layout
-was built by `make signoff` from a fresh clone of commit 9cb46d3 with an empty build folder; commit
-dfb8d1f changes only the testbench, an own check and the README, and the make on that commit rebuilt no
-stage (runs/signoff.rst, S13). Since release 1.2 the receiver no longer loses a burst that starts right
-after the previous one, a frame longer than 512 bits with the subcarrier off nominal, or a frame whose
-bit boundary settled one cycle late in the bit sync; clean bursts count no aborted frames; a report soft
-reset keeps a record of which no byte has moved; and the report port runs on core_clk with a one-in-four
-enable, so that the RTL simulates what the netlist does.
+**Status: the design at commit 7701bad, sign-off run S15 on layout B25: SIGNOFF OPEN**, 28 checks passed, and the one
+open item is routing's top layer on its 'tool:' row, which the sign-off command cannot judge for this
+die (see below). The design is therefore not signed off by the command's own verdict, which only SIGNOFF
+PASS gives. Every other check passed, setup and hold among them in every mode and corner (worst hold
++0.011 ns at `rpt_valid` output hold, fast). Of the 20 own checks 19 passed on the same build; the
+clock-tree check failed on core_clk skew at slow, 0.624 ns against 0.6, because the ECO buffer that
+cleared S14's clock slew added 0.19 ns to three registers. Commit a1814c0, which changes only the ECO
+stage, moves such registers to a sibling leaf instead; its layout has not been signed off yet. B25 is not
+a build from an empty folder: layout B24 was built by `make signoff` from a fresh clone of commit 53a9f78
+with an empty build folder, its run S14 failed on output hold at `rpt_last` (-0.003 ns) and on clock slew
+at three BIST registers (169.7 ps), and the ECO stage of commit 7701bad, which changes only
+flow/eco.tcl, was run on a copy of B24's build (runs/backend.rst, B24 and B25; runs/signoff.rst, S14 and
+S15). A release run of this commit from an empty folder is still to be made. Since release 1.3 (commit
+dfb8d1f) the receiver's combiner weighs every bit alike whatever the burst's amplitude, so a weak burst
+close behind a strong one no longer keeps the strong one's combining signs; a late move of the bit
+boundary by three or four cycles no longer loses a line bit; and a bit end that the loop engine is not
+ready for at 1.5 MHz waits a cycle instead of a whole bit (runs/receiver.rst, R2).
 
 ## Targets and results
 
-Figures are from the release run S13 on layout B22 and its build unless named otherwise.
+Figures are from the sign-off run S15 on layout B25 and its build unless named otherwise.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock | 120 MHz (8.333 ns) at slow 1.08 V 125 C | sign-off setup met in every mode at every corner; worst 0 ns at the scan lockup latches, which borrow (register margins in the table below) | S13 |
-| hold in every mode | met at every corner | sign-off hold met in every mode and corner; worst +0.055 ns at `rpt_last` output hold in func and bist (fast), `rpt_valid` +0.073 ns; worst at a register +0.059 ns (capture, fast) | S13 |
-| uncertainty | 0.25 ns setup, 50 ps hold | in every mode's SDC; sign-off sdc check passes | S13 |
-| ADC input delay | 4.0 ns per edge, of 10 ns | in the SDC; sign-off sdc and constrained pass | S13 |
-| report output and ready | 14 ns of 33.3 ns | in the SDC against `rpt_clk` at its pin, with a multicycle of 4 core_clk cycles; sign-off sdc, constrained and exceptions pass; output setup +16.3 ns at slow | S13 |
-| ring and TAP ports | 20 ns of 50 ns | in the SDC; sign-off sdc passes | S13 |
-| insertion delay and skew of core_clk | at most 3.5 ns, skew at most 0.6 ns | own clock-tree script: insertion 2.638 ns, skew 0.418 ns at slow (0.317 typical, 0.257 fast), every clock net annotated | S13's build |
-| clock slew and port skew | sign-off's limits (150 ps; 0.6 and 0.5 ns) | worst clock slew 55.8 ps; port skew 0.398 ns (sign-off clocks, 32 of 32) | S13 |
-| hold buffers | under 8% of cell area in every mode | `make hold-buffers`: func and bist 0.65%, shift 0.17%, capture 0.11% | S13's build |
-| starting utilization | 54% in a square core, 16 pads a side | 53.35% of a 1,844.64 um square core (revision cells included); pads 16 a side in the plan's order (`make check-floorplan`) | S13's build |
-| static IR drop | 2% per rail at 1.25 x parallel-BIST power (1.6% at that power) | VSS 0.861%, VDD 0.813% at 134.10 mW (sign-off ir) | S13 |
-| latency, ADC pin to mixer output | at most 24 core cycles, identical in all eight elements | worst 21 cycles, identical in all eight | `make latency`, S13's build |
-| throughput | one set every 12 core cycles, none dropped | 12.001 cycles a set, 0 dropped | S13 goals |
-| scan | eight chains balanced within 1%, lockups at tree crossings | 8 chains of 1,275 or 1,276 flops (10,203 in all, spare flops included), 6 lockup latches and 7 scan-in latches (`make check-floorplan`); flush and the scan cycle table's replay pass on the final netlist (`make scan-shift-final`) | S13's build |
-| memory BIST | passes on clean models, logs an injected stuck-at bit | gate-level bench on the final netlist passes (S13 gatesim); the BIST cycle table's replay on the final netlist passes on clean models and logs a stuck bit in each of the ten macros (`make netlist-checks`) | S13 |
-| slew, capacitance, fanout | Liberty's limits | none over at any corner in any mode (sign-off electrical, 37 of 37) | S13 |
-| DRC, LVS, antenna | clean | sign-off drc (kit deck and density), lvs and antenna pass | S13 |
-| coverage | 90% of lines and branches | lines 99.29%, branches 98.18% | S13 |
-| mutants | sign-off's bars (85% and 70%) | 28 of 30, 18 of 20 | S13 |
-| cells | about 32,000 (estimate); ceiling 64,000 | 68,661 synthesized, 63,756 without buffers and ties; 80,903 cells in the final layout | S13's build |
+| core clock | 120 MHz (8.333 ns) at slow 1.08 V 125 C | sign-off setup met in every mode at every corner; worst 0 ns at the scan lockup latches, which borrow (register margins in the table below) | S15 |
+| hold in every mode | met at every corner | sign-off hold met in every mode and corner; worst +0.011 ns at `rpt_valid` output hold in func and bist (fast), `rpt_last` +0.029 ns; worst at a register +0.076 ns (capture and shift, fast) | S15 |
+| uncertainty | 0.25 ns setup, 50 ps hold | in every mode's SDC; sign-off sdc check passes | S15 |
+| ADC input delay | 4.0 ns per edge, of 10 ns | in the SDC; sign-off sdc and constrained pass | S15 |
+| report output and ready | 14 ns of 33.3 ns | in the SDC against `rpt_clk` at its pin, with a multicycle of 4 core_clk cycles; sign-off sdc, constrained and exceptions pass; output setup +16.2 ns at slow | S15 |
+| ring and TAP ports | 20 ns of 50 ns | in the SDC; sign-off sdc passes | S15 |
+| insertion delay and skew of core_clk | at most 3.5 ns, skew at most 0.6 ns | own clock-tree script: insertion 2.859 ns at slow; skew 0.624 ns at slow **misses** the 0.6 ns limit (0.440 typical, 0.324 fast), caused by the ECO buffer of three far BIST registers (0.440 at slow on B24, S14) | S15's build |
+| clock slew and port skew | sign-off's limits (150 ps; 0.6 and 0.5 ns) | worst clock slew 53.4 ps; port skew 0.395 ns (sign-off clocks, 32 of 32) | S15 |
+| hold buffers | under 8% of cell area in every mode | `make hold-buffers`: func and bist 0.57%, shift 0.22%, capture 0.12% | S15's build |
+| starting utilization | 54% in a square core, 16 pads a side | 53.36% of a 1,844.64 um square core (revision cells included); pads 16 a side in the plan's order (`make check-floorplan`) | S15's build |
+| static IR drop | 2% per rail at 1.25 x parallel-BIST power (1.6% at that power) | VSS 0.955%, VDD 0.814% at 134.63 mW (sign-off ir) | S15 |
+| latency, ADC pin to mixer output | at most 24 core cycles, identical in all eight elements | worst 21 cycles, identical in all eight | `make latency`, S15's build |
+| throughput | one set every 12 core cycles, none dropped | 12.001 cycles a set, 0 dropped | S15 goals |
+| scan | eight chains balanced within 1%, lockups at tree crossings | 8 chains of 1,275 or 1,276 flops (10,205 in all, spare flops included), 6 lockup latches and 7 scan-in latches (`make check-floorplan`); flush and the scan cycle table's replay pass on the final netlist (`make scan-shift-final`) | S15's build |
+| memory BIST | passes on clean models, logs an injected stuck-at bit | gate-level bench on the final netlist passes (S15 gatesim); the BIST cycle table's replay on the final netlist passes on clean models and logs a stuck bit in each of the ten macros (`make netlist-checks`) | S15 |
+| slew, capacitance, fanout | Liberty's limits | none over at any corner in any mode (sign-off electrical, 37 of 37) | S15 |
+| DRC, LVS, antenna | clean | sign-off drc (kit deck and density), lvs and antenna pass | S15 |
+| coverage | 90% of lines and branches | lines 99.29%, branches 98.20% | S15 |
+| mutants | sign-off's bars (85% and 70%) | 27 of 30, 16 of 20 | S15 |
+| cells | about 32,000 (estimate); ceiling 64,000 | 68,757 synthesized, 63,878 without buffers and ties; 81,043 cells in the final layout | S15's build |
 
 The setup row above gives 0 ns, which is the time that the scan lockup latches borrow. The margin of
 the registers themselves shows in sign-off's own timing reports. The figures below are worst setup slack
 at the slow corner (1.08 V, 125 C) by kind of endpoint, read from the per-endpoint slack tables of the
-release run S13 (its timing folder, one table a mode and corner). The shift row counts the reset
-pins' recovery checks with the flip-flops.
+sign-off run S15 (its timing folder, one table a mode and corner). The shift row counts the reset pins'
+recovery checks with the flip-flops.
 
 | mode | flip-flops (ns) | worst flip-flop endpoint | SRAM macro pins (ns) | output ports (ns) | lockup latches (ns) |
 | --- | --- | --- | --- | --- | --- |
-| func | 0.276 | `report_tx` `store_q[31][2]` | 2.064 (track table A `A_DIN[52]`) | 16.344 (`rpt_data[7]`) | 0 (borrowing) |
-| bist | 0.276 | `report_tx` `store_q[31][2]` | 2.064 | 16.344 | 0 (borrowing) |
-| capture | 0.090 | `tap_ctrl` `dr_q[219]` | 2.064 | 0.274 (`rpt_last`) | 0 (borrowing) |
-| shift (25 MHz) | 0.759 | `tap_ctrl` `dr_q[110]` (reset pin) | 33.731 | 15.941 (`rpt_last`) | 0 (borrowing) |
+| func | 0.873 | buffer tile 2 `rdata_q[1]` | 1.795 (track table B `A_WEN`) | 16.240 (`rpt_data[2]`) | 0 (borrowing) |
+| bist | 0.873 | buffer tile 2 `rdata_q[1]` | 1.795 | 16.240 | 0 (borrowing) |
+| capture | 0.196 | `adc_capture` `fall_data_q[1]` | 1.795 | 0.151 (`rpt_last`) | 0 (borrowing) |
+| shift (25 MHz) | 1.567 | `tap_ctrl` `ir_shift_q[2]` (reset pin) | 33.462 | 15.818 (`rpt_last`) | 0 (borrowing) |
 
 ## RTL freeze
 
@@ -77,20 +81,22 @@ Later RTL changes need a reason from a report, a review or a failing test.
 ## What is closed and what is open
 
 Closed, with the run that shows it:
-- Specification, interface, review table (R1 to R20) and integration notes in doc/.
+- Specification, interface, review table (R1 to R20, E1 to E6, F1, G1 to G3) and integration notes in doc/.
 - Reference model and test cases (`make cases-check`).
 - RTL of every unit at full size; `FRONTEND_DATAPATHS = 4` from the first synthesis (runs/first_synthesis.rst).
 - Bench: twelve runs pass on the RTL and, from four starting states each, on the synthesized and the final
-  netlist; coverage 99.29% of lines and 98.18% of branches; mutants 28 of 30 and 18 of 20 (S13). The new
+  netlist; coverage 99.29% of lines and 98.20% of branches; mutants 27 of 30 and 16 of 20 (S15). The new
   tests of the receiver and report port mends (cases restart, long, weak and steady, the report soft
   reset with byte 0 offered, the port-edge check and rpt_ready pulses between edges) fail on commit
-  f665b95 where a defect was there to find (restart, long, weak, the soft reset test). The record lines
-  of every run are equal on the RTL and on both netlists from every start (`make rtl-netlist-compare`
-  on S13's logs).
+  f665b95 where a defect was there to find (restart, long, weak, the soft reset test). The cases pairs
+  and drawn fail on commit 5a314ad (the first frame of each second burst is lost) and pass since commit
+  53a9f78; case slow runs the 1.5 MHz subcarrier in `+test=config`, and case strong catches a mutant of
+  element 2's carrier loop. `make rtl-netlist-compare` was last run on S13's logs (passed); it was not run
+  on S14's or S15's.
 - Layout from synthesis to a filled GDS with seal ring by the Makefile from an empty build folder (B7,
-  B15, B19, B22), setup in every mode and corner, slew, capacitance and fanout, clock slew, port skew,
-  parasitics, DRC, LVS, antenna and IR drop (S5, S9, S10, S13); hold in every mode and corner in S9 and
-  S13. In S10 (B19) output hold missed at `rpt_valid` and `rpt_last` by up to 0.187 ns, because the
+  B15, B19, B22, B24), setup in every mode and corner, slew, capacitance and fanout, clock slew, port skew,
+  parasitics, DRC, LVS, antenna and IR drop (S5, S9, S10, S13, S15); hold in every mode and corner in S9,
+  S13 and S15. In S10 (B19) output hold missed at `rpt_valid` and `rpt_last` by up to 0.187 ns, because the
   forwarded clock reached the pins after their data. The ECO's design step now isolates the divider flop
   that makes `rpt_clk` and upsizes it (B21 and S12 on B19's database, then B22 from an empty folder).
 - Closure: the flow times every stage at sign-off's corners, and its routed figures agree with sign-off's
@@ -98,11 +104,14 @@ Closed, with the run that shows it:
   0.690 (B3), 0.705 (B4) and 0.623 ns (B5), once the registers that the tree builder had left on branch
   nets got leaf buffers. In release 1.2 the tree stage regroups split leaves and moves clock gates
   beside their branches: 0.337 ns at slow in S9's build (0.712 ns on B10
-  before that change), 0.418 ns in S13's.
+  before that change), 0.418 ns in S13's, 0.440 ns in S14's and 0.624 ns in S15's (a miss, below). Where the tree stage cannot regroup a
+  branch, the ECO now puts a leaf's registers more than 200 um from its buffer behind a buffer of their
+  own (B25), after three such registers had 169.7 ps of clock slew in S14.
 - Own checks, each with a bad input shown failing: floorplan and scan rules, scan flush and the scan
   cycle table's replay, BIST on the netlist and the BIST table's replay, four-state reset, latency, clock
   insertion and skew, hold-buffer area, the views' read-back, and the RTL clock race check. All 20
-  passed in S13 (the 18 that existed then in S5, S9 and S10).
+  passed in S13 and S14 (the 18 that existed then in S5, S9 and S10); in S15 the clock-tree check
+  failed on skew (0.624 ns at slow) and the other 19 passed.
 - Production test procedures (doc/production_test.rst) with the chain order written from the final
   database, and the scan and BIST cycle tables written by tests/procedures/write_procedures.py and
   replayed by the final-netlist simulations. The capture cycle's unload is not strobed, since no ATPG run
@@ -117,13 +126,17 @@ Closed, with the run that shows it:
 - Release 1.3: commit dfb8d1f (tag v1.3), release run S13 (SIGNOFF OPEN on the 'tool:' row alone),
   layout B22 built from an empty folder at commit 9cb46d3, whose layout inputs equal dfb8d1f's; a second
   build, B23, of dfb8d1f from an empty folder gives the same final.def and the same GDS geometry.
+- Receiver mends after release 1.3 (commits 04a831e and 53a9f78) with their layout B24 (commit 53a9f78,
+  from an empty folder) and run S14 (SIGNOFF FAIL on output hold at `rpt_last`, -0.003 ns, and clock
+  slew, 169.7 ps); the ECO of commit 7701bad on a copy of B24's build gives B25 and run S15 (SIGNOFF
+  OPEN on the 'tool:' row alone). Not a release: no run of commit 7701bad from an empty folder yet.
 - Spare modules (84 on a 205 um grid, 1,344 cells, every row point within 147.0 um of one), decoupling
   cells (42,057 with 1,276 pF after the ECO) and four revision pairs are in the layout as doc/plan.rst
   states (B15), the spare-cell view lists them, and the floorplan check holds the revision pairs (its
   bad case fails).
-- `make operating-power` estimates the functional power from the workload run: 106.0 mW at typical on
-  B22, leakage 57.2 uW typical and 101.4 uW slow (doc/integration.rst). `make review-picture` draws the
-  routed layout without fill and decaps, with the clock tree (runs/routed_review_b22.png).
+- `make operating-power` estimates the functional power from the workload run: 106.6 mW at typical on
+  B24 and on B25 (106.0 mW on B22; doc/integration.rst). `make review-picture` draws the routed layout
+  without fill and decaps, with the clock tree (runs/routed_review_b25.png).
 - The report port's registers run on core_clk with a one-in-four enable. `make clock-race`
   (tests/clock_race, in `make test`) reads the RTL with Yosys and fails if a register on a clock made by
   a register samples a register of that clock's source tree, the race that made RTL simulation one
@@ -163,14 +176,15 @@ Open (each sign-off miss a row in signoff/pending):
   plan's per-cycle droop bound asks for (doc/plan.rst); the bound is not met.
 - Routing top_layer is the one item that the sign-off command cannot judge for this die: it counts a
   port's pins, and each of the 42 signal ports is a bond pad on TopMetal2, while no signal wire lies above
-  Metal5. Tried again with signoff 1.6d in S4 to S7, S9, S10 and S13, with the same result. It stays a 'tool:' row in
+  Metal5. Tried again with signoff 1.6d in S4 to S7, S9, S10 and S13 to S15, with the same result. It stays a 'tool:' row in
   signoff/pending, and `make check-final-layout` (own, signal wires on the routed layout; seen failing on
   a bad case with a TopMetal1 wire) stands in.
-- Mutants (the command's default draw on the present RTL, tests of the commit after 5f74ed6): 28 of 30 and
-  18 of 20 are caught (bars 26 and 14). Survivors 1, 30 and 109 change no output, which
-  doc/design_review.rst argues; 101 (element 1's loop lock count written from element 0's) changes only
-  results that the specification leaves open (the phase with a silent element, an exact half-turn tie),
-  and no test catches it. 27 (datapath 3's cosine table) is caught by the `steady` case in the faded run.
+- Mutants (the command's default draw on the present RTL): 27 of 30 and 16 of 20 are caught in S15
+  (bars 26 and 14). Survivors 1, 30 and 109 change no output, which doc/design_review.rst argues; 101
+  (element 1's loop lock count written from element 0's) changes only results that the specification
+  leaves open, and no test catches it. 7, 90 and 97, caught before the receiver change, now change
+  outputs only where the specification asks for nothing or within the phase tolerance
+  (doc/design_review.rst); no test catches them. 98 is caught again by the `strong` case.
 - The bench does not compare the phase field of a record with a blocked or inverted element against the
   reference model, whose receiver is not bit-exact there (13,844 against the RTL's 13,515 for the faded
   case's first record). With only elements 2 and 3 carrying the short case and the other six silent, the
@@ -178,7 +192,10 @@ Open (each sign-off miss a row in signoff/pending):
   here as a weakness.
 - Sign-off simulates the SRAMs with the bench's own behavioural models (tb/sram_models.sv, named under
   [[macro]]), which can hold one bit stuck; `make bist-netlist` uses the kit's models.
-- The cell count is about twice the plan's estimate (68,661 synthesized in S13's build).
+- core_clk skew on B25 is 0.624 ns at slow against 0.6 (own clock-tree check, S15's build). The ECO of
+  commit a1814c0 moves the three registers to a sibling leaf instead of behind a buffer; it has not been
+  signed off here.
+- The cell count is about twice the plan's estimate (68,757 synthesized in S15's build).
 - TAP deviations from IEEE 1149.1 (rising-edge updates, TDO launched on the rising edge, no
   boundary-scan register) are listed in doc/interface.rst.
 

@@ -181,7 +181,15 @@ advanced by ``subcarrier_step`` plus the reference element's subcarrier correcti
 that phase form a grid common to every element. Steering by the reference keeps the grid on the received
 subcarrier, which may be 0.1% off the configured one, a whole cycle every 125 bits. At each cycle end
 every element votes for a symbol transition when the larger component of its prompt over the cycle has
-changed sign, which works before the carrier loop has locked as well as after. The votes go into eight
+changed sign, which works before the carrier loop has locked as well as after. A cycle spans 2.5
+decimated samples, so at some subcarrier phases every other cycle holds two samples near the replica
+edges, and its prompt is a few percent of the others' and its sign is noise. An element therefore votes
+only on a cycle whose prompt is at least about a quarter of the last cycle that it compared against (the
+leading one of the larger component at most one position lower), and only such a cycle becomes the next
+one compared against. A smaller cycle lowers that reference size by one position, so the size follows a
+fading signal within a few cycles. Without this rule, a bit sync that starts half a bit off the previous
+burst's grid sums two opposite symbols in every bit, the subcarrier loops take large corrections from
+those bits, the cycle prompts shrink, and the votes land on every cycle. The votes go into eight
 bins by the cycle's position in the bit, and each bin loses an eighth of itself at every visit, so bursts
 that have ended are forgotten. A bin becomes the boundary when it exceeds the current one by 8 votes,
 a move takes effect from the next bit, and it may not shorten a bit below ``bit_cycles`` - 2 cycles. The
@@ -226,10 +234,10 @@ Combining
 
 Each carrier loop locks at 0 or 180 degrees of its own, so the loop-corrected prompts must be brought to a
 common sign before they are added. Each element gets an alignment sign from a leaky accumulator of its real
-prompt times the aligned sign of the reference element's prompt. The data sign is common to both and
-cancels in the product, so the accumulated sign reflects only the loops. It is updated once per bit and
-held in between. The reference is the element with the largest averaged prompt level. The sign of the
-aligned sum is the line symbol, and NRZI removes the remaining common ambiguity.
+prompt times the sign of the combined bit sum. The data sign is common to both and cancels in the
+product, so the accumulated sign reflects only the loops. It is updated once per bit, after the sum of
+that bit is complete, and held in between. The sign of the aligned sum is the line symbol, and NRZI
+removes the remaining common ambiguity.
 
 The accumulator adds the real prompt over 8, limited to +-128, and loses an eighth of itself every bit,
 so it stands at +-1024 after a few bits of any burst. The prompt of a bit at the smallest amplitude
@@ -241,14 +249,18 @@ do: a burst at 480 LSB leaves accumulators that the prompts of a burst at 64 LSB
 microseconds later turn only after some 35 bits, so its bit sync and opening flags are summed with
 partly cancelling signs and its first frame is lost.
 
-A per-bit alignment would not do. With seven elements at +10, a reference that noise has made -1 would
-flip all seven, and the sum would be -71 instead of +69, so no other element could ever correct the
-reference. With held signs the sum stays +69, and a blocked or inverted element costs only its own share.
+A per-bit alignment would not do. With seven elements at +10 and one that noise has made -1, signs
+taken from each bit alone would follow the noise. With held signs the sum stays +69, and a blocked or
+inverted element costs only its own share. Nor would an accumulator driven by one element's sign. When
+the loop of that element slips by half a turn, the accumulators of all the others turn within six bits
+and the combined polarity inverts in mid-frame, which gives one wrong data bit. Driven by the sum, only
+the slipped element's accumulator turns.
 
-Another element takes over as reference when its level exceeds the reference's by half, and this may
-happen within a frame. The new reference keeps its own alignment sign, so the combined polarity does not
-change, and the stored prompts' subcarrier signs either all stay or all flip, which leaves every pair
-product as it was. A reference held for the whole frame would not do, because a frame opened by noise
+The reference element is the one with the largest averaged prompt level. Its subcarrier correction
+steers the bit timing, and its subcarrier phase sets the sign of the stored prompts (below). Another
+element takes over when its level exceeds the reference's by half, and this may happen within a frame.
+The stored prompts' subcarrier signs then either all stay or all flip, which leaves every pair product
+as it was. A reference held for the whole frame would not do, because a frame opened by noise
 would pin a faded reference until the buffer address runs out, up to 512 bits later, and a burst that
 arrives meanwhile would be combined against it.
 

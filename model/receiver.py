@@ -181,7 +181,6 @@ class Receiver:
         self.last_im = zero.copy()
         self.timing = int(self.psi[0])
         self.reference = 0
-        self.reference_sign = 1
         self.align = np.ones(ELEMENTS, np.int64)
         self.align_acc = zero.copy()
         self.level = zero.copy()
@@ -283,15 +282,13 @@ class Receiver:
         s_re = np.clip(np.where(self.apart, -s_re, s_re), -32768, 32767)
         s_im = np.clip(np.where(self.apart, -s_im, s_im), -32768, 32767)
 
-        # sign-aligned combining
-        decision = 1 if p_re[self.reference] >= 0 else -1
-        # Each bit's share is limited, so the accumulators turn within a few bits of a new burst whatever
-        # the amplitude of the burst before it.
+        # Sign-aligned combining. Every element's accumulator follows the combined symbol, so a slipped
+        # element turns only its own sign. Each bit's share is limited, so the accumulators turn within a
+        # few bits of a new burst whatever the amplitude of the burst before it.
+        symbol = 1 if int(np.sum(self.align * p_re)) >= 0 else -1
         share = np.clip(p_re >> SHARE_SHIFT, -SHARE_LIMIT, SHARE_LIMIT)
-        self.align_acc += decision * self.reference_sign * share - (self.align_acc >> ALIGN_SHIFT)
+        self.align_acc += symbol * share - (self.align_acc >> ALIGN_SHIFT)
         self.align = np.where(self.align_acc >= 0, 1, -1)
-        self.align[self.reference] = self.reference_sign
-        symbol = 1 if int(np.sum(self.align * p_re)) > 0 else -1
 
         # buffers and frame recovery
         address = self.frame.write_address()
@@ -303,12 +300,11 @@ class Receiver:
             self.locate(frame)
         self.bits += 1
 
-        # The reference keeps the polarity of the combined symbol when it moves. The timing phase
-        # follows it modulo half a cycle, so a move never shifts the bit boundary by half a cycle.
+        # The timing phase follows a new reference modulo half a cycle, so a move never shifts the bit
+        # boundary by half a cycle.
         self.level += magnitude(p_re, p_im) - (self.level >> LEVEL_SHIFT)
         strongest = int(np.argmax(self.level))
         if self.level[strongest] * 2 > self.level[self.reference] * 3:
-            self.reference_sign = int(self.align[strongest])
             self.reference = strongest
             self.timing += ((int(self.psi[strongest]) - self.timing + QUARTER) & 0x7FFF) - QUARTER
 
@@ -365,7 +361,7 @@ class Receiver:
         flags, hits, previous = self.table.update(transponder_id, phase)
         lane = records.lane_of(phase, self.config.lane_edges)
         data = records.record_bytes(flags, transponder_id, phase, lane, hits, previous, len(octets))
-        carrier_flipped = (self.align * np.where(self.apart, -1, 1)) != self.reference_sign
+        carrier_flipped = (self.align * np.where(self.apart, -1, 1)) != self.align[self.reference]
         self.records.append({"bytes": data, "phase": phase, "pairs": pairs, "bits": frame["bits"],
                              "bit_index": self.bits, "reference": self.reference,
                              "subcarrier_apart": np.flatnonzero(self.apart).tolist(),

@@ -1,16 +1,18 @@
 // Coherent combining of the eight loop-corrected prompts.
-// Each element's real prompt enters the bit sum with its alignment sign. The
-// sign is that of a leaky accumulator of the element's real prompt, limited,
-// times the aligned sign of the reference element's, so the data sign cancels
-// and loops locked at 0 or 180 degrees add; it is updated once per bit and held
-// in between, so no single bit of any element decides the combined bit. The
-// reference is the element with the largest averaged prompt level; another
-// element takes over when its level exceeds the reference's by half. It keeps
-// its own alignment sign when it takes over, so the combined polarity does not
-// change, and the stored prompts' subcarrier signs either all stay or all flip,
-// which leaves every pair product as it was. A move is therefore allowed within
-// a frame, and it must be: a frame opened by noise would otherwise pin a faded
-// reference until the buffer address runs out.
+// Each element's real prompt enters the bit sum with its alignment sign, the
+// sign of a leaky accumulator of the element's real prompt times the sign of
+// the combined bit sum. The data sign cancels, so loops locked at 0 or 180
+// degrees add, and no single element sets the signs of the others: an element
+// whose loop slips or fades turns only its own sign. The signs are updated once
+// per bit and held in between, so no single bit of any element decides the
+// combined bit. The module also picks the reference element, the one with the
+// largest averaged prompt level, whose subcarrier loop sets the common cycle
+// grid and whose subcarrier phase sets the stored prompts' sign. Another
+// element takes over when its level exceeds the reference's by half. The
+// stored prompts' subcarrier signs then either all stay or all flip, which
+// leaves every pair product as it was, so a move is allowed within a frame,
+// and it must be: a frame opened by noise would otherwise pin a faded reference
+// until the buffer address runs out.
 module element_combiner (
     input  wire        clk,
     input  wire        rst_n,
@@ -128,18 +130,9 @@ module element_combiner (
         end
     end
 
-    // Aligned sign of the reference's prompt in this bit
-    reg reference_sign_q;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            reference_sign_q <= 1'b0;
-        end else if (measure && (element == reference_q)) begin
-            reference_sign_q <= prompt_i[15] ^ alignment_negative;
-        end
-    end
-
-    // Alignment update: a <= a - a/8 + r * P/8, r the reference's aligned sign
+    // Alignment update: a <= a - a/8 + d * P/8, d the sign of the bit sum
+    // The sum is complete when the second pass starts, so every element is
+    // updated with the combined bit and not with any one element's prompt.
     // The share P/8 is limited to +-128, which every prompt of a signal at the
     // smallest amplitude reaches. The accumulator then holds +-1024 after a few
     // bits of any burst and turns within six bits of the next one, whatever
@@ -166,7 +159,7 @@ module element_combiner (
         end
     end
 
-    assign alignment_next = reference_sign_q ? (alignment_decayed_q - share_q) : (alignment_decayed_q + share_q);
+    assign alignment_next = sum_q[15] ? (alignment_decayed_q - share_q) : (alignment_decayed_q + share_q);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

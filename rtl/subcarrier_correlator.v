@@ -303,6 +303,23 @@ module subcarrier_correlator #(
     assign magnitude_q = operand_b_q_q ^ {16{operand_b_q_q[15]}};
     assign dominant_q = (magnitude_q > magnitude_i);
 
+    // Size of the cycle prompt: the position of the leading one of its larger
+    // component
+    wire [15:0] dominant_magnitude;
+    reg  [3:0]  cycle_size;
+    integer     bit_index;
+
+    assign dominant_magnitude = dominant_q ? magnitude_q : magnitude_i;
+
+    always @(*) begin
+        cycle_size = 4'd0;
+        for (bit_index = 0; bit_index < 16; bit_index = bit_index + 1) begin
+            if (dominant_magnitude[bit_index]) begin
+                cycle_size = bit_index[3:0];
+            end
+        end
+    end
+
     // Lane adders
     wire [15:0] lane_sum_i;
     wire [15:0] lane_sum_q;
@@ -354,6 +371,8 @@ module subcarrier_correlator #(
             reg        sign_i_q;
             reg        sign_q_q;
             reg        flip_q;
+            reg  [3:0] size_q;
+            wire       significant;
 
             wire active;
             wire cycle_done;
@@ -465,18 +484,31 @@ module subcarrier_correlator #(
             // Symbol transition flag
             // A cycle whose replica was zero in every sample carries no signal, so
             // it neither flags a transition nor replaces the reference signs.
+            // Neither does a cycle whose prompt is under about a quarter of the
+            // last cycle that did. A cycle spans 2.5 decimated samples, so at
+            // some subcarrier phases every other cycle holds two samples near
+            // the replica edges, and the sign of such a cycle is noise. It
+            // lowers the reference size by one instead, so that the size
+            // follows a fading signal within a few cycles.
+            assign significant = ({1'b0, cycle_size} + 5'd1 >= {1'b0, size_q});
+
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     sign_i_q <= 1'b0;
                     sign_q_q <= 1'b0;
                     flip_q <= 1'b0;
+                    size_q <= 4'd0;
                 end else if (cycle_done) begin
-                    if (content_q) begin
+                    if (content_q && significant) begin
                         sign_i_q <= operand_b_i_q[15];
                         sign_q_q <= operand_b_q_q[15];
                         flip_q <= dominant_q ? (operand_b_q_q[15] ^ sign_q_q) : (operand_b_i_q[15] ^ sign_i_q);
+                        size_q <= cycle_size;
                     end else begin
                         flip_q <= 1'b0;
+                        if (content_q && (size_q != 4'd0)) begin
+                            size_q <= size_q - 4'd1;
+                        end
                     end
                 end
             end

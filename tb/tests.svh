@@ -2,7 +2,7 @@
 
   function automatic real run_time_limit(input string name);
     if (name == "faded" || name == "frames")
-      run_time_limit = 14.0e6;
+      run_time_limit = 19.0e6;
     else if (name == "config")
       run_time_limit = 5.0e6;
     else if (name == "workload" || name == "backpressure" || name == "bist" || name == "reset_core"
@@ -196,12 +196,15 @@
   // subcarrier 0.1% fast; bursts over zero samples that start at any
   // distance from the one before, back to back included; a burst at 64 LSB
   // 17 us after one at 480 LSB, both at 10 dB with the offsets at opposite
-  // limits, whose carrier loops lock with other relative signs
+  // limits, whose carrier loops lock with other relative signs. Last, two
+  // bursts of five frames at 12 dB, the second starting 10 us after the first
+  // and half a bit off its bit grid, so its boundary must move in the bit sync.
   task automatic test_frames;
     run_case("frames", READY_PATTERN);
     run_case("long", READY_PATTERN);
     run_case("restart", READY_PATTERN);
     run_case("pairs", READY_PATTERN);
+    run_case("sync", READY_PATTERN);
   endtask
 
   // Blocked, inverted, turned and weak elements; and two bursts with every
@@ -209,7 +212,10 @@
   // is found only in its first frame and moves back by three cycles. Last, a
   // burst at the carrier offset limit with element 2 at 480 LSB and the others
   // at 100 LSB. Element 2 becomes the reference within the preamble, so the
-  // frame is lost unless its own carrier loop pulls in.
+  // frame is lost unless its own carrier loop pulls in. Then a burst at 12 dB
+  // in which the strongest element's prompt turns its sign against the data
+  // in the second opening flag, which must not turn the other elements'
+  // combining signs.
   task automatic test_faded;
     run_case("faded", READY_HIGH);
     test_common_elements;
@@ -221,6 +227,7 @@
     run_case("weak", READY_HIGH);
     run_case("drawn", READY_HIGH);
     run_case("strong", READY_HIGH);
+    run_case("slip", READY_HIGH);
   endtask
 
   // A case with element 0's samples on every element, arranged by adc_shift,

@@ -35,6 +35,8 @@ SCENARIOS = {
                   label="drawn, gaps 40-80 us"),
     "trains": dict(kind="trains", bursts=20, gaps=(5.0, 400.0), seeds="1-60",
                    label="trains, 12 dB, 3-5 frames"),
+    "changes": dict(kind="changes", bursts=20, gaps=(5.0, 400.0), seeds="1-60",
+                    label="changed element, 10-25 dB"),
     "corners_slow": dict(kind="corners", bursts=20, gaps=(5.0, 400.0), seeds="1-32", slow=True,
                          label="corners at 1.5 MHz"),
     "trains_slow": dict(kind="trains", bursts=20, gaps=(5.0, 400.0), seeds="1-30", slow=True,
@@ -46,7 +48,7 @@ STEPS = {False: (26214, 8), True: (19661, 6)}
 
 # Streams of the array kinds: each burst has its own element amplitudes and
 # signal to noise per element, with zero samples between bursts.
-ARRAY_KINDS = ("corners", "drawn", "trains")
+ARRAY_KINDS = ("corners", "drawn", "trains", "changes")
 
 def step_ppm(offset_ppm, slow=False):
     """Subcarrier offset from the nominal frequency of a transponder offset_ppm off the frequency of
@@ -110,11 +112,11 @@ def draw_array_burst(kind, rng, slow):
         subcarrier_ppm = step_ppm(rng.uniform(-1000.0, 1000.0), slow)
         snr_db = rng.uniform(10.0, 30.0)
         count = 2
-    elif kind == "trains":
+    elif kind in ("trains", "changes"):
         amplitudes = rng.uniform(64.0, 480.0, channel.ELEMENTS)
         offset = rng.uniform(-20e3, 20e3)
         subcarrier_ppm = step_ppm(rng.uniform(-1000.0, 1000.0), slow)
-        snr_db = 12.0
+        snr_db = 12.0 if kind == "trains" else rng.uniform(10.0, 25.0)
         count = int(rng.integers(3, 6))
     else:
         raise ValueError(f"unknown stream {kind}")
@@ -133,10 +135,17 @@ def write_array(scenario, seed, out):
         phase = rng.uniform(0, 2 * np.pi)
         slow = settings.get("slow", False)
         amplitudes, offset, subcarrier_ppm, snr_db, frames = draw_array_burst(settings["kind"], rng, slow)
+        gains = amplitudes
+        # In every second burst of a changes stream the previous burst's strongest element is inverted
+        # or carries noise alone.
+        if settings["kind"] == "changes" and index % 2 == 1:
+            gains = amplitudes.copy()
+            strongest = int(np.argmax(np.abs(bursts[-1][1])))
+            gains[strongest] = -amplitudes[strongest] if rng.random() < 0.5 else 0.0
         gap = rng.uniform(*settings["gaps"])
         if bursts:
             start = bursts[-1][0].end() + gap
-        burst = channel.Burst(frames, angle, offset, start, subcarrier_ppm, gains=amplitudes, carrier_phase=phase,
+        burst = channel.Burst(frames, angle, offset, start, subcarrier_ppm, gains=gains, carrier_phase=phase,
                               subcarrier_hz=channel.SUBCARRIER_HZ * STEPS[slow][1] / 8, bit_cycles=STEPS[slow][1])
         bursts.append((burst, amplitudes, snr_db))
         for frame, end in zip(frames, burst.frame_ends):

@@ -27,6 +27,13 @@ lengths, two moves within one bit, a move decided in the cycle of a bit end, the
 most 1,032 of 2,047), or the combiner with a blocked, inverted or noise-only element and with the opposed
 pair of ``+test=faded``.
 
+The receiver changes that followed (votes only on full-size cycles, alignment driven by the combined sum)
+were reviewed the same way and gave H1 to H4. The review found no fault in the reference size at reset
+and through a gap of zero samples, the 5-bit compare, the operand from which the cycle size is taken,
+a transition inside a cycle, eight front-end datapaths instead of four, the 1.5 MHz subcarrier, the
+timing of the sum against the alignment update, a sum of exactly zero, or an inverted or noise-only
+element.
+
 No fault was found in the pad count, the pad pitch against the die, the macro stack, the SRAM read path,
 the insertion delay, or the ADC and report port budgets. The first synthesis came out at about twice the
 planned cell count, and the core, die, pad pitch and regions were derived again from it in the plan.
@@ -145,8 +152,8 @@ with B16, a second build of the release commit.
      - serious
      - Per-bit alignment to the reference element: seven elements at +10 and a reference at -1 give -71
        instead of +69, so when the reference is blocked every frame is lost.
-     - Alignment signs from products accumulated over many bits and held, the strongest element as
-       reference, which may move within a frame.
+     - Alignment signs from products with the sign of the combined sum, accumulated over many bits and
+       held, with the strongest element as reference counted twice in the sum.
      - ``faded`` (elements blocked and inverted, the reference moving off a blocked one), ``model.verify``
    * - R15
      - serious
@@ -299,6 +306,37 @@ with B16, a second build of the release commit.
        +1024 under full opposite shares it runs 768, 544, 348, 177, 27 and -104, so it turns at the sixth.
      - The plan's and the comment's wording
      - the plan and ``rtl/element_combiner.v``
+   * - H1
+     - moderate
+     - Alignment driven by the combined sum alone: a new burst whose loops lock four against four at
+       equal amplitudes, after a burst that left every accumulator at +1024. The sum has no sign, every
+       accumulator takes the same noisy step, and the signs agreed after 6 to 19 bits (mean about 11,
+       300 seeds of a combiner testbench), against 6 under the reference rule. The margin to the first
+       opening flag fell from 18 bits to 5.
+     - The reference element enters the sum twice, which settles such a split towards its side.
+     - the same combiner testbench, 300 seeds: 297 agree after 6 bits and 3 after 7; a reference that
+       slips among seven equal elements still turns only itself; receiver statistics (runs/receiver.rst,
+       R3)
+   * - H2
+     - minor
+     - The plan said that only a slipped element's accumulator turns. An element at 480 LSB among seven
+       at 64 LSB, or the stronger of two elements with signal, still carries the others with it.
+     - The plan's wording, with the condition that the others outweigh it
+     - the plan
+   * - H3
+     - minor
+     - The loop engine's header, the fix of R14 above and the README still described alignment to the
+       reference's sign.
+     - The texts
+     - the texts
+   * - H4
+     - minor
+     - The plan said a cycle votes only at a quarter of the last one's size. One leading-one position
+       lower accepts a quarter to a half, so a cycle at 0.35 to 0.55 of the last one, which carries
+       signal, is sometimes refused and its vote moves to the next cycle.
+     - The plan's and the comment's wording. No vote is lost, only moved by one cycle, and the next full
+       cycle carries the same transition.
+     - the plan and ``rtl/subcarrier_correlator.v``; receiver statistics (runs/receiver.rst, R3)
 
 The checks that had to wait for the final layout passed in the release runs S4 and S5: the scan shift
 through every chain on the final netlist, insertion delay and skew of the clock trees (core_clk 2.874 ns

@@ -184,9 +184,10 @@ every element votes for a symbol transition when the larger component of its pro
 changed sign, which works before the carrier loop has locked as well as after. A cycle spans 2.5
 decimated samples, so at some subcarrier phases every other cycle holds two samples near the replica
 edges, and its prompt is a few percent of the others' and its sign is noise. An element therefore votes
-only on a cycle whose prompt is at least about a quarter of the last cycle that it compared against (the
-leading one of the larger component at most one position lower), and only such a cycle becomes the next
-one compared against. A smaller cycle lowers that reference size by one position, so the size follows a
+only on a cycle whose larger component has its leading one at most one position below that of the last
+cycle it compared against, which is a quarter to a half of that cycle depending on where the two fall
+between powers of two. Only such a cycle becomes the next one compared against, and a transition whose
+own cycle is refused votes at the next full cycle. A smaller cycle lowers that reference size by one position, so the size follows a
 fading signal within a few cycles. Without this rule, a bit sync that starts half a bit off the previous
 burst's grid sums two opposite symbols in every bit, the subcarrier loops take large corrections from
 those bits, the cycle prompts shrink, and the votes land on every cycle. The votes go into eight
@@ -237,7 +238,10 @@ common sign before they are added. Each element gets an alignment sign from a le
 prompt times the sign of the combined bit sum. The data sign is common to both and cancels in the
 product, so the accumulated sign reflects only the loops. It is updated once per bit, after the sum of
 that bit is complete, and held in between. The sign of the aligned sum is the line symbol, and NRZI
-removes the remaining common ambiguity.
+removes the remaining common ambiguity. The reference element (below) enters the sum twice. When a new
+burst's loops lock four against four at equal amplitudes, the sum alone would have no sign, every
+accumulator would take the same noisy step, and the signs would take 6 to about 20 bits to agree. The
+second share settles such a split towards the reference's side in six bits.
 
 The accumulator adds the real prompt over 8, limited to +-128, and loses an eighth of itself every bit,
 so it stands at +-1024 after a few bits of any burst. The prompt of a bit at the smallest amplitude
@@ -254,7 +258,9 @@ taken from each bit alone would follow the noise. With held signs the sum stays 
 inverted element costs only its own share. Nor would an accumulator driven by one element's sign. When
 the loop of that element slips by half a turn, the accumulators of all the others turn within six bits
 and the combined polarity inverts in mid-frame, which gives one wrong data bit. Driven by the sum, only
-the slipped element's accumulator turns.
+the slipped element's accumulator turns, as long as the other elements outweigh it (the reference with
+its double share against the rest). An element at 480 LSB among seven at 64 LSB still carries the others
+with it when it slips, and no sign rule can tell that slip from a change of data.
 
 The reference element is the one with the largest averaged prompt level. Its subcarrier correction
 steers the bit timing, and its subcarrier phase sets the sign of the stored prompts (below). Another

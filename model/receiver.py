@@ -283,9 +283,11 @@ class Receiver:
         s_im = np.clip(np.where(self.apart, -s_im, s_im), -32768, 32767)
 
         # Sign-aligned combining. Every element's accumulator follows the combined symbol, so a slipped
-        # element turns only its own sign. Each bit's share is limited, so the accumulators turn within a
-        # few bits of a new burst whatever the amplitude of the burst before it.
-        symbol = 1 if int(np.sum(self.align * p_re)) >= 0 else -1
+        # element turns only its own sign while the others outweigh it. The reference counts twice, which
+        # settles a split of equal halves towards it. Each bit's share is limited, so the accumulators turn
+        # within a few bits of a new burst whatever the amplitude of the burst before it.
+        total = int(np.sum(self.align * p_re)) + int(self.align[self.reference] * p_re[self.reference])
+        symbol = 1 if total >= 0 else -1
         share = np.clip(p_re >> SHARE_SHIFT, -SHARE_LIMIT, SHARE_LIMIT)
         self.align_acc += symbol * share - (self.align_acc >> ALIGN_SHIFT)
         self.align = np.where(self.align_acc >= 0, 1, -1)

@@ -2,17 +2,17 @@
 // Each element's real prompt enters the bit sum with its alignment sign, the
 // sign of a leaky accumulator of the element's real prompt times the sign of
 // the combined bit sum. The data sign cancels, so loops locked at 0 or 180
-// degrees add, and no single element sets the signs of the others: an element
-// whose loop slips or fades turns only its own sign. The signs are updated once
-// per bit and held in between, so no single bit of any element decides the
-// combined bit. The module also picks the reference element, the one with the
-// largest averaged prompt level, whose subcarrier loop sets the common cycle
-// grid and whose subcarrier phase sets the stored prompts' sign. Another
-// element takes over when its level exceeds the reference's by half. The
-// stored prompts' subcarrier signs then either all stay or all flip, which
-// leaves every pair product as it was, so a move is allowed within a frame,
-// and it must be: a frame opened by noise would otherwise pin a faded reference
-// until the buffer address runs out.
+// degrees add, and an element whose loop slips or fades turns only its own
+// sign as long as the others outweigh it. The signs are updated once per bit
+// and held in between, so no single bit of any element decides the combined
+// bit. The module also picks the reference element, the one with the largest
+// averaged prompt level, whose subcarrier loop sets the common cycle grid and
+// whose subcarrier phase sets the stored prompts' sign. Another element takes
+// over when its level exceeds the reference's by half. The stored prompts'
+// subcarrier signs then either all stay or all flip, which leaves every pair
+// product as it was, so a move is allowed within a frame, and it must be: a
+// frame opened by noise would otherwise pin a faded reference until the buffer
+// address runs out.
 module element_combiner (
     input  wire        clk,
     input  wire        rst_n,
@@ -60,11 +60,16 @@ module element_combiner (
     end
 
     // Bit sum
-    // The prompts enter at 1/16 so that eight full-scale prompts fit 16 bits.
+    // The prompts enter at 1/16, and the reference element's twice, so that
+    // nine full-scale shares fit 16 bits. The second share breaks a tie
+    // towards the reference: when a new burst's loops lock four against four
+    // with equal amplitudes, the sum alone has no sign to align to, and the
+    // accumulators would wander for up to 20 bits instead of six.
     reg  [15:0] sum_q;
     wire [15:0] contribution;
 
-    assign contribution = {{4{prompt_i[15]}}, prompt_i[15:4]};
+    assign contribution = (element == reference_q) ? {{3{prompt_i[15]}}, prompt_i[15:3]}
+                                                   : {{4{prompt_i[15]}}, prompt_i[15:4]};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -4,12 +4,12 @@
 // phase error, and its change over the bit against the NCO's own advance drives
 // a frequency-locked assist until the phase loop holds. The early and late
 // magnitudes give the subcarrier error. New NCO increments go back to the front
-// end, and the prompt enters the combined sum. In the second pass the reference
-// element's prompt updates the alignment accumulators, each prompt is rotated back by its NCO
-// phase (and negated if its subcarrier sits half a cycle from the reference
-// element's), and the result is written into the front end's prompt register,
-// which is the buffer word. All eight buffers are then written together with
-// the combined bit.
+// end, and the prompt enters the combined sum. In the second pass the sign of
+// the completed sum updates each element's alignment accumulator, each prompt
+// is rotated back by its NCO phase (and negated if its subcarrier sits half a
+// cycle from the reference element's), and the result is written into the
+// front end's prompt register, which is the buffer word. All eight buffers are
+// then written together with the combined bit.
 module loop_engine (
     input  wire         clk,
     input  wire         rst_n,

@@ -484,12 +484,13 @@ module subcarrier_correlator #(
             // Symbol transition flag
             // A cycle whose replica was zero in every sample carries no signal, so
             // it neither flags a transition nor replaces the reference signs.
-            // Neither does a cycle whose prompt is under about a quarter of the
-            // last cycle that did. A cycle spans 2.5 decimated samples, so at
-            // some subcarrier phases every other cycle holds two samples near
-            // the replica edges, and the sign of such a cycle is noise. It
-            // lowers the reference size by one instead, so that the size
-            // follows a fading signal within a few cycles.
+            // Neither does a cycle whose larger component has its leading one two
+            // or more positions below that of the last cycle that did. A cycle
+            // spans 2.5 decimated samples, so at some subcarrier phases every
+            // other cycle holds two samples near the replica edges, and the sign
+            // of such a cycle is noise. It lowers the reference size by one
+            // instead, so that the size follows a fading signal within a few
+            // cycles.
             assign significant = ({1'b0, cycle_size} + 5'd1 >= {1'b0, size_q});
 
             always @(posedge clk or negedge rst_n) begin

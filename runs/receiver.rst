@@ -121,3 +121,68 @@ under the limit), and the combined decisions did not follow the bit sync, so no 
 Seeds 117, 136 and 148 of ``restart`` were not traced. ``weak`` seed 13, burst 21, lost its first frame
 after a move in the noise between bursts and a half-bit move at the opening flags, taken as an early end,
 that lost the first flag; seed 26 was not traced.
+
+R3: the boundary found in the bit sync, and combining signs that follow the combined bit
+------------------------------------------------------------------------------------------
+
+One stream was added: ``changes`` is twenty bursts of three to five frames at 10 to 25 dB with gaps of
+0.5 to 40 us, in which every second burst has the previous burst's strongest element inverted or
+carrying noise alone. Commit 9176ed1, 13 jobs, 3.4 minutes::
+
+    scenario       stream                    runs  frames    good  bad CRC  aborted   lost  lost % long bits
+    restart        restart, 30 dB gated       150    1800    1800        0        0      0   0.000         0
+    restart_clean  restart, clean              10      80      80        0        0      0   0.000         0
+    long_fast      long 120 octets +0.1%        4      48      48        0        0      0   0.000         0
+    long_slow      long 120 octets -0.1%        3      36      36        0        0      0   0.000         0
+    longest        long 254 octets +0.05%       3      24      24        0        0      0   0.000         0
+    weak           weak, 10 dB                 40    4000    4000        0        0      0   0.000         0
+    corners        corners, gaps 0.5-40 us     32    1280    1280        0        0      0   0.000         0
+    corners_far    corners, gaps 40-80 us      20     800     800        0        0      0   0.000         0
+    drawn          drawn, gaps 40-80 us        64    2560    2560        0        0      0   0.000         0
+    trains         trains, 12 dB, 3-5 frames    60    4867    4867        0        0      0   0.000         0
+    changes        changed element, 10-25 dB    60    4731    4731        0        0      0   0.000         0
+    corners_slow   corners at 1.5 MHz          32    1280    1280        0        0      0   0.000         0
+    trains_slow    trains at 1.5 MHz           30    2444    2444        0        0      0   0.000         0
+    total                                     508   23950   23950        0        0      0   0.000         0
+
+The RTL of commit 53a9f78 is that of 6617887, so the R2 table above is the same RTL on the other streams
+(6 lost of 19,219). On ``changes`` it lost 2 of 4,731 (seed 14, burst 8), and on further ``trains`` seeds
+61 to 260 (15,993 frames) 3: seed 148 burst 9's second frame, seed 176 burst 19's first and seed 181 burst
+18's first. Commit 9176ed1 loses none of these.
+
+Seed 181 was traced. The previous burst left the boundary on cycle 5, and the new burst's transitions
+fall on cycles 0 and 1. The preamble gave no votes. The first zero of the bit sync gave 4 votes each on
+cycles 0 and 1, but every later bit summed two opposite symbols, its prompt fell to about a fifth, and
+the subcarrier discriminator, normalized by that bit's own early and late sums, gave corrections of 40
+to 150 on every element and one eighth-cycle step. From then on every other cycle prompt was small, its
+sign was noise, and 2 to 7 votes landed on every cycle. The boundary moved only at the first flag's last
+bit, from 5 to 0, and the second flag lost a bit. The front ends now vote only on a cycle whose larger
+component has its leading one at most one position below that of the last cycle they compared against.
+With that rule the same burst gave 8 votes on cycle 1 at each zero and the boundary moved at the second
+zero.
+
+A first trial instead held each element's subcarrier loop for a bit in which it had flagged a transition
+after the bit's first cycle. It decoded seed 181, but on ``trains`` seeds 61 to 260 it lost 168 of
+15,993 frames: weak elements flag transitions in most bits, so their loops were held most of the time
+and drifted off the subcarrier. It was not taken.
+
+The combiner's alignment accumulators took the reference element's aligned sign, so when the
+reference's prompt turned against the data every other accumulator turned within about six bits and the
+combined polarity inverted. Driven by the sign of the completed bit sum instead, a single element turns
+only its own sign. Alone, that left a new burst whose loops lock four against four at equal amplitudes
+with no sign to align to (review H1), so the reference enters the sum twice. On ``trains`` seeds 61 to
+260, the sum-driven combiner alone (as in commit 9658282, without the double share) lost 1 frame (seed
+181, the vote case above), and the vote rule alone lost none.
+
+The bench cases ``sync`` (end of ``+test=frames``) and ``slip`` (end of ``+test=faded``) come from
+``drawn_case`` with five frames a burst at 12 dB and gaps of 98 to 106 sets, which puts the second burst
+about half a bit off the first one's grid; 1,500 seeds were searched and two fail on 6617887's RTL. On
+6617887's RTL ``+test=frames`` fails at frame 5 of ``sync`` (the second burst's first) and
+``+test=faded`` at frame 0 of ``slip``; at 9176ed1 all 17 bench items pass. In the receiver harness
+``sync`` fails with the new combiner alone and passes with the vote rule alone, and ``slip`` the other
+way round. In ``slip`` (a single burst) the strongest element, the reference, is at 368 LSB; under the
+old rule the other seven accumulators, near zero, all turned in one bit just before line bit 36 while the
+reference kept its own, and the combined polarity inverted inside the second opening flag.
+
+No loss is left in these streams. Streams are samples of the conditions, not a proof, and the seeds
+above are the only ones run.

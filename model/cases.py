@@ -22,7 +22,7 @@ LANE_MARGIN = 1500
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CASE_DIR = ROOT / "tests" / "cases"
 CASE_NAMES = ("workload", "frames", "faded", "short", "restart", "long", "weak", "steady", "pairs", "drawn",
-              "slow", "strong", "sync", "slip")
+              "slow", "strong", "second", "sync", "slip")
 
 # burst starts, long frames and weak signals
 STRONG_SNR_DB = 30.0
@@ -252,6 +252,12 @@ def drawn_case(seed=1454, counts=(2, 2), ratios=(10.0, 30.0), gaps=(400.0, 800.0
     return case
 
 
+# As strong_case, with element 3, the second element of a shared front-end
+# datapath
+def second_case(seed=1):
+    return strong_case(seed, element=3)
+
+
 # Two bursts of five frames at 12 dB, the second starting half a bit off the
 # first one's bit grid
 def sync_case(seed=499):
@@ -285,7 +291,7 @@ def strong_case(seed=1, element=2):
 BUILDERS = {"workload": workload_case, "frames": frames_case, "faded": faded_case, "short": short_case,
             "restart": restart_case, "long": long_case, "weak": weak_case, "steady": steady_case,
             "pairs": pairs_case, "drawn": drawn_case, "slow": slow_case, "strong": strong_case,
-            "sync": sync_case, "slip": slip_case}
+            "second": second_case, "sync": sync_case, "slip": slip_case}
 
 
 def render_case(case):

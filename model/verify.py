@@ -24,6 +24,7 @@ LISTED_MISSES = {
              "decoded; the cause is not traced",
     "slow": "neither frame of the second burst is decoded; the cause is not traced",
     "strong": "the frame (element 2 at 480 LSB, the others at 100 LSB) is not decoded; the cause is not traced",
+    "second": "the frame (element 3 at 480 LSB, the others at 100 LSB) is not decoded, as in strong",
 }
 
 

@@ -212,7 +212,9 @@
   // is found only in its first frame and moves back by three cycles. Last, a
   // burst at the carrier offset limit with element 2 at 480 LSB and the others
   // at 100 LSB. Element 2 becomes the reference within the preamble, so the
-  // frame is lost unless its own carrier loop pulls in. Then a burst at 12 dB
+  // frame is lost unless its own carrier loop pulls in. The same with element 3,
+  // the second element of its datapath, whose subcarrier loop then steers the
+  // bit timing. Then a burst at 12 dB
   // in which the strongest element's prompt turns its sign against the data
   // in the second opening flag, which must not turn the other elements'
   // combining signs.
@@ -227,6 +229,7 @@
     run_case("weak", READY_HIGH);
     run_case("drawn", READY_HIGH);
     run_case("strong", READY_HIGH);
+    run_case("second", READY_HIGH);
     run_case("slip", READY_HIGH);
   endtask
 
@@ -306,11 +309,12 @@
   // with element 1 turned by half a turn. In the first burst the two carrier
   // loops lock half a turn apart, so element 1's prompt is element 0's
   // negated, 272 to 401 LSB, and element 0 stays the reference. Element 1's
-  // alignment share (its prompt over 8 against the reference's sign) is then
-  // -34 to -50 in every bit, and its accumulator must settle near eight times
-  // that, below zero: with a positive sign the two prompts cancel in the bit
-  // sum and the first frame is lost. The loops lock in step in the second
-  // burst. The phase is not defined with six silent elements.
+  // alignment share (its prompt over 8 against the sign of the bit sum, which
+  // element 0 decides with its double share) is then -34 to -50 in every bit,
+  // and its accumulator must settle near eight times that, below zero: with a
+  // positive sign element 1 takes back half of element 0's share. The loops
+  // lock in step in the second burst. The phase is not defined with six silent
+  // elements.
   task automatic test_opposed_pair;
     adc_gain = 3;
     adc_shift = 5;

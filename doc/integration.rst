@@ -45,17 +45,17 @@ pads are connected.
 Operating power
 ---------------
 
-The grid is sized for the parallel BIST run, which sign-off measures at 134.6 mW over its window (S15). In
+The grid is sized for the parallel BIST run, which sign-off measures at 135.0 mW over its window (S17). In
 operation the chip draws less. The figures below are our own estimate, not a sign-off figure, made by
-``make operating-power`` on release 1.3's layout B22 (runs/runs.rst). The activity comes from the testbench's sustained workload run
+``make operating-power`` on release 1.4's layout B27 (runs/runs.rst). The activity comes from the testbench's sustained workload run
 (``+test=workload``) on the RTL, which Verilator traces into a SAIF file over 2.75 ms of simulated time,
 reset and configuration included. Every register of the final netlist whose name matches an RTL register
-bit takes that bit's toggle rate and duty (9,977 of 10,216, 97.7%, the spare flops and the re-encoded
+bit takes that bit's toggle rate and duty (10,010 of 10,250, 97.7%, the spare flops and the re-encoded
 state registers being left out), and so do the outputs of the pads, clock cells and SRAMs that the RTL
 instantiates, and the input ports. OpenSTA propagates activity to every other net and reads the typical
 SPEF of the final layout. Glitches are not counted.
 
-.. list-table:: Functional mode, typical corner (1.20 V, 25 C), layout B22
+.. list-table:: Functional mode, typical corner (1.20 V, 25 C), layout B27
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -65,20 +65,20 @@ SPEF of the final layout. Glitches are not counted.
      - Leakage (uW)
      - Total (mW)
    * - sequential
-     - 41.56
-     - 0.61
+     - 41.63
+     - 0.64
      - 16.9
-     - 42.19
+     - 42.29
    * - combinational
-     - 5.48
-     - 10.22
-     - 12.2
-     - 15.70
+     - 5.67
+     - 10.54
+     - 12.3
+     - 16.22
    * - clock tree
-     - 29.07
-     - 14.02
+     - 29.61
+     - 14.18
      - 15.0
-     - 43.11
+     - 43.80
    * - SRAM macros
      - 2.63
      - 0
@@ -90,12 +90,12 @@ SPEF of the final layout. Glitches are not counted.
      - 0.04
      - 2.37
    * - total
-     - 79.31
-     - 26.64
-     - 57.2
-     - 106.00
+     - 80.11
+     - 27.15
+     - 57.3
+     - 107.31
 
-Leakage is 101.4 uW at the slow corner (1.08 V, 125 C), 57.2 uW at typical and 72.4 uW at the fast corner
+Leakage is 101.9 uW at the slow corner (1.08 V, 125 C), 57.3 uW at typical and 72.7 uW at the fast corner
 (1.32 V, -40 C), decap cells included. The I/O supply's own current is not in these figures.
 
 On-die decoupling holds about 1.9 nF (1.28 nF of decap cells and about 0.6 nF in the logic that does not
@@ -107,7 +107,7 @@ decoupling next to them.
 Pads
 ====
 
-The table below lists every pad of layout B25 in the order in which it sits on its side, with
+The table below lists every pad of layout B27 in the order in which it sits on its side, with
 the centres of its I/O cell and of its 70 um bond pad. Every signal output is an ``sg13g2_IOPadOut16mA``
 fed by a core-side buffer that the table names. The table is generated from the final database by
 ``make pad-table``, so it changes only with the layout.
@@ -360,12 +360,12 @@ Sign-off status
 .. The figures in this section come from one sign-off run and the own checks on the same layout. For a
    later run, replace the run line and both tables from that run's record.
 
-**Run: sign-off run S15 on layout B25** (B24, built by ``make signoff`` from a fresh clone of commit
-53a9f78 with an empty build folder, with the ECO stage of commit 7701bad run on a copy of its build). The
-verdict was ``SIGNOFF OPEN``, so the design is not signed off: every check passed except one item of
-routing, the top layer, which the sign-off command cannot judge for this die and which stands as a fault
-of the check. The own clock-tree check failed on core_clk skew at slow (0.624 ns against 0.6). The
-figures below are those of the sign-off run record S15 and the back-end run record of B25.
+**Run: sign-off run S17 on layout B27** (built by ``make signoff`` from a fresh clone of commit 9176ed1
+with an empty build folder; S17 ran at commit c24f91f, whose layout inputs are the same). The verdict was
+``SIGNOFF OPEN``, so the design is not signed off: every check passed except one item of routing, the
+top layer, which the sign-off command cannot judge for this die and which stands as a fault of the
+check. Every own check passed. The figures below are those of the sign-off run records S16 and S17 and
+the back-end run record of B27.
 
 .. list-table:: Passed
    :header-rows: 1
@@ -375,42 +375,44 @@ figures below are those of the sign-off run record S15 and the back-end run reco
      - Result
      - Run
    * - setup and hold, every mode and corner
-     - setup met (0 ns at the scan lockup latches, which borrow); hold +0.011 ns at fast (output hold at
-       ``rpt_valid``), +0.076 ns at a register (capture and shift, fast); output hold met at every report
-       output
-     - S15 on B25
+     - setup met (0 ns at the scan lockup latches, which borrow; 0.121 ns at a register in capture); hold
+       +0.007 ns at a register (capture, fast); output hold +0.068 ns at ``rpt_data[5]`` (fast), met at
+       every report output
+     - S17 on B27
    * - electrical
      - no slew, capacitance or fanout over Liberty's limits at any corner in any mode
-     - S15 on B25
+     - S17 on B27
    * - clocks
-     - worst clock slew 53.4 ps; port skew 0.395 ns against 0.6
-     - S15 on B25
+     - worst clock slew 147.97 ps against 150; port skew 0.456 ns against 0.5 in capture, 0.428 ns
+       against 0.6 on adc_clk in func
+     - S17 on B27
    * - parasitics
      - every loaded net extracted whole at every corner
-     - S15 on B25
+     - S17 on B27
    * - drc, lvs, antenna, routing rules
      - no marker of the kit's deck or the density deck outside the black-boxed macro and pad cells; lvs
        24 of 24 items; 0 antenna nets; 0 router rule violations, opens or shorts
-     - S15 on B25
+     - S17 on B27
    * - equiv, rtl, gatesim, bench, coverage, mutants
-     - the bench runs pass on the RTL, the synthesized and the final netlist; lines 99.29%, branches
-       98.20%; mutants 27 of 30 and 16 of 20
-     - S15 on B25
+     - the bench runs pass on the RTL, the synthesized and the final netlist; lines 99.30%, branches
+       98.21%; mutants 27 of 30 and 16 of 20
+     - S17 on B27
    * - crossings, constrained, exceptions, sdc
-     - 14 of 14 crossings listed; every endpoint constrained in every mode; 30 exceptions, each with a
-       reason
-     - S15 on B25
+     - every crossing listed with its reason; every endpoint constrained in every mode; 30 exceptions,
+       each with a reason
+     - S17 on B27
    * - power, ir
-     - 134.6 mW at the typical corner over the parallel-BIST window; VSS 0.96%, VDD 0.81% against 1.6%
-     - S15 on B25
+     - 135.0 mW at the typical corner over the parallel-BIST window; VSS 0.85%, VDD 0.81% against 1.6%
+     - S17 on B27
    * - goals
      - 12.001 core cycles a set, 0 sets dropped, die 6,606,956 um2
-     - S15 on B25
+     - S17 on B27
    * - own checks
-     - ``core_clk`` insertion 2.859 ns at slow; hold buffers under 1% of the cell area in every mode; scan flush and the scan table's replay through every chain, spare flops
-       included; BIST on clean models and with a stuck bit in each of the ten macros, logged with its
-       address and bit
-     - ``make own-checks``, S15's build
+     - ``core_clk`` insertion 2.635 ns and skew 0.369 ns at slow; hold buffers under 1% of the cell area
+       in every mode; scan flush and the scan table's replay through every chain, spare flops included;
+       BIST on clean models and with a stuck bit in each of the ten macros, logged with its address and
+       bit
+     - ``make own-checks``, B27's build
 
 .. list-table:: Open
    :header-rows: 1
@@ -422,8 +424,4 @@ figures below are those of the sign-off run record S15 and the back-end run reco
    * - routing top layer
      - the 42 signal ports counted above Metal5 at their TopMetal2 bond-pad pins, with no wire above
        Metal5; listed as a fault of the check, with the own layout check standing in
-     - S15 on B25
-   * - ``core_clk`` skew
-     - 0.624 ns at slow against 0.6 (own clock-tree check), from an ECO buffer in front of three BIST
-       registers of track table B
-     - ``make own-checks``, S15's build
+     - S17 on B27

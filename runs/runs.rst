@@ -307,3 +307,21 @@ Area is standard-cell area without fill.
      - 0
      - S15 drc (0), lvs and antenna pass; 0 router markers
      - 1,352,363 final
+   * - B26, ECO of a1814c0 on a copy of B24's build (backend.rst)
+     - a1814c0, ECO stage and later on B24's routed database
+     - GDS; probe only, no sign-off
+     - own clock-tree script: core_clk skew 0.450 at slow
+     -
+     -
+     -
+     -
+     -
+   * - B27, build of the receiver changes (backend.rst; signoff.rst S16 and S17)
+     - 9176ed1, from an empty build folder, 12 threads; signed off at f6aed67 and c24f91f (no layout input changed)
+     - GDS, views and sign-off
+     - sign-off S16: setup met in every mode and corner (worst register 0.121 in capture)
+     - 0
+     - +0.007 (S16, capture at fast)
+     - 0
+     - S16 drc (0), lvs and antenna pass; 0 router markers
+     - 1,358,895 final

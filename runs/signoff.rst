@@ -764,3 +764,73 @@ sg13g2_buf_8 (insertion 2.859 ns at slow against 2.673 on B24). Typical and fast
 (shift), 0.12% (capture); latency worst 21 of 24 core cycles; the other checks as in S14. ``make
 operating-power`` gave 106.60 mW at typical, and ``make pad-table`` changed one row (the driver of
 ``rpt_last`` is now sg13g2_buf_8). ``make rtl-netlist-compare`` was not run on this run's logs.
+
+
+S16: the release run of commit f6aed67 (layout B27)
+---------------------------------------------------
+
+The layout B27 was built by ``make NUM_CORES=12 SIGNOFF_CORES=8 signoff`` from a fresh clone of commit
+9176ed1 with an empty build folder (runs/backend.rst). Its make was stopped as the recipe started the
+sign-off command, the clone was moved on to commit f6aed67 (testbench, cases, model and documents), and
+``make gds views backend-timing`` found nothing to rebuild. The sign-off command (``signoff run
+signoff/scorodite_rsu.toml -j 8 --out build/signoff/full --record``) ran from 05:18 to 06:46, with
+``make NUM_CORES=6 own-checks`` beside it, and from 05:58 the run S17. The verdict::
+
+    SIGNOFF FAIL scorodite_rsu (not signed off): 27 passed; failed: crossings; open: routing; not
+    applicable: frozen, rebuilt, levels, faults, record
+
+- crossings: 12 of 14 items pass. One unlisted crossing in func and bist::
+
+      fail unlisted/func: 1 crossings with no [[crossing]] entry: u_core.u_adc_capture.fall_data_q[11] (adc_clk) to u_scan_lockup_6_2 (core_clk)
+
+  Scan stitching put 16 registers of the falling-edge ADC branch in the middle of chain 6, and the
+  lockup latch after them is gated by the capturing tree's clock, core_clk, as flow/stitch.tcl does for
+  a change of edge. The latch drives only the next flop's scan data pin, which scan_en = 0 deselects
+  outside shift, so no data crosses there in func or bist. Commit c24f91f lists it with that reason;
+  crossings alone on B27 with the entry passed 15 of 15 items.
+- slack: 78 of 78. Setup met in every mode and corner (0 at the borrowing lockup latches). Worst hold
+  +0.007 ns at ``u_adc_capture/rise_data_q[4]`` in capture at fast; output hold +0.068 ns at
+  ``rpt_data[5]`` (func and bist, fast), +0.111 ns at ``rpt_valid``. Worst setup at a register at slow
+  0.860 ns in func and bist (``u_loop_engine/u_cordic/z_q[15]``) and 0.121 ns in capture
+  (``u_adc_capture/fall_data_q[14]``); capture output setup +0.192 ns at ``rpt_last``.
+- clocks: 32 of 32. Worst clock slew 147.97 ps at typical (limit 150) at
+  ``u_trk_tile_b/fail_count_q[2]``, one of three registers of track table B's BIST tree that the ECO
+  left on a leaf whose siblings had no room; port skew 0.456 ns in capture (limit 0.5) and 0.428 ns on
+  adc_clk in func (limit 0.6).
+- routing: top_layer on its 'tool:' row, as before.
+- Every other check passed: lock, design, size, structure, bench (17 of 17), equiv, placement, antenna,
+  parasitics, electrical (37 of 37), grid, corners, coverage (lines 99.30%, branches 98.21%), macros,
+  power (135.02 mW on the BIST window), exceptions, constrained, sdc, ir (VSS 0.846%, VDD 0.809%), lvs
+  (24 of 24), gatesim (24 of 24), rtl, mutants (27 of 30 and 16 of 20; survivors 1, 7, 30, 90, 97, 101
+  and 109), drc (0 violations) and goals (12.001 cycles a set, none dropped).
+
+All 20 own checks passed on B27: core_clk insertion 2.635 ns and skew 0.369 ns at slow (0.284 typical,
+0.227 fast); hold cells 0.64% (func and bist), 0.21% (shift), 0.07% (capture); starting utilization
+53.52%; 8 chains of 1,279 or 1,280 flops (10,236 in all) with 6 lockup and 8 scan-in latches, scan flush
+and the scan table's replay; the BIST netlist runs; latency worst 21 of 24 core cycles; the four-state
+reset; the clock race check; the views' read-back. ``make operating-power`` gave 107.31 mW at typical,
+and ``make pad-table`` left doc/pads.rst as it was.
+
+
+S17: the release run of commit c24f91f (layout B27)
+---------------------------------------------------
+
+Commit c24f91f adds the crossing entry that S16 asked for (the lockup latch behind the falling-edge ADC
+branch) and changes nothing else that a check reads. The whole sign-off command ran again from a fresh
+clone of c24f91f pointed at B27's build folder (``signoff run signoff/scorodite_rsu.toml -j 6 --out
+build/signoff/full17 --record``), from 05:58 to 07:34, beside S16 and the own checks for its first 48
+minutes. The verdict::
+
+    SIGNOFF OPEN scorodite_rsu (not signed off): 28 passed; open: routing; not applicable: frozen,
+    rebuilt, levels, faults, record
+
+- crossings: 15 of 15, the new entry among them.
+- routing: top_layer on its 'tool:' row, as before (retried with signoff 1.6d).
+- Every other check passed with S16's figures: slack (78 of 78; worst hold +0.007 ns in capture at fast,
+  output hold +0.068 ns at ``rpt_data[5]``), clocks (32 of 32; clock slew 147.97 ps, port skew 0.456 ns
+  in capture), electrical (37 of 37), ir (VSS 0.846%, VDD 0.809%), power (135.02 mW), coverage (lines
+  99.30%, branches 98.21%), mutants (27 of 30 and 16 of 20, the survivors of S16), gatesim (24 of 24),
+  lvs (24 of 24), drc, antenna, equiv, rtl, bench (17 of 17) and goals. runs/signoff.csv holds this
+  run's 18 figures.
+
+The own checks of S16 ran on the same build and all 20 passed. S17 is the release run of release 1.4.

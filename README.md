@@ -8,69 +8,73 @@ elements to locate the transponder's lane, keeps a track table, and sends a 16-b
 over a byte port. It has ten SRAM macros, a 64-pad ring, full scan and a memory BIST run through an
 IEEE 1149.1 TAP.
 
-![Routed layout](runs/routed_review_b25.png)
+![Routed layout](runs/routed_review_b27.png)
 
-The picture is the routed layout B25 (runs/runs.rst) without fill and decaps, with the clock tree in red:
+The picture is the routed layout B27 (runs/runs.rst) without fill and decaps, with the clock tree in red:
 pads, the eight element buffers in two columns on the east side, the two track tables in the south-east,
 and the logic in the west. runs/routed_layout.png is the same layout with fill.
 
-**Status: the design at commit 7701bad, sign-off run S15 on layout B25: SIGNOFF OPEN**, 28 checks passed, and the one
-open item is routing's top layer on its 'tool:' row, which the sign-off command cannot judge for this
-die (see below). The design is therefore not signed off by the command's own verdict, which only SIGNOFF
-PASS gives. Every other check passed, setup and hold among them in every mode and corner (worst hold
-+0.011 ns at `rpt_valid` output hold, fast). Of the 20 own checks 19 passed on the same build; the
-clock-tree check failed on core_clk skew at slow, 0.624 ns against 0.6, because the ECO buffer that
-cleared S14's clock slew added 0.19 ns to three registers. Commit a1814c0, which changes only the ECO
-stage, moves such registers to a sibling leaf instead; its layout has not been signed off yet. B25 is not
-a build from an empty folder: layout B24 was built by `make signoff` from a fresh clone of commit 53a9f78
-with an empty build folder, its run S14 failed on output hold at `rpt_last` (-0.003 ns) and on clock slew
-at three BIST registers (169.7 ps), and the ECO stage of commit 7701bad, which changes only
-flow/eco.tcl, was run on a copy of B24's build (runs/backend.rst, B24 and B25; runs/signoff.rst, S14 and
-S15). A release run of this commit from an empty folder is still to be made. Since release 1.3 (commit
-dfb8d1f) the receiver's combiner weighs every bit alike whatever the burst's amplitude, so a weak burst
-close behind a strong one no longer keeps the strong one's combining signs; a late move of the bit
-boundary by three or four cycles no longer loses a line bit; and a bit end that the loop engine is not
-ready for at 1.5 MHz waits a cycle instead of a whole bit (runs/receiver.rst, R2).
+**Status: release 1.4 (tag v1.4), sign-off run S17 at commit c24f91f on layout B27: SIGNOFF OPEN**, 28 checks passed,
+and the one open item is routing's top layer on its 'tool:' row, which the sign-off command cannot judge
+for this die (see below). The design is therefore not signed off by the command's own verdict, which only
+SIGNOFF PASS gives. Every other check passed, setup and hold among them in every mode and corner (worst
+hold +0.007 ns at a register in capture, fast). All 20 own checks passed on the same build. B27 was built
+by `make signoff` from a fresh clone of commit 9176ed1 with an empty build folder; the later commits
+change no input of the layout. The first sign-off run on it, S16 at commit f6aed67, failed on one scan
+lockup latch that the crossings check found unlisted; commit c24f91f lists it with its reason, and S17 is
+the whole sign-off again at that commit on the same build (runs/backend.rst, B27; runs/signoff.rst, S16
+and S17). Two margins are thin: clock slew 147.97 ps against 150 at three BIST registers of track table
+B, and port skew 0.456 ns against 0.5 in capture.
+
+Since release 1.3 (commit dfb8d1f) the receiver has had four changes (runs/receiver.rst, R2 and R3). The
+combiner's alignment share is limited, so a weak burst close behind a strong one no longer keeps the
+strong one's combining signs. A late move of the bit boundary by three or four cycles ends the bit in
+progress early instead of losing a line bit, and a bit end that the loop engine is not ready for at
+1.5 MHz waits a cycle. The front ends vote for a transition only on cycles of full size, so a burst that
+starts half a bit off the previous one's grid finds its boundary in the bit sync. The alignment signs
+follow the combined bit, with the reference counted twice, so a slip of one element's loop turns only
+that element's sign while the others outweigh it. The receiver statistics of commit 9176ed1 lose none of
+23,950 frames in thirteen seeded streams.
 
 ## Targets and results
 
-Figures are from the sign-off run S15 on layout B25 and its build unless named otherwise.
+Figures are from the sign-off run S17 on layout B27 and its build unless named otherwise.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock | 120 MHz (8.333 ns) at slow 1.08 V 125 C | sign-off setup met in every mode at every corner; worst 0 ns at the scan lockup latches, which borrow (register margins in the table below) | S15 |
-| hold in every mode | met at every corner | sign-off hold met in every mode and corner; worst +0.011 ns at `rpt_valid` output hold in func and bist (fast), `rpt_last` +0.029 ns; worst at a register +0.076 ns (capture and shift, fast) | S15 |
-| uncertainty | 0.25 ns setup, 50 ps hold | in every mode's SDC; sign-off sdc check passes | S15 |
-| ADC input delay | 4.0 ns per edge, of 10 ns | in the SDC; sign-off sdc and constrained pass | S15 |
-| report output and ready | 14 ns of 33.3 ns | in the SDC against `rpt_clk` at its pin, with a multicycle of 4 core_clk cycles; sign-off sdc, constrained and exceptions pass; output setup +16.2 ns at slow | S15 |
-| ring and TAP ports | 20 ns of 50 ns | in the SDC; sign-off sdc passes | S15 |
-| insertion delay and skew of core_clk | at most 3.5 ns, skew at most 0.6 ns | own clock-tree script: insertion 2.859 ns at slow; skew 0.624 ns at slow **misses** the 0.6 ns limit (0.440 typical, 0.324 fast), caused by the ECO buffer of three far BIST registers (0.440 at slow on B24, S14) | S15's build |
-| clock slew and port skew | sign-off's limits (150 ps; 0.6 and 0.5 ns) | worst clock slew 53.4 ps; port skew 0.395 ns (sign-off clocks, 32 of 32) | S15 |
-| hold buffers | under 8% of cell area in every mode | `make hold-buffers`: func and bist 0.57%, shift 0.22%, capture 0.12% | S15's build |
-| starting utilization | 54% in a square core, 16 pads a side | 53.36% of a 1,844.64 um square core (revision cells included); pads 16 a side in the plan's order (`make check-floorplan`) | S15's build |
-| static IR drop | 2% per rail at 1.25 x parallel-BIST power (1.6% at that power) | VSS 0.955%, VDD 0.814% at 134.63 mW (sign-off ir) | S15 |
-| latency, ADC pin to mixer output | at most 24 core cycles, identical in all eight elements | worst 21 cycles, identical in all eight | `make latency`, S15's build |
-| throughput | one set every 12 core cycles, none dropped | 12.001 cycles a set, 0 dropped | S15 goals |
-| scan | eight chains balanced within 1%, lockups at tree crossings | 8 chains of 1,275 or 1,276 flops (10,205 in all, spare flops included), 6 lockup latches and 7 scan-in latches (`make check-floorplan`); flush and the scan cycle table's replay pass on the final netlist (`make scan-shift-final`) | S15's build |
-| memory BIST | passes on clean models, logs an injected stuck-at bit | gate-level bench on the final netlist passes (S15 gatesim); the BIST cycle table's replay on the final netlist passes on clean models and logs a stuck bit in each of the ten macros (`make netlist-checks`) | S15 |
-| slew, capacitance, fanout | Liberty's limits | none over at any corner in any mode (sign-off electrical, 37 of 37) | S15 |
-| DRC, LVS, antenna | clean | sign-off drc (kit deck and density), lvs and antenna pass | S15 |
-| coverage | 90% of lines and branches | lines 99.29%, branches 98.20% | S15 |
-| mutants | sign-off's bars (85% and 70%) | 27 of 30, 16 of 20 | S15 |
-| cells | about 32,000 (estimate); ceiling 64,000 | 68,757 synthesized, 63,878 without buffers and ties; 81,043 cells in the final layout | S15's build |
+| core clock | 120 MHz (8.333 ns) at slow 1.08 V 125 C | sign-off setup met in every mode at every corner; worst 0 ns at the scan lockup latches, which borrow (register margins in the table below) | S17 |
+| hold in every mode | met at every corner | sign-off hold met in every mode and corner; worst +0.007 ns at `adc_capture` `rise_data_q[4]` in capture (fast); output hold +0.068 ns at `rpt_data[5]` in func and bist (fast) | S17 |
+| uncertainty | 0.25 ns setup, 50 ps hold | in every mode's SDC; sign-off sdc check passes | S17 |
+| ADC input delay | 4.0 ns per edge, of 10 ns | in the SDC; sign-off sdc and constrained pass | S17 |
+| report output and ready | 14 ns of 33.3 ns | in the SDC against `rpt_clk` at its pin, with a multicycle of 4 core_clk cycles; sign-off sdc, constrained and exceptions pass; output setup +16.4 ns at slow | S17 |
+| ring and TAP ports | 20 ns of 50 ns | in the SDC; sign-off sdc passes | S17 |
+| insertion delay and skew of core_clk | at most 3.5 ns, skew at most 0.6 ns | own clock-tree script: insertion 2.635 ns and skew 0.369 ns at slow (0.284 typical, 0.227 fast) | B27's build |
+| clock slew and port skew | sign-off's limits (150 ps; 0.6 and 0.5 ns) | worst clock slew 147.97 ps at three BIST registers of track table B; port skew 0.456 ns in capture, 0.428 ns on adc_clk in func (sign-off clocks, 32 of 32) | S17 |
+| hold buffers | under 8% of cell area in every mode | `make hold-buffers`: func and bist 0.64%, shift 0.21%, capture 0.07% | B27's build |
+| starting utilization | 54% in a square core, 16 pads a side | 53.52% of a 1,844.64 um square core (revision cells included); pads 16 a side in the plan's order (`make check-floorplan`) | B27's build |
+| static IR drop | 2% per rail at 1.25 x parallel-BIST power (1.6% at that power) | VSS 0.846%, VDD 0.809% at 135.0 mW (sign-off ir) | S17 |
+| latency, ADC pin to mixer output | at most 24 core cycles, identical in all eight elements | worst 21 cycles, identical in all eight | `make latency`, B27's build |
+| throughput | one set every 12 core cycles, none dropped | 12.001 cycles a set, 0 dropped | S17 goals |
+| scan | eight chains balanced within 1%, lockups at tree crossings | 8 chains of 1,279 or 1,280 flops (10,236 in all, spare flops included), 6 lockup latches and 8 scan-in latches (`make check-floorplan`); flush and the scan cycle table's replay pass on the final netlist (`make scan-shift-final`) | B27's build |
+| memory BIST | passes on clean models, logs an injected stuck-at bit | gate-level bench on the final netlist passes (S17 gatesim); the BIST cycle table's replay on the final netlist passes on clean models and logs a stuck bit in each of the ten macros (`make netlist-checks`) | S17, B27's build |
+| slew, capacitance, fanout | Liberty's limits | none over at any corner in any mode (sign-off electrical, 37 of 37) | S17 |
+| DRC, LVS, antenna | clean | sign-off drc (kit deck and density), lvs and antenna pass | S17 |
+| coverage | 90% of lines and branches | lines 99.30%, branches 98.21% | S17 |
+| mutants | sign-off's bars (85% and 70%) | 27 of 30, 16 of 20 | S17 |
+| cells | about 32,000 (estimate); ceiling 64,000 | 69,093 synthesized, 64,177 without buffers; 81,383 cells in the final layout | B27's build |
 
 The setup row above gives 0 ns, which is the time that the scan lockup latches borrow. The margin of
 the registers themselves shows in sign-off's own timing reports. The figures below are worst setup slack
 at the slow corner (1.08 V, 125 C) by kind of endpoint, read from the per-endpoint slack tables of the
-sign-off run S15 (its timing folder, one table a mode and corner). The shift row counts the reset pins'
+sign-off run S16 (its timing folder, one table a mode and corner). The shift row counts the reset pins'
 recovery checks with the flip-flops.
 
 | mode | flip-flops (ns) | worst flip-flop endpoint | SRAM macro pins (ns) | output ports (ns) | lockup latches (ns) |
 | --- | --- | --- | --- | --- | --- |
-| func | 0.873 | buffer tile 2 `rdata_q[1]` | 1.795 (track table B `A_WEN`) | 16.240 (`rpt_data[2]`) | 0 (borrowing) |
-| bist | 0.873 | buffer tile 2 `rdata_q[1]` | 1.795 | 16.240 | 0 (borrowing) |
-| capture | 0.196 | `adc_capture` `fall_data_q[1]` | 1.795 | 0.151 (`rpt_last`) | 0 (borrowing) |
-| shift (25 MHz) | 1.567 | `tap_ctrl` `ir_shift_q[2]` (reset pin) | 33.462 | 15.818 (`rpt_last`) | 0 (borrowing) |
+| func | 0.860 | `loop_engine` CORDIC `z_q[15]` | 1.041 (buffer tile 3 `A_DIN[16]`) | 16.390 (`rpt_data[7]`) | 0 (borrowing) |
+| bist | 0.860 | `loop_engine` CORDIC `z_q[15]` | 1.041 | 16.390 | 0 (borrowing) |
+| capture | 0.121 | `adc_capture` `fall_data_q[14]` | 1.041 | 0.192 (`rpt_last`) | 0 (borrowing) |
+| shift (25 MHz) | 1.185 | `tap_ctrl` `state_q[11]` (reset pin) | 32.708 | 15.859 (`rpt_last`) | 0 (borrowing) |
 
 ## RTL freeze
 
@@ -81,22 +85,25 @@ Later RTL changes need a reason from a report, a review or a failing test.
 ## What is closed and what is open
 
 Closed, with the run that shows it:
-- Specification, interface, review table (R1 to R20, E1 to E6, F1, G1 to G3) and integration notes in doc/.
+- Specification, interface, review table (R1 to R20, E1 to E6, F1, G1 to G3, H1 to H4) and integration notes in doc/.
 - Reference model and test cases (`make cases-check`).
 - RTL of every unit at full size; `FRONTEND_DATAPATHS = 4` from the first synthesis (runs/first_synthesis.rst).
 - Bench: twelve runs pass on the RTL and, from four starting states each, on the synthesized and the final
-  netlist; coverage 99.29% of lines and 98.20% of branches; mutants 27 of 30 and 16 of 20 (S15). The new
+  netlist; coverage 99.30% of lines and 98.21% of branches; mutants 27 of 30 and 16 of 20 (S17). The new
   tests of the receiver and report port mends (cases restart, long, weak and steady, the report soft
   reset with byte 0 offered, the port-edge check and rpt_ready pulses between edges) fail on commit
   f665b95 where a defect was there to find (restart, long, weak, the soft reset test). The cases pairs
   and drawn fail on commit 5a314ad (the first frame of each second burst is lost) and pass since commit
-  53a9f78; case slow runs the 1.5 MHz subcarrier in `+test=config`, and case strong catches a mutant of
-  element 2's carrier loop. `make rtl-netlist-compare` was last run on S13's logs (passed); it was not run
-  on S14's or S15's.
+  53a9f78. The cases sync (a second burst half a bit off the first one's bit grid) and slip (the
+  reference element's prompt turning against the data in the second opening flag) fail on commit
+  6617887 and pass since 9176ed1; in the receiver harness each needs its own mend. Case slow runs the
+  1.5 MHz subcarrier in `+test=config`; cases strong and second catch mutants of element 2's carrier loop
+  and element 3's early correlator. `make rtl-netlist-compare` was last run on S13's logs (passed); it was
+  not run on the later runs' logs.
 - Layout from synthesis to a filled GDS with seal ring by the Makefile from an empty build folder (B7,
-  B15, B19, B22, B24), setup in every mode and corner, slew, capacitance and fanout, clock slew, port skew,
-  parasitics, DRC, LVS, antenna and IR drop (S5, S9, S10, S13, S15); hold in every mode and corner in S9,
-  S13 and S15. In S10 (B19) output hold missed at `rpt_valid` and `rpt_last` by up to 0.187 ns, because the
+  B15, B19, B22, B24, B27), setup in every mode and corner, slew, capacitance and fanout, clock slew, port
+  skew, parasitics, DRC, LVS, antenna and IR drop (S5, S9, S10, S13, S15, S17); hold in every mode and
+  corner in S9, S13, S15 and S17. In S10 (B19) output hold missed at `rpt_valid` and `rpt_last` by up to 0.187 ns, because the
   forwarded clock reached the pins after their data. The ECO's design step now isolates the divider flop
   that makes `rpt_clk` and upsizes it (B21 and S12 on B19's database, then B22 from an empty folder).
 - Closure: the flow times every stage at sign-off's corners, and its routed figures agree with sign-off's
@@ -104,14 +111,15 @@ Closed, with the run that shows it:
   0.690 (B3), 0.705 (B4) and 0.623 ns (B5), once the registers that the tree builder had left on branch
   nets got leaf buffers. In release 1.2 the tree stage regroups split leaves and moves clock gates
   beside their branches: 0.337 ns at slow in S9's build (0.712 ns on B10
-  before that change), 0.418 ns in S13's, 0.440 ns in S14's and 0.624 ns in S15's (a miss, below). Where the tree stage cannot regroup a
-  branch, the ECO now puts a leaf's registers more than 200 um from its buffer behind a buffer of their
-  own (B25), after three such registers had 169.7 ps of clock slew in S14.
+  before that change), 0.418 ns in S13's, 0.440 ns in S14's, 0.624 ns in S15's (a miss) and 0.369 ns on
+  B27. Where the tree stage cannot regroup a branch, the ECO moves a leaf's registers more than 200 um
+  from its buffer to the nearest sibling leaf with room (B27), after three such registers had 169.7 ps
+  of clock slew in S14 and a buffer of their own had taken the skew to 0.624 ns in S15.
 - Own checks, each with a bad input shown failing: floorplan and scan rules, scan flush and the scan
   cycle table's replay, BIST on the netlist and the BIST table's replay, four-state reset, latency, clock
   insertion and skew, hold-buffer area, the views' read-back, and the RTL clock race check. All 20
-  passed in S13 and S14 (the 18 that existed then in S5, S9 and S10); in S15 the clock-tree check
-  failed on skew (0.624 ns at slow) and the other 19 passed.
+  passed in S13, S14 and on B27 (the 18 that existed then in S5, S9 and S10); in S15 the clock-tree
+  check failed on skew (0.624 ns at slow) and the other 19 passed.
 - Production test procedures (doc/production_test.rst) with the chain order written from the final
   database, and the scan and BIST cycle tables written by tests/procedures/write_procedures.py and
   replayed by the final-netlist simulations. The capture cycle's unload is not strobed, since no ATPG run
@@ -129,14 +137,19 @@ Closed, with the run that shows it:
 - Receiver mends after release 1.3 (commits 04a831e and 53a9f78) with their layout B24 (commit 53a9f78,
   from an empty folder) and run S14 (SIGNOFF FAIL on output hold at `rpt_last`, -0.003 ns, and clock
   slew, 169.7 ps); the ECO of commit 7701bad on a copy of B24's build gives B25 and run S15 (SIGNOFF
-  OPEN on the 'tool:' row alone). Not a release: no run of commit 7701bad from an empty folder yet.
+  OPEN on the 'tool:' row alone, own skew check failed). The ECO scripts of commits 7701bad and a1814c0
+  ran on copies of B24's build (B25, B26); flow/eco.tcl of a1814c0 is the one in the tree.
+- Release 1.4: tag v1.4, release run S17 at commit c24f91f (SIGNOFF OPEN on the 'tool:' row alone, all
+  20 own checks passed on its build), layout B27 built from an empty folder at commit 9176ed1, whose
+  layout inputs equal c24f91f's. The tagged commit differs from c24f91f only in documents and run
+  records. No second build of B27's commit was made.
 - Spare modules (84 on a 205 um grid, 1,344 cells, every row point within 147.0 um of one), decoupling
   cells (42,057 with 1,276 pF after the ECO) and four revision pairs are in the layout as doc/plan.rst
   states (B15), the spare-cell view lists them, and the floorplan check holds the revision pairs (its
   bad case fails).
-- `make operating-power` estimates the functional power from the workload run: 106.6 mW at typical on
-  B24 and on B25 (106.0 mW on B22; doc/integration.rst). `make review-picture` draws the routed layout
-  without fill and decaps, with the clock tree (runs/routed_review_b25.png).
+- `make operating-power` estimates the functional power from the workload run: 107.3 mW at typical on
+  B27 (106.6 mW on B24 and B25; doc/integration.rst). `make review-picture` draws the routed layout
+  without fill and decaps, with the clock tree (runs/routed_review_b27.png).
 - The report port's registers run on core_clk with a one-in-four enable. `make clock-race`
   (tests/clock_race, in `make test`) reads the RTL with Yosys and fails if a register on a clock made by
   a register samples a register of that clock's source tree, the race that made RTL simulation one
@@ -147,26 +160,21 @@ Closed, with the run that shows it:
   sign-off's drc and antenna checks judge.
 
 Open (each sign-off miss a row in signoff/pending):
-- Frame losses that remain in the receiver (runs/receiver.rst, R2). `make receiver-stats` (seeded burst
-  streams through the front ends, loop engine and frame recovery) on commit 53a9f78 lost 4 of 1,800
-  frames in bursts of one frame at 30 dB over zero samples with gaps of 10 to 150 sets and offsets at the
-  limits, and 2 of 4,000 frames at 10 dB with noise between bursts. It lost none of the 13,419 frames of
-  the other streams: clean bursts, long frames at +-0.1%, bursts of two frames at 10 dB with offsets at their
-  limits and 64 or 480 LSB after bursts of the other amplitude, drawn element amplitudes at 10 to 30 dB,
-  bursts of three to five frames at 12 dB, and the last two at 1.5 MHz. The same streams on commit
-  5a314ad lost 43 frames, 16 of the 1,280 in bursts that followed a burst of the other amplitude. In
-  the traced `restart` loss the prompts of every element stayed small through the preamble and bit sync
-  and no opening flag was seen; in the traced `weak` loss a half-bit boundary move at the opening flags,
-  which either rule may take wrongly, lost the first flag. The specification asks that every frame be decoded, so these are misses.
+- Receiver statistics are samples, not a proof. `make receiver-stats` on commit 9176ed1 lost none of
+  the 23,950 frames of its thirteen seeded streams (runs/receiver.rst, R3): bursts at 30 dB after short
+  gaps, clean bursts, long frames at +-0.1%, two-frame bursts at 10 dB with noise between them and with
+  offsets and amplitudes at their limits, drawn element amplitudes at 10 to 30 dB, trains of three to
+  five frames at 12 dB, bursts with a changed element at 10 to 25 dB, and the 1.5 MHz subcarrier. The
+  1.5 MHz loss seen in an earlier probe outside the repository (the reference element's carrier loop near
+  90 degrees, whose aligned sign then turned every other element's) came from the alignment rule that
+  commit 9658282 replaced; that probe stream is not in the repository and was not run again.
 - The reference model's receiver does not decode the bench cases `restart` (its first burst fails its CRC
-  after joint steps of the model's subcarrier loops), `pairs` and `drawn` (neither frame of the first
-  burst) or `slow` (neither frame of the second burst); `model.verify` runs them as listed misses. The
-  causes of the last three are not traced. The model's bit timing has no early bit end.
-- With the 1.5 MHz subcarrier, one frame (`restart` stream seed 6, burst 7, in a probe simulation with a
-  channel retuned outside the repository) was lost on commit 53a9f78 and decoded on 5a314ad: the
-  reference element's carrier loop sat near 90 degrees for about 115 bits, so its aligned sign carried no
-  data. The reference is chosen by prompt level whatever its carrier lock. Listed as a weakness; why the
-  loop sat there was not traced.
+  after joint steps of the model's subcarrier loops), `pairs` (neither frame of the first burst), `slow`
+  (neither frame of the second burst), `strong` and `second` (the frame); `model.verify` runs them as
+  listed misses. The causes of the last four are not traced. The model's bit timing has no early bit end.
+- An element that outweighs all the others together (480 LSB against seven at 64 LSB) still turns every
+  other element's combining sign when its loop slips by half a turn (review finding H2); no sign rule can
+  tell such a slip from a change of data.
 - With the ADC clock 50 to 200 ppm fast, the receiver sometimes places a bit boundary 2 to 6 sets away
   from where it does at 0 ppm (7 of 35 runs of the short, long and weak cases, from a probe simulation
   outside the repository); every frame was still decoded. The cause was not traced.
@@ -176,15 +184,15 @@ Open (each sign-off miss a row in signoff/pending):
   plan's per-cycle droop bound asks for (doc/plan.rst); the bound is not met.
 - Routing top_layer is the one item that the sign-off command cannot judge for this die: it counts a
   port's pins, and each of the 42 signal ports is a bond pad on TopMetal2, while no signal wire lies above
-  Metal5. Tried again with signoff 1.6d in S4 to S7, S9, S10 and S13 to S15, with the same result. It stays a 'tool:' row in
+  Metal5. Tried again with signoff 1.6d in S4 to S7, S9, S10 and S13 to S17, with the same result. It stays a 'tool:' row in
   signoff/pending, and `make check-final-layout` (own, signal wires on the routed layout; seen failing on
   a bad case with a TopMetal1 wire) stands in.
-- Mutants (the command's default draw on the present RTL): 27 of 30 and 16 of 20 are caught in S15
+- Mutants (the command's default draw on the present RTL): 27 of 30 and 16 of 20 are caught in S17
   (bars 26 and 14). Survivors 1, 30 and 109 change no output, which doc/design_review.rst argues; 101
   (element 1's loop lock count written from element 0's) changes only results that the specification
   leaves open, and no test catches it. 7, 90 and 97, caught before the receiver change, now change
   outputs only where the specification asks for nothing or within the phase tolerance
-  (doc/design_review.rst); no test catches them. 98 is caught again by the `strong` case.
+  (doc/design_review.rst); no test catches them. 98 is caught by the `strong` case and 100 by `second`.
 - The bench does not compare the phase field of a record with a blocked or inverted element against the
   reference model, whose receiver is not bit-exact there (13,844 against the RTL's 13,515 for the faded
   case's first record). With only elements 2 and 3 carrying the short case and the other six silent, the
@@ -192,10 +200,11 @@ Open (each sign-off miss a row in signoff/pending):
   here as a weakness.
 - Sign-off simulates the SRAMs with the bench's own behavioural models (tb/sram_models.sv, named under
   [[macro]]), which can hold one bit stuck; `make bist-netlist` uses the kit's models.
-- core_clk skew on B25 is 0.624 ns at slow against 0.6 (own clock-tree check, S15's build). The ECO of
-  commit a1814c0 moves the three registers to a sibling leaf instead of behind a buffer; it has not been
-  signed off here.
-- The cell count is about twice the plan's estimate (68,757 synthesized in S15's build).
+- Two sign-off margins on B27 are thin: clock slew 147.97 ps against 150 ps at typical at three BIST
+  registers of track table B, whose leaf the ECO left as built because no sibling leaf within 200 um had
+  room under the fanout of 8, and port skew 0.456 ns against 0.5 ns in capture at `adc_capture`. A layout
+  with another placement may miss either.
+- The cell count is about twice the plan's estimate (69,093 synthesized in B27's build).
 - TAP deviations from IEEE 1149.1 (rising-edge updates, TDO launched on the rising edge, no
   boundary-scan register) are listed in doc/interface.rst.
 
@@ -211,8 +220,9 @@ timing in every mode, the floorplan and scan check and its bad case), `signoff r
 database, the reference model's case check, the latency check and the four-state reset check, with the
 bad inputs of the own checks shown failing.
 
-From a fresh clone at commit 747670a (CI=true, empty HOME) it passed in 14 minutes, with nothing beside
-it. From a fresh clone at commit a88a672 it passed in 10 minutes 27 seconds, with the
+From a fresh clone at commit f6aed67 (CI=true, empty HOME, with SIGNOFF_CORES=3 and NUM_CORES=3 in the
+environment) it passed in 35 minutes, with a layout build of 12 threads beside it. From a fresh clone at
+commit 747670a it passed in 14 minutes, with nothing beside it. From a fresh clone at commit a88a672 it passed in 10 minutes 27 seconds, with the
 release run S9 beside it; at commit ca94428 it took 14 minutes, with a sign-off run and its DRC beside it; at
 commit 2ea1668 it took 11 minutes 39 seconds, with two layout runs of 8 threads beside it; from commit 9b23139 it took 9 minutes 8 seconds, with a long KLayout job
 running beside it (7 minutes 56 seconds at f9c8de0, 9 minutes 28 seconds at 8917c98). The bench compiles
@@ -220,7 +230,9 @@ in seconds since its ring, TAP and verdict tasks each moved into a process of th
 copied them into every caller, 167,215 lines in one coroutine).
 
 `make signoff` builds the layout and the hand-off views, runs the whole sign-off with `--record` and then
-every own check. In S13, from an empty build folder at 14 threads, the layout, views and flow timing took
+every own check. For B27, from an empty build folder at 12 threads, the layout, views and flow timing
+took 99 minutes; the sign-off command (87 minutes, S16) and the own checks (62 minutes) were then run side
+by side by hand on the same build. In S13, from an empty build folder at 14 threads, the layout, views and flow timing took
 99 minutes; the sign-off command (87 minutes) and the own checks (67 minutes) were then run side by side
 by hand on the same build. In S10 the same steps took 87, 77 and 42 minutes. In S9, from an empty build folder at 8 threads on a shared host with a second layout
 build beside it for two and a half hours, the whole target took 276 minutes (16:30 to 21:07): 166 minutes for the layout,

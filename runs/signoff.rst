@@ -834,3 +834,6 @@ minutes. The verdict::
   run's 18 figures.
 
 The own checks of S16 ran on the same build and all 20 passed. S17 is the release run of release 1.4.
+
+``make rtl-netlist-compare SIGNOFF_OUT=build/signoff/full17`` on S17's logs printed ``RTL-NETLIST PASS:
+record lines of every run equal on the RTL and on synth and final``.

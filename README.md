@@ -98,8 +98,8 @@ Closed, with the run that shows it:
   reference element's prompt turning against the data in the second opening flag) fail on commit
   6617887 and pass since 9176ed1; in the receiver harness each needs its own mend. Case slow runs the
   1.5 MHz subcarrier in `+test=config`; cases strong and second catch mutants of element 2's carrier loop
-  and element 3's early correlator. `make rtl-netlist-compare` was last run on S13's logs (passed); it was
-  not run on the later runs' logs.
+  and element 3's early correlator. `make rtl-netlist-compare` passes on S17's logs: every bench run's record
+  lines are equal on the RTL, the synthesized and the final netlist.
 - Layout from synthesis to a filled GDS with seal ring by the Makefile from an empty build folder (B7,
   B15, B19, B22, B24, B27), setup in every mode and corner, slew, capacitance and fanout, clock slew, port
   skew, parasitics, DRC, LVS, antenna and IR drop (S5, S9, S10, S13, S15, S17); hold in every mode and

@@ -172,6 +172,10 @@ Open (each sign-off miss a row in signoff/pending):
   after joint steps of the model's subcarrier loops), `pairs` (neither frame of the first burst), `slow`
   (neither frame of the second burst), `strong` and `second` (the frame); `model.verify` runs them as
   listed misses. The causes of the last four are not traced. The model's bit timing has no early bit end.
+- No bench case shows the exact mechanism of a wrong boundary move in the first 40 bits of a frame that
+  follows another (a joint subcarrier step spreading the votes). The early bit end makes such a move cost
+  no bit, but about 4,200 searched trains-like cases gave no case that fails on release 1.3's RTL by that
+  mechanism (runs/receiver.rst, R2), so the trains streams cover it only statistically.
 - An element that outweighs all the others together (480 LSB against seven at 64 LSB) still turns every
   other element's combining sign when its loop slips by half a turn (review finding H2); no sign rule can
   tell such a slip from a change of data.

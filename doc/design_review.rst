@@ -318,11 +318,15 @@ with B16, a second build of the release commit.
        slips among seven equal elements still turns only itself; receiver statistics (runs/receiver.rst,
        R3)
    * - H2
-     - minor
-     - The plan said that only a slipped element's accumulator turns. An element at 480 LSB among seven
-       at 64 LSB, or the stronger of two elements with signal, still carries the others with it.
-     - The plan's wording, with the condition that the others outweigh it
-     - the plan
+     - serious
+     - The bit sum took each element's prompt in proportion to its amplitude. An element at 480 LSB among
+       seven at 64 LSB is the reference and weighed about twice the seven others together, so a half-turn
+       slip of its loop inverted the symbol, and the accumulators, which follow the symbol, turned the
+       seven good elements instead of the slipped one. A frame was lost inside the stated conditions.
+     - Each element enters the bit sum with the accumulators' limited share (prompt over 8, +-128), the
+       reference twice: any one element weighs at most 256 against the others' 7 x 128.
+     - bench case ``turn`` (element 7 at 480 LSB turning by half a turn in mid-frame); receiver
+       statistics (runs/receiver.rst, R4)
    * - H3
      - minor
      - The loop engine's header, the fix of R14 above and the README still described alignment to the

@@ -234,33 +234,38 @@ Combining
 ---------
 
 Each carrier loop locks at 0 or 180 degrees of its own, so the loop-corrected prompts must be brought to a
-common sign before they are added. Each element gets an alignment sign from a leaky accumulator of its real
-prompt times the sign of the combined bit sum. The data sign is common to both and cancels in the
-product, so the accumulated sign reflects only the loops. It is updated once per bit, after the sum of
-that bit is complete, and held in between. The sign of the aligned sum is the line symbol, and NRZI
-removes the remaining common ambiguity. The reference element (below) enters the sum twice. When a new
-burst's loops lock four against four at equal amplitudes, the sum alone would have no sign, every
+common sign before they are added. An element's share of a bit is its real prompt over 8, limited to
++-128. The bit sum adds every element's share with the element's alignment sign, the sign of a leaky
+accumulator of the same share times the sign of the combined bit sum. The data sign is common to both and
+cancels in the product, so the accumulated sign reflects only the loops. It is updated once per bit,
+after the sum of that bit is complete, and held in between. The sign of the aligned sum is the line
+symbol, and NRZI removes the remaining common ambiguity. The reference element (below) enters the sum
+twice. When a new burst's loops lock four against four, the sum alone would have no sign, every
 accumulator would take the same noisy step, and the signs would take 6 to about 20 bits to agree. The
 second share settles such a split towards the reference's side in six bits.
 
-The accumulator adds the real prompt over 8, limited to +-128, and loses an eighth of itself every bit,
-so it stands at +-1024 after a few bits of any burst. The prompt of a bit at the smallest amplitude
-(64 LSB, about 1,500) already reaches the limit, so the weight of a bit does not depend on the burst's
-amplitude. When the loops of the next burst lock with other relative signs, an accumulator at +1024
-runs 768, 544, 348, 177, 27 and -104 under full opposite shares, so it turns at the sixth bit, well
-inside the 16 bits of the preamble. A share in proportion to the prompt would not
-do: a burst at 480 LSB leaves accumulators that the prompts of a burst at 64 LSB starting a few
-microseconds later turn only after some 35 bits, so its bit sync and opening flags are summed with
-partly cancelling signs and its first frame is lost.
+A locked prompt at the smallest amplitude (64 LSB, about 1,100 to 1,600) already reaches the limit, so an
+element's weight in the sum and in its accumulator does not depend on its amplitude. The accumulator loses
+an eighth of itself every bit, so it stands at +-1024 after a few bits of any burst. When the loops of
+the next burst lock with other relative signs, an accumulator at +1024 runs 768, 544, 348, 177, 27 and
+-104 under full opposite shares, so it turns at the sixth bit, well inside the 16 bits of the preamble.
+A share in proportion to the prompt would do in neither place. In the accumulators, a burst at 480 LSB
+leaves accumulators that the prompts of a burst at 64 LSB starting a few microseconds later turn only
+after some 35 bits, so its bit sync and opening flags are summed with partly cancelling signs and its
+first frame is lost. In the sum, an element at 480 LSB among seven at 64 LSB is the reference and would
+weigh about twice the seven others together, so a half-turn slip of its loop would invert the symbol, and
+the accumulators would then turn the seven good elements instead of the slipped one.
 
 A per-bit alignment would not do. With seven elements at +10 and one that noise has made -1, signs
 taken from each bit alone would follow the noise. With held signs the sum stays +69, and a blocked or
 inverted element costs only its own share. Nor would an accumulator driven by one element's sign. When
 the loop of that element slips by half a turn, the accumulators of all the others turn within six bits
-and the combined polarity inverts in mid-frame, which gives one wrong data bit. Driven by the sum, only
-the slipped element's accumulator turns, as long as the other elements outweigh it (the reference with
-its double share against the rest). An element at 480 LSB among seven at 64 LSB still carries the others
-with it when it slips, and no sign rule can tell that slip from a change of data.
+and the combined polarity inverts in mid-frame, which gives one wrong data bit. Driven by the limited
+sum, only the slipped element's accumulator turns: any one element weighs at most 256 (the reference with
+its double share) against the 7 x 128 of the others, so the slip of any one element, the reference
+included, neither decides the symbol nor turns the other elements' signs. This needs the others to carry
+signal; with only two elements at signal and six silent, which the conditions do not include, the
+reference's double share decides the symbol when its loop slips.
 
 The reference element is the one with the largest averaged prompt level. Its subcarrier correction
 steers the bit timing, and its subcarrier phase sets the sign of the stored prompts (below). Another

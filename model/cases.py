@@ -22,7 +22,7 @@ LANE_MARGIN = 1500
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CASE_DIR = ROOT / "tests" / "cases"
 CASE_NAMES = ("workload", "frames", "faded", "short", "restart", "long", "weak", "steady", "pairs", "drawn",
-              "slow", "strong", "second", "sync", "slip")
+              "slow", "strong", "second", "sync", "slip", "turn")
 
 # burst starts, long frames and weak signals
 STRONG_SNR_DB = 30.0
@@ -108,7 +108,7 @@ class GatedCase:
         return np.random.default_rng([self.seed, len(self.bursts)])
 
     def burst(self, rng, frames, gap_sets, amplitude, angle_deg, carrier_offset_hz, subcarrier_ppm, gains=None,
-              snr_db=None, slow=False):
+              snr_db=None, slow=False, turn=None):
         if self.bursts:
             start = self.bursts[-1].end() + gap_sets + rng.random()
         else:
@@ -116,7 +116,7 @@ class GatedCase:
         subcarrier = (SLOW_SUBCARRIER_HZ, SLOW_BIT_CYCLES) if slow else (channel.SUBCARRIER_HZ, channel.BIT_CYCLES)
         self.bursts.append(channel.Burst(frames, angle_deg, carrier_offset_hz, start, subcarrier_ppm, gains,
                                          carrier_phase=rng.uniform(0, 2 * np.pi), subcarrier_hz=subcarrier[0],
-                                         bit_cycles=subcarrier[1]))
+                                         bit_cycles=subcarrier[1], turn=turn))
         self.amplitudes.append(amplitude)
         self.generators.append(rng)
         self.ratios.append(self.snr_db if snr_db is None else snr_db)
@@ -288,10 +288,24 @@ def strong_case(seed=1, element=2):
     return case
 
 
+# One burst of two frames at 10 dB with element 7 at 480 LSB and the others at
+# 64 LSB, so that element 7 is the reference. Its signal turns by half a turn
+# at a bit in the middle of the first frame, as when its loop slips.
+def turn_case(seed=1, element=7, turn_bit=100):
+    case = GatedCase(seed, WEAK_SNR_DB)
+    rng = case.generator()
+    gains = np.full(channel.ELEMENTS, 64.0 / 480.0)
+    gains[element] = 1.0
+    frames = [Frame(payload(int(rng.integers(0, 1 << 32)), int(rng.integers(8, 13)), rng)) for _ in range(2)]
+    case.burst(rng, frames, 0, 480.0, clear_angle(rng), rng.uniform(-CARRIER_SPAN_HZ, CARRIER_SPAN_HZ),
+               step_ppm(rng.uniform(-1000.0, 1000.0)), gains=gains, turn=(element, turn_bit))
+    return case
+
+
 BUILDERS = {"workload": workload_case, "frames": frames_case, "faded": faded_case, "short": short_case,
             "restart": restart_case, "long": long_case, "weak": weak_case, "steady": steady_case,
             "pairs": pairs_case, "drawn": drawn_case, "slow": slow_case, "strong": strong_case,
-            "second": second_case, "sync": sync_case, "slip": slip_case}
+            "second": second_case, "sync": sync_case, "slip": slip_case, "turn": turn_case}
 
 
 def render_case(case):

@@ -13,10 +13,13 @@ BIT_SETS = round(SAMPLE_RATE * BIT_CYCLES / SUBCARRIER_HZ)
 
 
 class Burst:
-    """One burst from one transponder, placed in the stream at sample `start` (fractional)."""
+    """One burst from one transponder, placed in the stream at sample `start` (fractional).
+
+    turn, if given, is (element, bit): that element's signal is inverted from the start of that bit of
+    the burst on, as if its path had turned by half a turn."""
 
     def __init__(self, frames, angle_deg, carrier_offset_hz, start, subcarrier_ppm=0.0,
-                 gains=None, carrier_phase=0.0, subcarrier_hz=SUBCARRIER_HZ, bit_cycles=BIT_CYCLES):
+                 gains=None, carrier_phase=0.0, subcarrier_hz=SUBCARRIER_HZ, bit_cycles=BIT_CYCLES, turn=None):
         self.frames = frames
         self.subcarrier_hz = subcarrier_hz
         self.bit_cycles = bit_cycles
@@ -26,6 +29,7 @@ class Burst:
         self.subcarrier_ppm = subcarrier_ppm
         self.gains = np.ones(ELEMENTS, complex) if gains is None else np.asarray(gains, complex)
         self.carrier_phase = carrier_phase
+        self.turn = turn
         self.data_bits, self.frame_ends = hdlc.burst_data_bits(frames)
         self.symbols = np.array(hdlc.nrzi(self.data_bits), float)
 
@@ -53,7 +57,11 @@ class Burst:
         carrier = np.exp(1j * (2 * np.pi * self.carrier_offset_hz * n / SAMPLE_RATE + self.carrier_phase))
         wave = amplitude * self.symbols[bit] * square * carrier
         steering = self.gains * np.exp(1j * self.element_step * np.arange(ELEMENTS))
-        signal[first:last] += wave[:, None] * steering[None, :]
+        contribution = wave[:, None] * steering[None, :]
+        if self.turn is not None:
+            element, turn_bit = self.turn
+            contribution[bit >= turn_bit, element] *= -1
+        signal[first:last] += contribution
 
 
 def render(bursts, sets, amplitude, snr_db, rng):

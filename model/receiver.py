@@ -282,13 +282,15 @@ class Receiver:
         s_re = np.clip(np.where(self.apart, -s_re, s_re), -32768, 32767)
         s_im = np.clip(np.where(self.apart, -s_im, s_im), -32768, 32767)
 
-        # Sign-aligned combining. Every element's accumulator follows the combined symbol, so a slipped
-        # element turns only its own sign while the others outweigh it. The reference counts twice, which
-        # settles a split of equal halves towards it. Each bit's share is limited, so the accumulators turn
-        # within a few bits of a new burst whatever the amplitude of the burst before it.
-        total = int(np.sum(self.align * p_re)) + int(self.align[self.reference] * p_re[self.reference])
-        symbol = 1 if total >= 0 else -1
+        # Sign-aligned combining. Each element enters the sum with its share of the bit, limited, so
+        # that at 64 LSB and above every element weighs the same whatever its amplitude, and the
+        # reference counts twice, which settles a split of equal halves towards it. A slipped element,
+        # the reference too, is then outweighed by the rest and turns only its own sign. Every
+        # element's accumulator follows the combined symbol with the same limited share, so the
+        # accumulators turn within a few bits of a new burst whatever the amplitude of the burst before it.
         share = np.clip(p_re >> SHARE_SHIFT, -SHARE_LIMIT, SHARE_LIMIT)
+        total = int(np.sum(self.align * share)) + int(self.align[self.reference] * share[self.reference])
+        symbol = 1 if total >= 0 else -1
         self.align_acc += symbol * share - (self.align_acc >> ALIGN_SHIFT)
         self.align = np.where(self.align_acc >= 0, 1, -1)
 

@@ -36,7 +36,7 @@ def geometry_phase(burst):
     turns = [float(np.angle(p)) / (2 * np.pi) for p in pairs]
     strong = np.abs(burst.gains) >= 0.2
     positive = np.real(burst.gains) > 0
-    defined = bool(np.all(strong) and np.all(positive))
+    defined = bool(np.all(strong) and np.all(positive) and burst.turn is None)
     return wrap16(round(mean_pair_phase(turns) * TURN)), defined
 
 

@@ -22,9 +22,6 @@ LISTED_MISSES = {
                "of the model's subcarrier loops and fails its CRC",
     "pairs": "neither frame of the first burst (480 LSB, 10 dB, both offsets at their lower limits) is "
              "decoded; the cause is not traced",
-    "slow": "neither frame of the second burst is decoded; the cause is not traced",
-    "strong": "the frame (element 2 at 480 LSB, the others at 100 LSB) is not decoded; the cause is not traced",
-    "second": "the frame (element 3 at 480 LSB, the others at 100 LSB) is not decoded, as in strong",
 }
 
 

@@ -1,10 +1,13 @@
 // Coherent combining of the eight loop-corrected prompts.
-// Each element's real prompt enters the bit sum with its alignment sign, the
-// sign of a leaky accumulator of the element's real prompt times the sign of
-// the combined bit sum. The data sign cancels, so loops locked at 0 or 180
-// degrees add, and an element whose loop slips or fades turns only its own
-// sign as long as the others outweigh it. The signs are updated once per bit
-// and held in between, so no single bit of any element decides the combined
+// Each element's real prompt enters the bit sum over 8, limited to +-128, with
+// its alignment sign, the sign of a leaky accumulator of the same limited
+// share times the sign of the combined bit sum. The data sign cancels, so
+// loops locked at 0 or 180 degrees add. A locked prompt at 64 LSB (about 1,100
+// to 1,600) already reaches the limit, so the elements weigh the same whatever
+// their amplitudes, and an element whose loop slips or fades, the reference
+// with its double share included, turns only its own sign: it weighs at most
+// 256 against the seven others' 896. The signs are updated once per bit and held
+// in between, so no single bit of any element decides the combined
 // bit. The module also picks the reference element, the one with the largest
 // averaged prompt level, whose subcarrier loop sets the common cycle grid and
 // whose subcarrier phase sets the stored prompts' sign. Another element takes
@@ -59,23 +62,38 @@ module element_combiner (
         end
     end
 
-    // Bit sum
-    // The prompts enter at 1/16, and the reference element's twice, so that
-    // nine full-scale shares fit 16 bits. The second share breaks a tie
-    // towards the reference: when a new burst's loops lock four against four
-    // with equal amplitudes, the sum alone has no sign to align to, and the
-    // accumulators would wander for up to 20 bits instead of six.
-    reg  [15:0] sum_q;
-    wire [15:0] contribution;
+    // Share of a bit: the real prompt over 8, limited to +-128, which a locked
+    // prompt at the smallest amplitude reaches. The bit sum and the alignment
+    // accumulators take the same share.
+    wire [12:0] share_full;
+    wire        share_high;
+    wire        share_low;
+    wire [11:0] share_limited;
 
-    assign contribution = (element == reference_q) ? {{3{prompt_i[15]}}, prompt_i[15:3]}
-                                                   : {{4{prompt_i[15]}}, prompt_i[15:4]};
+    assign share_full = prompt_i[15:3];
+    assign share_high = !share_full[12] && (share_full[11:7] != 5'b00000);
+    assign share_low = share_full[12] && (share_full[11:7] != 5'b11111);
+    assign share_limited = share_high ? 12'd128 : (share_low ? 12'hF80 : share_full[11:0]);
+
+    // Bit sum
+    // Every element enters with its limited share, so at 64 LSB and above no
+    // element weighs more than another whatever its amplitude, and the
+    // reference element enters twice: at most 256 against the 7 x 128 of the
+    // others, so neither the reference nor any other element decides the bit
+    // alone when its loop slips. The second share breaks a tie towards the
+    // reference: when a new burst's loops lock four against four, the sum
+    // alone has no sign to align to, and the accumulators would wander for up
+    // to 20 bits instead of six. Nine full shares fit 12 bits.
+    reg  [11:0] sum_q;
+    wire [11:0] contribution;
+
+    assign contribution = (element == reference_q) ? {share_limited[10:0], 1'b0} : share_limited;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            sum_q <= 16'd0;
+            sum_q <= 12'd0;
         end else if (clear) begin
-            sum_q <= 16'd0;
+            sum_q <= 12'd0;
         end else if (measure) begin
             if (alignment_negative) begin
                 sum_q <= sum_q - contribution;
@@ -85,7 +103,7 @@ module element_combiner (
         end
     end
 
-    assign decision = !sum_q[15];
+    assign decision = !sum_q[11];
 
     // Level: l <= l - l/8 + |P|/64, an eighth of the prompt magnitude
     // One's complement magnitudes are close enough for a level.
@@ -135,24 +153,14 @@ module element_combiner (
         end
     end
 
-    // Alignment update: a <= a - a/8 + d * P/8, d the sign of the bit sum
+    // Alignment update: a <= a - a/8 + d * share, d the sign of the bit sum
     // The sum is complete when the second pass starts, so every element is
     // updated with the combined bit and not with any one element's prompt.
-    // The share P/8 is limited to +-128, which every prompt of a signal at the
-    // smallest amplitude reaches. The accumulator then holds +-1024 after a few
-    // bits of any burst and turns within six bits of the next one, whatever
-    // the two bursts' amplitudes.
+    // With the limited share the accumulator holds +-1024 after a few bits of
+    // any burst and turns within six bits of the next one, whatever the two
+    // bursts' amplitudes.
     reg  [11:0] alignment_decayed_q;
     reg  [11:0] share_q;
-    wire [12:0] share_full;
-    wire        share_high;
-    wire        share_low;
-    wire [11:0] share_limited;
-
-    assign share_full = prompt_i[15:3];
-    assign share_high = !share_full[12] && (share_full[11:7] != 5'b00000);
-    assign share_low = share_full[12] && (share_full[11:7] != 5'b11111);
-    assign share_limited = share_high ? 12'd128 : (share_low ? 12'hF80 : share_full[11:0]);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -164,7 +172,7 @@ module element_combiner (
         end
     end
 
-    assign alignment_next = sum_q[15] ? (alignment_decayed_q - share_q) : (alignment_decayed_q + share_q);
+    assign alignment_next = sum_q[11] ? (alignment_decayed_q - share_q) : (alignment_decayed_q + share_q);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

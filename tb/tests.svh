@@ -217,7 +217,10 @@
   // bit timing. Then a burst at 12 dB
   // in which the strongest element's prompt turns its sign against the data
   // in the second opening flag, which must not turn the other elements'
-  // combining signs.
+  // combining signs. Last, a burst at 10 dB with element 7 at 480 LSB and the
+  // others at 64 LSB, in which element 7's signal turns by half a turn in the
+  // middle of the first frame: the seven others must decide the bits, and
+  // only element 7's combining sign may turn.
   task automatic test_faded;
     run_case("faded", READY_HIGH);
     test_common_elements;
@@ -231,6 +234,7 @@
     run_case("strong", READY_HIGH);
     run_case("second", READY_HIGH);
     run_case("slip", READY_HIGH);
+    run_case("turn", READY_HIGH);
   endtask
 
   // A case with element 0's samples on every element, arranged by adc_shift,

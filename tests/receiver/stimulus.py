@@ -37,6 +37,10 @@ SCENARIOS = {
                    label="trains, 12 dB, 3-5 frames"),
     "changes": dict(kind="changes", bursts=20, gaps=(5.0, 400.0), seeds="1-60",
                     label="changed element, 10-25 dB"),
+    "dominant": dict(kind="dominant", bursts=6, gaps=(5.0, 400.0), seeds="1-400",
+                     label="one element 480, seven 64"),
+    "dominant_slow": dict(kind="dominant", bursts=6, gaps=(5.0, 400.0), seeds="1-100", slow=True,
+                          label="dominant at 1.5 MHz"),
     "corners_slow": dict(kind="corners", bursts=20, gaps=(5.0, 400.0), seeds="1-32", slow=True,
                          label="corners at 1.5 MHz"),
     "trains_slow": dict(kind="trains", bursts=20, gaps=(5.0, 400.0), seeds="1-30", slow=True,
@@ -48,7 +52,7 @@ STEPS = {False: (26214, 8), True: (19661, 6)}
 
 # Streams of the array kinds: each burst has its own element amplitudes and
 # signal to noise per element, with zero samples between bursts.
-ARRAY_KINDS = ("corners", "drawn", "trains", "changes")
+ARRAY_KINDS = ("corners", "drawn", "trains", "changes", "dominant")
 
 def step_ppm(offset_ppm, slow=False):
     """Subcarrier offset from the nominal frequency of a transponder offset_ppm off the frequency of
@@ -118,6 +122,18 @@ def draw_array_burst(kind, rng, slow):
         subcarrier_ppm = step_ppm(rng.uniform(-1000.0, 1000.0), slow)
         snr_db = 12.0 if kind == "trains" else rng.uniform(10.0, 25.0)
         count = int(rng.integers(3, 6))
+    elif kind == "dominant":
+        # one element at 480 LSB, drawn for each burst, and seven at 64 LSB, with the subcarrier 0.08 to
+        # 0.1% off either way
+        amplitudes = np.full(channel.ELEMENTS, 64.0)
+        amplitudes[int(rng.integers(0, channel.ELEMENTS))] = 480.0
+        offset = rng.uniform(-20e3, 20e3)
+        sign = 1.0 if rng.random() < 0.5 else -1.0
+        subcarrier_ppm = step_ppm(sign * rng.uniform(800.0, 1000.0), slow)
+        snr_db = 10.0
+        count = int(rng.integers(3, 6))
+        frames = [Frame(payload(transponder_id(rng), int(rng.integers(4, 21)), rng)) for _ in range(count)]
+        return amplitudes, offset, subcarrier_ppm, snr_db, frames
     else:
         raise ValueError(f"unknown stream {kind}")
     frames = [Frame(payload(transponder_id(rng), int(rng.integers(1, 5)), rng)) for _ in range(count)]

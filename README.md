@@ -36,6 +36,12 @@ follow the combined bit, with the reference counted twice, so a slip of one elem
 that element's sign while the others outweigh it. The receiver statistics of commit 9176ed1 lose none of
 23,950 frames in thirteen seeded streams.
 
+After release 1.4 the combiner's bit sum takes each element's share limited as in its alignment
+accumulator (the real prompt over 8, +-128), the reference twice, so an element at 480 LSB no longer
+outweighs seven at 64 LSB and the half-turn slip of any one element's loop turns only that element's
+sign (review finding H2, bench case `turn`). Layout B27 and sign-off run S17 are of the RTL before that
+change; a layout and sign-off of the present RTL are open.
+
 ## Targets and results
 
 Figures are from the sign-off run S17 on layout B27 and its build unless named otherwise.
@@ -98,8 +104,11 @@ Closed, with the run that shows it:
   reference element's prompt turning against the data in the second opening flag) fail on commit
   6617887 and pass since 9176ed1; in the receiver harness each needs its own mend. Case slow runs the
   1.5 MHz subcarrier in `+test=config`; cases strong and second catch mutants of element 2's carrier loop
-  and element 3's early correlator. `make rtl-netlist-compare` passes on S17's logs: every bench run's record
-  lines are equal on the RTL, the synthesized and the final netlist.
+  and element 3's early correlator. The case turn (element 7 at 480 LSB among seven at 64 LSB, its signal
+  turning by half a turn in mid-frame, end of `+test=faded`) fails on commit c56ce2a (release 1.4), whose
+  combiner lets element 7 decide the bits, and passes on the present RTL. `make rtl-netlist-compare`
+  passes on S17's logs: every bench run's record lines are equal on the RTL, the synthesized and the
+  final netlist.
 - Layout from synthesis to a filled GDS with seal ring by the Makefile from an empty build folder (B7,
   B15, B19, B22, B24, B27), setup in every mode and corner, slew, capacitance and fanout, clock slew, port
   skew, parasitics, DRC, LVS, antenna and IR drop (S5, S9, S10, S13, S15, S17); hold in every mode and
@@ -169,16 +178,13 @@ Open (each sign-off miss a row in signoff/pending):
   90 degrees, whose aligned sign then turned every other element's) came from the alignment rule that
   commit 9658282 replaced; that probe stream is not in the repository and was not run again.
 - The reference model's receiver does not decode the bench cases `restart` (its first burst fails its CRC
-  after joint steps of the model's subcarrier loops), `pairs` (neither frame of the first burst), `slow`
-  (neither frame of the second burst), `strong` and `second` (the frame); `model.verify` runs them as
-  listed misses. The causes of the last four are not traced. The model's bit timing has no early bit end.
+  after joint steps of the model's subcarrier loops) and `pairs` (neither frame of the first burst);
+  `model.verify` runs them as listed misses. The cause of the second is not traced. The model's bit
+  timing has no early bit end.
 - No bench case shows the exact mechanism of a wrong boundary move in the first 40 bits of a frame that
   follows another (a joint subcarrier step spreading the votes). The early bit end makes such a move cost
   no bit, but about 4,200 searched trains-like cases gave no case that fails on release 1.3's RTL by that
   mechanism (runs/receiver.rst, R2), so the trains streams cover it only statistically.
-- An element that outweighs all the others together (480 LSB against seven at 64 LSB) still turns every
-  other element's combining sign when its loop slips by half a turn (review finding H2); no sign rule can
-  tell such a slip from a change of data.
 - With the ADC clock 50 to 200 ppm fast, the receiver sometimes places a bit boundary 2 to 6 sets away
   from where it does at 0 ppm (7 of 35 runs of the short, long and weak cases, from a probe simulation
   outside the repository); every frame was still decoded. The cause was not traced.

@@ -1,9 +1,11 @@
 // Front ends, loop engine and frame recovery fed one sample set every 12 core cycles from a hex file
 `timescale 1ns/1ps
 
-module receiver_tb;
+module receiver_tb #(
+    // the chip's count; run_stats.py --datapaths sets another
+    parameter integer FRONTEND_DATAPATHS = 4
+);
 
-  localparam integer FRONTEND_DATAPATHS = 4;
   localparam integer SET_CYCLES = 12;
   localparam integer TAIL_CYCLES = 20000;
 

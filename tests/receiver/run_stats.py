@@ -27,13 +27,13 @@ def seed_list(text):
     return seeds
 
 
-def build(rtl, folder, jobs):
+def build(rtl, folder, jobs, datapaths):
     folder.mkdir(parents=True, exist_ok=True)
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
                "--x-initial", "unique", "--x-assign", "unique", "-j", str(jobs),
                "--top-module", "receiver_tb", "--prefix", "Vreceiver", "-o", "receiver_sim",
-               "--Mdir", str(folder), f"-I{rtl}", f"-I{rtl / 'lib'}", str(HERE / "receiver_tb.sv")]
+               f"-GFRONTEND_DATAPATHS={datapaths}", "--Mdir", str(folder), f"-I{rtl}", f"-I{rtl / 'lib'}", str(HERE / "receiver_tb.sv")]
     command += [str(rtl / name) for name in RTL_FILES]
     result = subprocess.run(command, capture_output=True, text=True)
     (folder / "build.log").write_text(" ".join(command) + "\n" + result.stdout + result.stderr)
@@ -140,6 +140,8 @@ def main():
                         help="run only this scenario (repeatable)")
     parser.add_argument("--seeds", action="append", default=[], metavar="SCENARIO=LIST",
                         help="seeds of one scenario, such as restart=1-30 or weak=3,7,10-12")
+    parser.add_argument("--datapaths", type=int, default=4, choices=range(4, 9),
+                        help="front-end datapaths of the harness (the chip has 4)")
     parser.add_argument("--timeout", type=float, default=900.0, help="seconds for one simulation")
     parser.add_argument("--keep-stimulus", action="store_true", help="keep every stim.hex")
     args = parser.parse_args()
@@ -156,11 +158,12 @@ def main():
     names = args.scenario or list(stimulus.SCENARIOS)
 
     # Harness
-    binary = build(rtl, out / "sim", args.jobs)
+    binary = build(rtl, out / "sim", args.jobs, args.datapaths)
     if binary is None:
         print(f"RECEIVER-STATS FAIL: the harness could not be built from {rtl}")
         return 1
-    print(f"receiver-stats: RTL {rtl}, {sum(len(seeds[name]) for name in names)} runs on {args.jobs} jobs")
+    print(f"receiver-stats: RTL {rtl}, {args.datapaths} front-end datapaths, "
+          f"{sum(len(seeds[name]) for name in names)} runs on {args.jobs} jobs")
 
     # Runs
     results = {name: {} for name in names}
@@ -197,7 +200,7 @@ def main():
                             f"end set {frame['end_set']} gap {frame['gap']:.1f} amplitude {frame['amplitude']:.0f} "
                             f"offset {frame['offset']:.0f} Hz subcarrier {frame['ppm']:+.0f} ppm")
     minutes = (time.time() - started) / 60
-    report = ([f"RTL {rtl}"] + [""] + table(results) + [""] + lost + errors
+    report = ([f"RTL {rtl}, {args.datapaths} front-end datapaths"] + [""] + table(results) + [""] + lost + errors
               + [f"{len(errors)} runs failed, {minutes:.1f} minutes on {args.jobs} jobs"])
     print("\n" + "\n".join(report[2:]))
     (out / "summary.txt").write_text("\n".join(report) + "\n")

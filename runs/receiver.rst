@@ -186,3 +186,69 @@ reference kept its own, and the combined polarity inverted inside the second ope
 
 No loss is left in these streams. Streams are samples of the conditions, not a proof, and the seeds
 above are the only ones run.
+
+R4: limited shares in the bit sum
+---------------------------------
+
+Two streams were added. ``dominant`` is six bursts over zero samples, 0.5 to 40 us apart, each of three to
+five frames with 8 to 24 octets before the CRC. In each burst one element, drawn at random, is at 480 LSB
+and the other seven are at 64 LSB, every element at 10 dB, and the subcarrier is 0.08 to 0.1% off the
+frequency that ``subcarrier_step`` sets, either way; the carrier offset and the angle are drawn inside
+the conditions. ``dominant_slow`` is the same at the 1.5 MHz subcarrier.
+
+On the RTL of commit c56ce2a (release 1.4), ``dominant`` seeds 1 to 400 (7 jobs, 4.6 minutes)::
+
+    scenario       stream                    runs  frames    good  bad CRC  aborted   lost  lost % long bits
+    dominant       one element 480, seven 64   400    9593    9588        4        0      5   0.052         0
+
+    lost dominant seed 36 burst 0 id 737444c2 end set 10170 gap 100.0 amplitude 116 offset 7320 Hz subcarrier -922 ppm
+    lost dominant seed 217 burst 1 id 4965738c end set 40696 gap 297.8 amplitude 116 offset 4454 Hz subcarrier -876 ppm
+    lost dominant seed 225 burst 3 id d9fc8335 end set 88664 gap 291.2 amplitude 116 offset -13386 Hz subcarrier -857 ppm
+    lost dominant seed 225 burst 3 id 51cb2502 end set 94109 gap 291.2 amplitude 116 offset -13386 Hz subcarrier -857 ppm
+    lost dominant seed 347 burst 2 id 963ac037 end set 63781 gap 39.8 amplitude 116 offset 13873 Hz subcarrier -870 ppm
+
+(the amplitude column is the mean of the eight elements). ``dominant_slow`` seeds 1 to 100 lost none of
+2,381 frames on the same RTL. Every loss above has the subcarrier on the slow side. These five were not
+traced bit by bit. In that combiner the bit sum took each element's real prompt over 16 and the
+reference's over 8, so an element at 480 LSB, the reference, weighed about twice the seven others at
+64 LSB together; when its loop slipped by half a turn, the symbol followed it and the alignment
+accumulators, which follow the symbol, turned the seven good elements instead of the slipped one.
+
+Commit b86299e gives every element the accumulators' limited share in the sum (the real prompt over 8,
++-128), the reference twice. All streams at their default seeds, 3 jobs, 24.2 minutes (the harness with the chip's four
+front-end datapaths)::
+
+    scenario       stream                    runs  frames    good  bad CRC  aborted   lost  lost % long bits
+    restart        restart, 30 dB gated       150    1800    1800        0        0      0   0.000         0
+    restart_clean  restart, clean              10      80      80        0        0      0   0.000         0
+    long_fast      long 120 octets +0.1%        4      48      48        0        0      0   0.000         0
+    long_slow      long 120 octets -0.1%        3      36      36        0        0      0   0.000         0
+    longest        long 254 octets +0.05%       3      24      24        0        0      0   0.000         0
+    weak           weak, 10 dB                 40    4000    4000        0        0      0   0.000         0
+    corners        corners, gaps 0.5-40 us     32    1280    1280        0        0      0   0.000         0
+    corners_far    corners, gaps 40-80 us      20     800     800        0        0      0   0.000         0
+    drawn          drawn, gaps 40-80 us        64    2560    2560        0        0      0   0.000         0
+    trains         trains, 12 dB, 3-5 frames    60    4867    4867        0        0      0   0.000         0
+    changes        changed element, 10-25 dB    60    4731    4731        0        0      0   0.000         0
+    dominant       one element 480, seven 64   400    9593    9593        0        0      0   0.000         0
+    dominant_slow  dominant at 1.5 MHz        100    2381    2381        0        0      0   0.000         0
+    corners_slow   corners at 1.5 MHz          32    1280    1280        0        0      0   0.000         0
+    trains_slow    trains at 1.5 MHz           30    2444    2444        0        0      0   0.000         0
+    total                                    1008   35924   35924        0        0      0   0.000         0
+
+    0 runs failed, 24.2 minutes on 3 jobs
+
+The same streams and seeds with ``--datapaths 8`` (the harness with eight front-end datapaths, one
+element each), commit 7487c72, whose RTL is b86299e's, 3 jobs, 26.8 minutes: 1,008 runs, 35,924 frames,
+all good, none lost, in every stream the same counts as above.
+
+The bench case ``turn`` (``turn_case`` in model/cases.py: one burst of two frames at 10 dB, element 7 at
+480 LSB and the others at 64 LSB, element 7's signal inverted from line bit 100, inside the first frame)
+was run in the receiver harness at seeds 1 to 6: c56ce2a's RTL lost the first frame at every seed and
+b86299e's decoded both at every seed. Seed 1 is the bench case. On c56ce2a's RTL ``+test=faded`` fails at
+frame 0 of ``turn`` (bad CRC), and at b86299e all 17 bench items pass.
+
+The review finding H1 (a new burst's loops locking four against four at equal amplitudes) was checked at
+9176ed1 with a combiner testbench that is not in the repository. With the limited shares such a split
+at 64 LSB or above sums to exactly the reference's second share, so the sign goes to the reference's
+side; that testbench was not run again.

@@ -169,11 +169,13 @@ Closed, with the run that shows it:
   sign-off's drc and antenna checks judge.
 
 Open (each sign-off miss a row in signoff/pending):
-- Receiver statistics are samples, not a proof. `make receiver-stats` on commit 9176ed1 lost none of
-  the 23,950 frames of its thirteen seeded streams (runs/receiver.rst, R3): bursts at 30 dB after short
-  gaps, clean bursts, long frames at +-0.1%, two-frame bursts at 10 dB with noise between them and with
-  offsets and amplitudes at their limits, drawn element amplitudes at 10 to 30 dB, trains of three to
-  five frames at 12 dB, bursts with a changed element at 10 to 25 dB, and the 1.5 MHz subcarrier. The
+- Receiver statistics are samples, not a proof. tests/receiver/run_stats.py (`make receiver-stats`) on commit b86299e lost none of
+  the 35,924 frames of its fifteen seeded streams, with four and with eight front-end datapaths
+  (runs/receiver.rst, R4): bursts at 30 dB after short gaps, clean bursts, long frames at +-0.1%,
+  two-frame bursts at 10 dB with noise between them and with offsets and amplitudes at their limits,
+  drawn element amplitudes at 10 to 30 dB, trains of three to five frames at 12 dB, bursts with a changed
+  element at 10 to 25 dB, bursts with one element at 480 LSB and seven at 64 LSB (release 1.4's RTL lost
+  5 of their 9,593 frames), and the 1.5 MHz subcarrier. The
   1.5 MHz loss seen in an earlier probe outside the repository (the reference element's carrier loop near
   90 degrees, whose aligned sign then turned every other element's) came from the alignment rule that
   commit 9658282 replaced; that probe stream is not in the repository and was not run again.

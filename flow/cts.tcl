@@ -582,6 +582,28 @@ foreach inst [$block getInsts] {
 if {![llength $inverters]} {
     utl::error FLW 603 "no adc_clk inverter found"
 }
+# A tree buffer whose net has lost every load to another branch is removed
+# with its net, and so is each buffer above it that this leaves without
+# loads. Left in place it drives an open net that no router wires: in layout
+# B28 the clock gate moves below left clkbuf_leaf_2_u_core/clk_core without
+# loads, and the ECO's routing check stopped on its net. Returns the nets
+# removed.
+proc drop_unloaded_buffer {net} {
+    set removed {}
+    while {![llength [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]]} {
+        set orphan [driver_of $net]
+        set name [$orphan getName]
+        if {![string match clkbuf_* $name]} break
+        set above [[$orphan findITerm A] getNet]
+        lappend removed $net
+        odb::dbInst_destroy $orphan
+        odb::dbNet_destroy $net
+        puts "tree buffer $name removed: no loads left"
+        set net $above
+    }
+    return $removed
+}
+
 set adc_mux_net [[$adc_mux findITerm X] getNet]
 set inverter_x [mean [lmap inst $inverters {lindex [$inst getLocation] 0}]]
 set inverter_y [mean [lmap inst $inverters {lindex [$inst getLocation] 1}]]
@@ -599,13 +621,7 @@ for {set group 0} {$group < $groups} {incr group} {
         $input disconnect
         $input connect $group_net
         # A tree buffer that fed only inverters is left without loads
-        if {![llength [lmap iterm [$old_net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]]} {
-            set orphan [driver_of $old_net]
-            if {[string match clkbuf_* [$orphan getName]]} {
-                odb::dbInst_destroy $orphan
-                odb::dbNet_destroy $old_net
-            }
-        }
+        drop_unloaded_buffer $old_net
     }
 }
 puts "adc_clk inverters: [llength $inverters] on $groups buffers behind adc_fall_root"
@@ -676,10 +692,13 @@ proc rebalance {name clock_pins sinks pass threshold} {
             set best [clock_buffer ${name}_delay${pass}_$step sg13g2_buf_8 $pin_x $pin_y $best]
         }
     }
+    set old_net [$first getNet]
     foreach iterm $clock_pins {
         $iterm disconnect
         $iterm connect $best
     }
+    set removed [drop_unloaded_buffer $old_net]
+    set taps [lmap tap $taps {if {[lindex $tap 0] in $removed} continue else {set tap}}]
     estimate_parasitics -placement
     puts [format "pass %d, %s: %d sinks %.3f ns late, now %.3f on %s" $pass $name [llength $sinks] $late \
         [expr {[mean [lmap iterm $sinks {pin_arrival $iterm}]] - $target}] [$best getName]]

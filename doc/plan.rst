@@ -927,10 +927,12 @@ drives the chip's ports only.
      - ``rpt_ready`` low across five records, the fifth dropped whole and counted, and ``rpt_ready``
        pulses between ``rpt_clk`` edges that must move no byte
    * - ``+test=config``
-     - ``report_enable`` off for one frame, new lane edges in mid-frame, counters read while counting
+     - ``report_enable`` off for one frame, new lane edges in mid-frame, counters read while counting,
+       the 1.5 MHz subcarrier, and each element alone (the other seven at zero) decoding a frame with both
+       offsets off the configured frequencies by its own carrier and subcarrier loops
    * - ``+test=faded``
      - elements blocked, weakened and inverted, the reference moving off a blocked element, and two
-       bursts at 10 dB
+       bursts at 10 dB; one element at 480 LSB among seven at 64 LSB turning by half a turn in mid-frame
 
 Every run starts with ``rst_n``, reads the ring back in the first allowed cycles after it, and reads the
 status counters all along. In every run the report outputs may change only right after a rising

@@ -22,7 +22,7 @@ LANE_MARGIN = 1500
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CASE_DIR = ROOT / "tests" / "cases"
 CASE_NAMES = ("workload", "frames", "faded", "short", "restart", "long", "weak", "steady", "pairs", "drawn",
-              "slow", "strong", "second", "sync", "slip", "turn")
+              "slow", "strong", "second", "sync", "slip", "turn", "lone")
 
 # burst starts, long frames and weak signals
 STRONG_SNR_DB = 30.0
@@ -302,10 +302,23 @@ def turn_case(seed=1, element=7, turn_bit=100):
     return case
 
 
+# One burst of one 12-octet frame at 30 dB and 480 LSB, the carrier 10 kHz
+# and the subcarrier 0.1% above the configured frequencies. The testbench
+# sends element 0's samples to one element at a time, so that each element's
+# own loops must decode it.
+def lone_case(seed=1):
+    case = GatedCase(seed, STRONG_SNR_DB)
+    rng = case.generator()
+    frame = Frame(payload(int(rng.integers(0, 1 << 32)), 8, rng))
+    case.burst(rng, [frame], 0, 480.0, clear_angle(rng), CARRIER_SPAN_HZ / 2, step_ppm(1000.0))
+    return case
+
+
 BUILDERS = {"workload": workload_case, "frames": frames_case, "faded": faded_case, "short": short_case,
             "restart": restart_case, "long": long_case, "weak": weak_case, "steady": steady_case,
             "pairs": pairs_case, "drawn": drawn_case, "slow": slow_case, "strong": strong_case,
-            "second": second_case, "sync": sync_case, "slip": slip_case, "turn": turn_case}
+            "second": second_case, "sync": sync_case, "slip": slip_case, "turn": turn_case,
+            "lone": lone_case}
 
 
 def render_case(case):

@@ -3,8 +3,9 @@
   function automatic real run_time_limit(input string name);
     if (name == "faded" || name == "frames")
       run_time_limit = 19.0e6;
+
     else if (name == "config")
-      run_time_limit = 5.0e6;
+      run_time_limit = 12.0e6;
     else if (name == "workload" || name == "backpressure" || name == "bist" || name == "reset_core"
              || name == "reset_report")
       run_time_limit = 4.0e6;
@@ -325,6 +326,20 @@
     adc_turns[3:2] = 2'd2;
     adc_blocked = 8'hFC;
     run_common("short", 1'b0, 16'h0, PHASE_TOLERANCE, 0, CONFIG_RESET);
+  endtask
+
+  // The lone case's samples on one element at a time, zeros on the other
+  // seven. The element is then the reference, its carrier loop must pull in
+  // 10 kHz with its own frequency aid and its subcarrier loop must follow
+  // the subcarrier 0.1% fast with its own early and late correlators, or the
+  // frame is lost: with seven elements at signal a broken loop costs only its
+  // own share. The phase is not defined with seven silent elements.
+  task automatic test_lone_elements;
+    integer element;
+    for (element = 0; element < 8; element = element + 1) begin
+      adc_blocked = ~(8'h01 << element);
+      run_common("lone", 1'b0, 16'h0, PHASE_TOLERANCE, 0, CONFIG_RESET);
+    end
   endtask
 
   // The steady case, element 0's samples on every element. Its burst has no
@@ -993,7 +1008,8 @@
 
   // Counters read all along; report_enable off for the first frame; new lane
   // edges in the middle of the second frame. Then the 1.5 MHz subcarrier
-  // (subcarrier_step 19661, 6 cycles a bit) with the slow case.
+  // (subcarrier_step 19661, 6 cycles a bit) with the slow case, and last the
+  // lone elements at the reset configuration.
   localparam [127:0] SLOW_CONFIG = {CONFIG_RESET[127:60], 4'd6, 16'd19661, CONFIG_RESET[39:0]};
 
   task automatic test_config;
@@ -1015,4 +1031,5 @@
     check_frame_counters;
 
     run_case("slow", READY_PATTERN, SLOW_CONFIG);
+    test_lone_elements;
   endtask

@@ -111,13 +111,6 @@ reason = "the BIST fail logs hold still after BIST ends, and the TAP captures th
 
 [[crossing]]
 scheme = "other"
-from = ["u_core.u_adc_capture.fall_data_q"]
-to = ["u_scan_lockup_*"]
-modes = ["func", "bist"]
-reason = "where a scan chain passes from the falling-edge branch of the adc_clk tree to another tree, its lockup latch is gated by the capturing tree's clock (flow/stitch.tcl); the latch drives only the next flop's scan data pin, which scan_en = 0 deselects in func and bist, so no data crosses there outside shift mode"
-
-[[crossing]]
-scheme = "other"
 from = ["adc_data"]
 to = ["u_core.u_adc_capture.rise_data_q", "u_core.u_adc_capture.fall_data_q", "u_scan_lockup_in_*"]
 reason = "adc_data is timed against adc_clk by its input delay on both edges; the maximum delay on adc_data[0:7] bounds only their scan-in paths to the head of each chain (a scan-in latch or the first flop's scan data pin), which only shift mode uses, and makes the pins read as asynchronous here"

@@ -837,3 +837,19 @@ The own checks of S16 ran on the same build and all 20 passed. S17 is the releas
 
 ``make rtl-netlist-compare SIGNOFF_OUT=build/signoff/full17`` on S17's logs printed ``RTL-NETLIST PASS:
 record lines of every run equal on the RTL and on synth and final``.
+
+S18: a first sign-off run on layout B28, at commit 1fe9515 (stopped)
+--------------------------------------------------------------------
+
+``signoff run signoff/scorodite_rsu.toml -j 8 --out build/signoff/full --record`` ran on B28's build from
+a clone at commit 1fe9515 (from 18:24, beside the own checks). Crossings failed after 5 minutes::
+
+    FAIL  crossings    14 of 15 items passed, 321 s
+            fail other/u_core.u_adc_capture.fall_data_q: u_core.u_adc_capture.fall_data_q, u_scan_lockup_*: matches no crossing that an earlier entry has not taken; see crossings/crossings.tsv
+
+The entry that commit c24f91f added for B27's chain 6 matches nothing on B28, whose stitching puts no
+falling-edge ADC register ahead of a lockup latch gated by another tree (crossings.tsv lists no crossing
+from ``fall_data_q`` to a lockup latch). Lock, design, size, structure, bench (17 of 17), equiv,
+antenna, placement, coverage, grid, parasitics, electrical (37 of 37), corners, slack (78 of 78), clocks
+(32 of 32), exceptions, constrained, sdc and macros had passed when the run was stopped at 18:53; commit
+ea7bf7f takes the entry out; S19 is the whole sign-off at that commit.

@@ -40,7 +40,9 @@ After release 1.4 the combiner's bit sum takes each element's share limited as i
 accumulator (the real prompt over 8, +-128), the reference twice, so an element at 480 LSB no longer
 outweighs seven at 64 LSB and the half-turn slip of any one element's loop turns only that element's
 sign (review finding H2, bench case `turn`). Layout B27 and sign-off run S17 are of the RTL before that
-change; a layout and sign-off of the present RTL are open.
+change. Layout B28 of the present RTL is built (runs/backend.rst, B28); its first sign-off run S18 stopped
+on a stale crossing entry that commit ea7bf7f takes out, and the whole sign-off S19 at ea7bf7f had not
+finished at this commit (runs/signoff.rst).
 
 ## Targets and results
 

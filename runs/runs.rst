@@ -325,3 +325,12 @@ Area is standard-cell area without fill.
      - 0
      - S16 drc (0), lvs and antenna pass; 0 router markers
      - 1,358,895 final
+   * - B28, build of the combiner change (backend.rst; signoff.rst S18 and S19)
+     - b86299e from an empty build folder, then 3425a33 from the clock-tree stage on in the same folder, 12 threads; signed off at ea7bf7f (no layout input changed)
+     - GDS, views and sign-off
+     - sign-off S19: setup met in every mode and corner (worst register 0.091 in capture)
+     - 0
+     - +0.023 (S19, output rpt_last in func at fast; registers +0.062)
+     - 0
+     - S19 drc, lvs and antenna pass; 0 router markers
+     - 1,359,174 final

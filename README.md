@@ -8,23 +8,24 @@ elements to locate the transponder's lane, keeps a track table, and sends a 16-b
 over a byte port. It has ten SRAM macros, a 64-pad ring, full scan and a memory BIST run through an
 IEEE 1149.1 TAP.
 
-![Routed layout](runs/routed_review_b27.png)
+![Routed layout](runs/routed_review_b28.png)
 
-The picture is the routed layout B27 (runs/runs.rst) without fill and decaps, with the clock tree in red:
+The picture is the routed layout B28 (runs/runs.rst) without fill and decaps, with the clock tree in red:
 pads, the eight element buffers in two columns on the east side, the two track tables in the south-east,
 and the logic in the west. runs/routed_layout.png is the same layout with fill.
 
-**Status: release 1.4 (tag v1.4), sign-off run S17 at commit c24f91f on layout B27: SIGNOFF OPEN**, 28 checks passed,
+**Status: release 1.5, sign-off run S19 at commit ea7bf7f on layout B28: SIGNOFF OPEN**, 28 checks passed,
 and the one open item is routing's top layer on its 'tool:' row, which the sign-off command cannot judge
 for this die (see below). The design is therefore not signed off by the command's own verdict, which only
 SIGNOFF PASS gives. Every other check passed, setup and hold among them in every mode and corner (worst
-hold +0.007 ns at a register in capture, fast). All 20 own checks passed on the same build. B27 was built
-by `make signoff` from a fresh clone of commit 9176ed1 with an empty build folder; the later commits
-change no input of the layout. The first sign-off run on it, S16 at commit f6aed67, failed on one scan
-lockup latch that the crossings check found unlisted; commit c24f91f lists it with its reason, and S17 is
-the whole sign-off again at that commit on the same build (runs/backend.rst, B27; runs/signoff.rst, S16
-and S17). Two margins are thin: clock slew 147.97 ps against 150 at three BIST registers of track table
-B, and port skew 0.456 ns against 0.5 in capture.
+hold +0.023 ns at the output `rpt_last` in func and bist, fast; +0.062 ns at a register). All 20 own
+checks passed on the same build. B28 is the layout of the combiner change below: `make signoff` from a
+fresh clone of commit b86299e with an empty build folder stopped in the ECO's routing step on a clock
+leaf buffer that the tree stage had left without loads; commit 3425a33 removes such buffers, and the same
+make ran again in the same folder from the clock-tree stage on (runs/backend.rst, B28). The later
+commits change no input of the layout. The first sign-off run on B28, S18, failed on a crossing entry
+that B27's scan stitching had needed and B28's does not; commit ea7bf7f takes it out, and S19 is the
+whole sign-off at that commit (runs/signoff.rst, S18 and S19). One margin is thin: core_clk skew 0.570 ns against 0.6 at slow (own clock-tree check); clock slew (73.3 ps against 150) and port skew (0.290 ns against 0.5 in capture), thin on B27, have room on B28.
 
 Since release 1.3 (commit dfb8d1f) the receiver has had four changes (runs/receiver.rst, R2 and R3). The
 combiner's alignment share is limited, so a weak burst close behind a strong one no longer keeps the
@@ -36,53 +37,52 @@ follow the combined bit, with the reference counted twice, so a slip of one elem
 that element's sign while the others outweigh it. The receiver statistics of commit 9176ed1 lose none of
 23,950 frames in thirteen seeded streams.
 
-After release 1.4 the combiner's bit sum takes each element's share limited as in its alignment
-accumulator (the real prompt over 8, +-128), the reference twice, so an element at 480 LSB no longer
-outweighs seven at 64 LSB and the half-turn slip of any one element's loop turns only that element's
-sign (review finding H2, bench case `turn`). Layout B27 and sign-off run S17 are of the RTL before that
-change. Layout B28 of the present RTL is built (runs/backend.rst, B28); its first sign-off run S18 stopped
-on a stale crossing entry that commit ea7bf7f takes out, and the whole sign-off S19 at ea7bf7f had not
-finished at this commit (runs/signoff.rst).
+Release 1.5 changes the combiner's bit sum: each element enters with its share limited as in its
+alignment accumulator (the real prompt over 8, +-128), the reference twice, so an element at 480 LSB no
+longer outweighs seven at 64 LSB and the half-turn slip of any one element's loop turns only that
+element's sign (review finding H2, bench case `turn`). The receiver statistics of commit b86299e lose none
+of 35,924 frames in fifteen seeded streams, with four and with eight front-end datapaths
+(runs/receiver.rst, R4).
 
 ## Targets and results
 
-Figures are from the sign-off run S17 on layout B27 and its build unless named otherwise.
+Figures are from the sign-off run S19 on layout B28 and its build unless named otherwise.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock | 120 MHz (8.333 ns) at slow 1.08 V 125 C | sign-off setup met in every mode at every corner; worst 0 ns at the scan lockup latches, which borrow (register margins in the table below) | S17 |
-| hold in every mode | met at every corner | sign-off hold met in every mode and corner; worst +0.007 ns at `adc_capture` `rise_data_q[4]` in capture (fast); output hold +0.068 ns at `rpt_data[5]` in func and bist (fast) | S17 |
-| uncertainty | 0.25 ns setup, 50 ps hold | in every mode's SDC; sign-off sdc check passes | S17 |
-| ADC input delay | 4.0 ns per edge, of 10 ns | in the SDC; sign-off sdc and constrained pass | S17 |
-| report output and ready | 14 ns of 33.3 ns | in the SDC against `rpt_clk` at its pin, with a multicycle of 4 core_clk cycles; sign-off sdc, constrained and exceptions pass; output setup +16.4 ns at slow | S17 |
-| ring and TAP ports | 20 ns of 50 ns | in the SDC; sign-off sdc passes | S17 |
-| insertion delay and skew of core_clk | at most 3.5 ns, skew at most 0.6 ns | own clock-tree script: insertion 2.635 ns and skew 0.369 ns at slow (0.284 typical, 0.227 fast) | B27's build |
-| clock slew and port skew | sign-off's limits (150 ps; 0.6 and 0.5 ns) | worst clock slew 147.97 ps at three BIST registers of track table B; port skew 0.456 ns in capture, 0.428 ns on adc_clk in func (sign-off clocks, 32 of 32) | S17 |
-| hold buffers | under 8% of cell area in every mode | `make hold-buffers`: func and bist 0.64%, shift 0.21%, capture 0.07% | B27's build |
-| starting utilization | 54% in a square core, 16 pads a side | 53.52% of a 1,844.64 um square core (revision cells included); pads 16 a side in the plan's order (`make check-floorplan`) | B27's build |
-| static IR drop | 2% per rail at 1.25 x parallel-BIST power (1.6% at that power) | VSS 0.846%, VDD 0.809% at 135.0 mW (sign-off ir) | S17 |
-| latency, ADC pin to mixer output | at most 24 core cycles, identical in all eight elements | worst 21 cycles, identical in all eight | `make latency`, B27's build |
-| throughput | one set every 12 core cycles, none dropped | 12.001 cycles a set, 0 dropped | S17 goals |
-| scan | eight chains balanced within 1%, lockups at tree crossings | 8 chains of 1,279 or 1,280 flops (10,236 in all, spare flops included), 6 lockup latches and 8 scan-in latches (`make check-floorplan`); flush and the scan cycle table's replay pass on the final netlist (`make scan-shift-final`) | B27's build |
-| memory BIST | passes on clean models, logs an injected stuck-at bit | gate-level bench on the final netlist passes (S17 gatesim); the BIST cycle table's replay on the final netlist passes on clean models and logs a stuck bit in each of the ten macros (`make netlist-checks`) | S17, B27's build |
-| slew, capacitance, fanout | Liberty's limits | none over at any corner in any mode (sign-off electrical, 37 of 37) | S17 |
-| DRC, LVS, antenna | clean | sign-off drc (kit deck and density), lvs and antenna pass | S17 |
-| coverage | 90% of lines and branches | lines 99.30%, branches 98.21% | S17 |
-| mutants | sign-off's bars (85% and 70%) | 27 of 30, 16 of 20 | S17 |
-| cells | about 32,000 (estimate); ceiling 64,000 | 69,093 synthesized, 64,177 without buffers; 81,383 cells in the final layout | B27's build |
+| core clock | 120 MHz (8.333 ns) at slow 1.08 V 125 C | sign-off setup met in every mode at every corner; worst 0 ns at the scan lockup latches, which borrow (register margins in the table below) | S19 |
+| hold in every mode | met at every corner | sign-off hold met in every mode and corner; worst +0.023 ns at the output `rpt_last` in func and bist (fast); at registers +0.062 ns at a front-end NCO register's scan data pin in every mode (fast) | S19 |
+| uncertainty | 0.25 ns setup, 50 ps hold | in every mode's SDC; sign-off sdc check passes | S19 |
+| ADC input delay | 4.0 ns per edge, of 10 ns | in the SDC; sign-off sdc and constrained pass | S19 |
+| report output and ready | 14 ns of 33.3 ns | in the SDC against `rpt_clk` at its pin, with a multicycle of 4 core_clk cycles; sign-off sdc, constrained and exceptions pass; output setup +16.6 ns at slow | S19 |
+| ring and TAP ports | 20 ns of 50 ns | in the SDC; sign-off sdc passes | S19 |
+| insertion delay and skew of core_clk | at most 3.5 ns, skew at most 0.6 ns | own clock-tree script: insertion 2.825 ns and skew 0.570 ns at slow (0.388 typical, 0.294 fast) | B28's build |
+| clock slew and port skew | sign-off's limits (150 ps; 0.6 and 0.5 ns) | worst clock slew 73.3 ps at a buffer tile 1 register; port skew 0.290 ns on core_clk in capture and shift, 0.408 ns on adc_clk in func and bist (sign-off clocks, 32 of 32) | S19 |
+| hold buffers | under 8% of cell area in every mode | `make hold-buffers`: func and bist 0.89%, shift 0.15%, capture 0.11% | B28's build |
+| starting utilization | 54% in a square core, 16 pads a side | 53.52% of a 1,844.64 um square core (revision cells included); pads 16 a side in the plan's order (`make check-floorplan`) | B28's build |
+| static IR drop | 2% per rail at 1.25 x parallel-BIST power (1.6% at that power) | VSS 0.900%, VDD 0.801% at 134.4 mW (sign-off ir) | S19 |
+| latency, ADC pin to mixer output | at most 24 core cycles, identical in all eight elements | worst 21 cycles, identical in all eight | `make latency`, B28's build |
+| throughput | one set every 12 core cycles, none dropped | 12.001 cycles a set, 0 dropped | S19 goals |
+| scan | eight chains balanced within 1%, lockups at tree crossings | 8 chains of 1,279 flops (10,232 in all, spare flops included), 6 lockup latches and 7 scan-in latches (`make check-floorplan`); flush and the scan cycle table's replay pass on the final netlist (`make scan-shift-final`) | B28's build |
+| memory BIST | passes on clean models, logs an injected stuck-at bit | gate-level bench on the final netlist passes (S19 gatesim); the BIST cycle table's replay on the final netlist passes on clean models and logs a stuck bit in each of the ten macros (`make netlist-checks`) | S19, B28's build |
+| slew, capacitance, fanout | Liberty's limits | none over at any corner in any mode (sign-off electrical, 37 of 37) | S19 |
+| DRC, LVS, antenna | clean | sign-off drc (kit deck and density), lvs and antenna pass | S19 |
+| coverage | 90% of lines and branches | lines 99.30%, branches 98.21% | S19 |
+| mutants | sign-off's bars (85% and 70%) | 27 of 30 and 16 of 20 | S19 |
+| cells | about 32,000 (estimate); ceiling 64,000 | 69,050 synthesized, 64,152 without buffers; 81,388 cells in the final layout | B28's build |
 
 The setup row above gives 0 ns, which is the time that the scan lockup latches borrow. The margin of
 the registers themselves shows in sign-off's own timing reports. The figures below are worst setup slack
 at the slow corner (1.08 V, 125 C) by kind of endpoint, read from the per-endpoint slack tables of the
-sign-off run S16 (its timing folder, one table a mode and corner). The shift row counts the reset pins'
+sign-off run S19 (its timing folder, one table a mode and corner). The shift row counts the reset pins'
 recovery checks with the flip-flops.
 
 | mode | flip-flops (ns) | worst flip-flop endpoint | SRAM macro pins (ns) | output ports (ns) | lockup latches (ns) |
 | --- | --- | --- | --- | --- | --- |
-| func | 0.860 | `loop_engine` CORDIC `z_q[15]` | 1.041 (buffer tile 3 `A_DIN[16]`) | 16.390 (`rpt_data[7]`) | 0 (borrowing) |
-| bist | 0.860 | `loop_engine` CORDIC `z_q[15]` | 1.041 | 16.390 | 0 (borrowing) |
-| capture | 0.121 | `adc_capture` `fall_data_q[14]` | 1.041 | 0.192 (`rpt_last`) | 0 (borrowing) |
-| shift (25 MHz) | 1.185 | `tap_ctrl` `state_q[11]` (reset pin) | 32.708 | 15.859 (`rpt_last`) | 0 (borrowing) |
+| func | 0.349 | track table A BIST `fail_count_q[0]` | 2.123 (buffer tile 2 `A_DIN[1]`) | 16.643 (`rpt_data[6]`) | 0 (borrowing) |
+| bist | 0.349 | track table A BIST `fail_count_q[0]` | 2.123 | 16.643 | 0 (borrowing) |
+| capture | 0.091 | `adc_capture` `fall_data_q[13]` | 2.123 | 0.384 (`rpt_valid`) | 0 (borrowing) |
+| shift (25 MHz) | 1.249 | `tap_ctrl` `state_q[4]` (reset pin) | 33.790 | 16.051 (`rpt_valid`) | 0 (borrowing) |
 
 ## RTL freeze
 
@@ -97,7 +97,7 @@ Closed, with the run that shows it:
 - Reference model and test cases (`make cases-check`).
 - RTL of every unit at full size; `FRONTEND_DATAPATHS = 4` from the first synthesis (runs/first_synthesis.rst).
 - Bench: twelve runs pass on the RTL and, from four starting states each, on the synthesized and the final
-  netlist; coverage 99.30% of lines and 98.21% of branches; mutants 27 of 30 and 16 of 20 (S17). The new
+  netlist; coverage 99.30% of lines and 98.21% of branches; mutants 27 of 30 and 16 of 20 (S19). The new
   tests of the receiver and report port mends (cases restart, long, weak and steady, the report soft
   reset with byte 0 offered, the port-edge check and rpt_ready pulses between edges) fail on commit
   f665b95 where a defect was there to find (restart, long, weak, the soft reset test). The cases pairs
@@ -106,15 +106,16 @@ Closed, with the run that shows it:
   reference element's prompt turning against the data in the second opening flag) fail on commit
   6617887 and pass since 9176ed1; in the receiver harness each needs its own mend. Case slow runs the
   1.5 MHz subcarrier in `+test=config`; cases strong and second catch mutants of element 2's carrier loop
-  and element 3's early correlator. The case turn (element 7 at 480 LSB among seven at 64 LSB, its signal
+  and element 3's early correlator at release 1.4; since the combiner change they are caught by the lone
+  elements at the end of `+test=config` (each element alone decoding the lone case). The case turn (element 7 at 480 LSB among seven at 64 LSB, its signal
   turning by half a turn in mid-frame, end of `+test=faded`) fails on commit c56ce2a (release 1.4), whose
   combiner lets element 7 decide the bits, and passes on the present RTL. `make rtl-netlist-compare`
-  passes on S17's logs: every bench run's record lines are equal on the RTL, the synthesized and the
+  passes on S19's logs: every bench run's record lines are equal on the RTL, the synthesized and the
   final netlist.
 - Layout from synthesis to a filled GDS with seal ring by the Makefile from an empty build folder (B7,
-  B15, B19, B22, B24, B27), setup in every mode and corner, slew, capacitance and fanout, clock slew, port
-  skew, parasitics, DRC, LVS, antenna and IR drop (S5, S9, S10, S13, S15, S17); hold in every mode and
-  corner in S9, S13, S15 and S17. In S10 (B19) output hold missed at `rpt_valid` and `rpt_last` by up to 0.187 ns, because the
+  B15, B19, B22, B24, B27; B28 from the clock-tree stage on), setup in every mode and corner, slew,
+  capacitance and fanout, clock slew, port skew, parasitics, DRC, LVS, antenna and IR drop (S5, S9, S10,
+  S13, S15, S17, S19); hold in every mode and corner in S9, S13, S15, S17 and S19. In S10 (B19) output hold missed at `rpt_valid` and `rpt_last` by up to 0.187 ns, because the
   forwarded clock reached the pins after their data. The ECO's design step now isolates the divider flop
   that makes `rpt_clk` and upsizes it (B21 and S12 on B19's database, then B22 from an empty folder).
 - Closure: the flow times every stage at sign-off's corners, and its routed figures agree with sign-off's
@@ -122,14 +123,14 @@ Closed, with the run that shows it:
   0.690 (B3), 0.705 (B4) and 0.623 ns (B5), once the registers that the tree builder had left on branch
   nets got leaf buffers. In release 1.2 the tree stage regroups split leaves and moves clock gates
   beside their branches: 0.337 ns at slow in S9's build (0.712 ns on B10
-  before that change), 0.418 ns in S13's, 0.440 ns in S14's, 0.624 ns in S15's (a miss) and 0.369 ns on
-  B27. Where the tree stage cannot regroup a branch, the ECO moves a leaf's registers more than 200 um
+  before that change), 0.418 ns in S13's, 0.440 ns in S14's, 0.624 ns in S15's (a miss), 0.369 ns on
+  B27 and 0.570 ns on B28. A tree buffer that the gate moves leave without loads is removed (B28). Where the tree stage cannot regroup a branch, the ECO moves a leaf's registers more than 200 um
   from its buffer to the nearest sibling leaf with room (B27), after three such registers had 169.7 ps
   of clock slew in S14 and a buffer of their own had taken the skew to 0.624 ns in S15.
 - Own checks, each with a bad input shown failing: floorplan and scan rules, scan flush and the scan
   cycle table's replay, BIST on the netlist and the BIST table's replay, four-state reset, latency, clock
   insertion and skew, hold-buffer area, the views' read-back, and the RTL clock race check. All 20
-  passed in S13, S14 and on B27 (the 18 that existed then in S5, S9 and S10); in S15 the clock-tree
+  passed in S13, S14, on B27 and on B28 (the 18 that existed then in S5, S9 and S10); in S15 the clock-tree
   check failed on skew (0.624 ns at slow) and the other 19 passed.
 - Production test procedures (doc/production_test.rst) with the chain order written from the final
   database, and the scan and BIST cycle tables written by tests/procedures/write_procedures.py and
@@ -154,13 +155,17 @@ Closed, with the run that shows it:
   20 own checks passed on its build), layout B27 built from an empty folder at commit 9176ed1, whose
   layout inputs equal c24f91f's. The tagged commit differs from c24f91f only in documents and run
   records. No second build of B27's commit was made.
+- Release 1.5: release run S19 at commit ea7bf7f (SIGNOFF OPEN on the 'tool:' row alone, all 20 own
+  checks passed on its build), layout B28 (commit b86299e from an empty folder up to detailed placement,
+  then commit 3425a33 from the clock-tree stage on in the same folder; the later commits change no layout
+  input). No second build of B28 was made.
 - Spare modules (84 on a 205 um grid, 1,344 cells, every row point within 147.0 um of one), decoupling
   cells (42,057 with 1,276 pF after the ECO) and four revision pairs are in the layout as doc/plan.rst
   states (B15), the spare-cell view lists them, and the floorplan check holds the revision pairs (its
   bad case fails).
-- `make operating-power` estimates the functional power from the workload run: 107.3 mW at typical on
-  B27 (106.6 mW on B24 and B25; doc/integration.rst). `make review-picture` draws the routed layout
-  without fill and decaps, with the clock tree (runs/routed_review_b27.png).
+- `make operating-power` estimates the functional power from the workload run: 106.6 mW at typical on
+  B28 (107.3 mW on B27; doc/integration.rst). `make review-picture` draws the routed layout without fill
+  and decaps, with the clock tree (runs/routed_review_b28.png).
 - The report port's registers run on core_clk with a one-in-four enable. `make clock-race`
   (tests/clock_race, in `make test`) reads the RTL with Yosys and fails if a register on a clock made by
   a register samples a register of that clock's source tree, the race that made RTL simulation one
@@ -198,15 +203,16 @@ Open (each sign-off miss a row in signoff/pending):
   plan's per-cycle droop bound asks for (doc/plan.rst); the bound is not met.
 - Routing top_layer is the one item that the sign-off command cannot judge for this die: it counts a
   port's pins, and each of the 42 signal ports is a bond pad on TopMetal2, while no signal wire lies above
-  Metal5. Tried again with signoff 1.6d in S4 to S7, S9, S10 and S13 to S17, with the same result. It stays a 'tool:' row in
+  Metal5. Tried again with signoff 1.6d in S4 to S7, S9, S10, S13 to S17 and S19, with the same result. It stays a 'tool:' row in
   signoff/pending, and `make check-final-layout` (own, signal wires on the routed layout; seen failing on
   a bad case with a TopMetal1 wire) stands in.
-- Mutants (the command's default draw on the present RTL): 27 of 30 and 16 of 20 are caught in S17
+- Mutants (the command's default draw on the present RTL): 27 of 30 and 16 of 20 are caught in S19
   (bars 26 and 14). Survivors 1, 30 and 109 change no output, which doc/design_review.rst argues; 101
   (element 1's loop lock count written from element 0's) changes only results that the specification
-  leaves open, and no test catches it. 7, 90 and 97, caught before the receiver change, now change
-  outputs only where the specification asks for nothing or within the phase tolerance
-  (doc/design_review.rst); no test catches them. 98 is caught by the `strong` case and 100 by `second`.
+  leaves open, and no test catches it. 7, 90 and 97 change outputs only where the specification asks for
+  nothing or within the phase tolerance (doc/design_review.rst); no test catches them. 98 and 100, which
+  the combiner change let survive the `strong` and `second` cases, are caught by the lone elements in
+  `+test=config`.
 - The bench does not compare the phase field of a record with a blocked or inverted element against the
   reference model, whose receiver is not bit-exact there (13,844 against the RTL's 13,515 for the faded
   case's first record). With only elements 2 and 3 carrying the short case and the other six silent, the
@@ -214,11 +220,8 @@ Open (each sign-off miss a row in signoff/pending):
   here as a weakness.
 - Sign-off simulates the SRAMs with the bench's own behavioural models (tb/sram_models.sv, named under
   [[macro]]), which can hold one bit stuck; `make bist-netlist` uses the kit's models.
-- Two sign-off margins on B27 are thin: clock slew 147.97 ps against 150 ps at typical at three BIST
-  registers of track table B, whose leaf the ECO left as built because no sibling leaf within 200 um had
-  room under the fanout of 8, and port skew 0.456 ns against 0.5 ns in capture at `adc_capture`. A layout
-  with another placement may miss either.
-- The cell count is about twice the plan's estimate (69,093 synthesized in B27's build).
+- One margin on B28 is thin: core_clk skew 0.570 ns at slow against 0.6 ns (own clock-tree check; latest sink track table A's `rdata_q[43]` at 2.825 ns insertion). A layout with another placement may miss it.
+- The cell count is about twice the plan's estimate (69,050 synthesized in B28's build).
 - TAP deviations from IEEE 1149.1 (rising-edge updates, TDO launched on the rising edge, no
   boundary-scan register) are listed in doc/interface.rst.
 
@@ -244,7 +247,10 @@ in seconds since its ring, TAP and verdict tasks each moved into a process of th
 copied them into every caller, 167,215 lines in one coroutine).
 
 `make signoff` builds the layout and the hand-off views, runs the whole sign-off with `--record` and then
-every own check. For B27, from an empty build folder at 12 threads, the layout, views and flow timing
+every own check. For B28 at 12 threads, the layout from an empty folder up to the ECO's routing step took
+90 minutes, and from the clock-tree stage to the views and flow timing 114 minutes; the sign-off command
+(86 minutes, S19) and the own checks (70 minutes) ran side by side by hand on the same build.
+For B27, from an empty build folder at 12 threads, the layout, views and flow timing
 took 99 minutes; the sign-off command (87 minutes, S16) and the own checks (62 minutes) were then run side
 by side by hand on the same build. In S13, from an empty build folder at 14 threads, the layout, views and flow timing took
 99 minutes; the sign-off command (87 minutes) and the own checks (67 minutes) were then run side by side

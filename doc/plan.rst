@@ -689,8 +689,11 @@ Power grid
 
 The grid uses Metal1 rails, Metal5 straps over the macros to reach their Metal4 supply pins, and a
 TopMetal1 and TopMetal2 mesh fed by a core ring on both top metals. It is fed from five VDD and five VSS
-core pads, one on each of the south, west and east sides and two on the north. Signals route on Metal1 to
-Metal5 only, so wide top-metal straps cost no signal tracks.
+core pads, one on each of the south, west and east sides and two on the north. Each ring line is 10 um
+wide, and VDD and VSS are 5 um apart, because the kit recommends 5 um of TopMetal2 space beside a line
+wider than 5 um over a run of more than 50 um (rule TM2.bR). The ring then takes 29.5 um of the 42.88 um
+between the pads and the core. Signals route on Metal1 to Metal5 only, so wide top-metal straps cost no
+signal tracks.
 
 The IR-drop limit is 2% per rail at 1.25 times the parallel-BIST power. Static drop scales with current, so
 this is 2% / 1.25 = 1.6% at the parallel-BIST power itself, about 19 mV at 1.2 V. The chip is one flat

@@ -31,8 +31,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # The ring on both top metals takes its supply from the five VDD and five VSS pads.
+# VDD and VSS sit 5.0 um apart, because the kit's TopMetal2 rule TM2.bR asks
+# for 5.0 um beside a line wider than 5 um over a run of more than 50 um.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 \
     -core_offsets 4.5 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring

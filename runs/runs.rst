@@ -334,3 +334,12 @@ Area is standard-cell area without fill.
      - 0
      - S19 drc, lvs and antenna pass; 0 router markers
      - 1,359,174 final
+   * - B29, build of the core ring spacing (backend.rst; signoff.rst S20)
+     - 3fda2a2 from an empty build folder, 12 threads
+     - GDS, views and sign-off
+     - sign-off S20: setup met in every mode and corner (worst register 0.092 in capture); own clock-tree check fails (core_clk skew 0.761 ns at slow)
+     - 0
+     - +0.038 (S20, a register's scan data pin in every mode at fast; output rpt_last +0.116)
+     - 0
+     - S20 drc, lvs and antenna pass; 0 router markers
+     - 1,361,562 final

@@ -8,24 +8,24 @@ elements to locate the transponder's lane, keeps a track table, and sends a 16-b
 over a byte port. It has ten SRAM macros, a 64-pad ring, full scan and a memory BIST run through an
 IEEE 1149.1 TAP.
 
-![Routed layout](runs/routed_review_b28.png)
+![Routed layout](runs/routed_review_b29.png)
 
-The picture is the routed layout B28 (runs/runs.rst) without fill and decaps, with the clock tree in red:
+The picture is the routed layout B29 (runs/runs.rst) without fill and decaps, with the clock tree in red:
 pads, the eight element buffers in two columns on the east side, the two track tables in the south-east,
 and the logic in the west. runs/routed_layout.png is the same layout with fill.
 
-**Status: release 1.5, sign-off run S19 at commit ea7bf7f on layout B28: SIGNOFF OPEN**, 28 checks passed,
-and the one open item is routing's top layer on its 'tool:' row, which the sign-off command cannot judge
-for this die (see below). The design is therefore not signed off by the command's own verdict, which only
-SIGNOFF PASS gives. Every other check passed, setup and hold among them in every mode and corner (worst
-hold +0.023 ns at the output `rpt_last` in func and bist, fast; +0.062 ns at a register). All 20 own
-checks passed on the same build. B28 is the layout of the combiner change below: `make signoff` from a
-fresh clone of commit b86299e with an empty build folder stopped in the ECO's routing step on a clock
-leaf buffer that the tree stage had left without loads; commit 3425a33 removes such buffers, and the same
-make ran again in the same folder from the clock-tree stage on (runs/backend.rst, B28). The later
-commits change no input of the layout. The first sign-off run on B28, S18, failed on a crossing entry
-that B27's scan stitching had needed and B28's does not; commit ea7bf7f takes it out, and S19 is the
-whole sign-off at that commit (runs/signoff.rst, S18 and S19). One margin is thin: core_clk skew 0.570 ns against 0.6 at slow (own clock-tree check); clock slew (73.3 ps against 150) and port skew (0.290 ns against 0.5 in capture), thin on B27, have room on B28.
+**Status: commit 3fda2a2 on layout B29, sign-off run S20: SIGNOFF OPEN, and one own check fails.**
+Sign-off passed 28 checks, and its one open item is routing's top layer on its 'tool:' row, which the
+command cannot judge for this die (see below). The design is therefore not signed off by the command's
+own verdict, which only SIGNOFF PASS gives. Setup and hold are met in every mode and corner (worst hold
++0.038 ns at a register, +0.116 ns at the output `rpt_last`). Of the 20 own checks, 19 pass and the
+clock-tree check fails: core_clk skew is 0.761 ns at slow against 0.6 (runs/backend.rst, B29, gives the
+cause). Commit 3fda2a2 sets the core ring's VDD and VSS lines 5.0 um apart, where they were 3.0 um, for
+the kit's TopMetal2 rule TM2.bR (5.0 um beside a line wider than 5 um over a run of more than 50 um). B29
+is `make signoff` from a fresh clone of 3fda2a2 with an empty build folder (runs/backend.rst, B29;
+runs/signoff.rst, S20). Neither the kit's deck as installed nor the sign-off command's drc marks TM2.bR
+at the old ring, so the gap was measured by a probe (B29 record). Release 1.5 (commit e7a1666, layout
+B28) stays the latest release; its ring has the 3.0 um gaps on TopMetal2.
 
 Since release 1.3 (commit dfb8d1f) the receiver has had four changes (runs/receiver.rst, R2 and R3). The
 combiner's alignment share is limited, so a weak burst close behind a strong one no longer keeps the
@@ -46,43 +46,43 @@ of 35,924 frames in fifteen seeded streams, with four and with eight front-end d
 
 ## Targets and results
 
-Figures are from the sign-off run S19 on layout B28 and its build unless named otherwise.
+Figures are from the sign-off run S20 on layout B29 and its build unless named otherwise.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock | 120 MHz (8.333 ns) at slow 1.08 V 125 C | sign-off setup met in every mode at every corner; worst 0 ns at the scan lockup latches, which borrow (register margins in the table below) | S19 |
-| hold in every mode | met at every corner | sign-off hold met in every mode and corner; worst +0.023 ns at the output `rpt_last` in func and bist (fast); at registers +0.062 ns at a front-end NCO register's scan data pin in every mode (fast) | S19 |
-| uncertainty | 0.25 ns setup, 50 ps hold | in every mode's SDC; sign-off sdc check passes | S19 |
-| ADC input delay | 4.0 ns per edge, of 10 ns | in the SDC; sign-off sdc and constrained pass | S19 |
-| report output and ready | 14 ns of 33.3 ns | in the SDC against `rpt_clk` at its pin, with a multicycle of 4 core_clk cycles; sign-off sdc, constrained and exceptions pass; output setup +16.6 ns at slow | S19 |
-| ring and TAP ports | 20 ns of 50 ns | in the SDC; sign-off sdc passes | S19 |
-| insertion delay and skew of core_clk | at most 3.5 ns, skew at most 0.6 ns | own clock-tree script: insertion 2.825 ns and skew 0.570 ns at slow (0.388 typical, 0.294 fast) | B28's build |
-| clock slew and port skew | sign-off's limits (150 ps; 0.6 and 0.5 ns) | worst clock slew 73.3 ps at a buffer tile 1 register; port skew 0.290 ns on core_clk in capture and shift, 0.408 ns on adc_clk in func and bist (sign-off clocks, 32 of 32) | S19 |
-| hold buffers | under 8% of cell area in every mode | `make hold-buffers`: func and bist 0.89%, shift 0.15%, capture 0.11% | B28's build |
-| starting utilization | 54% in a square core, 16 pads a side | 53.52% of a 1,844.64 um square core (revision cells included); pads 16 a side in the plan's order (`make check-floorplan`) | B28's build |
-| static IR drop | 2% per rail at 1.25 x parallel-BIST power (1.6% at that power) | VSS 0.900%, VDD 0.801% at 134.4 mW (sign-off ir) | S19 |
-| latency, ADC pin to mixer output | at most 24 core cycles, identical in all eight elements | worst 21 cycles, identical in all eight | `make latency`, B28's build |
-| throughput | one set every 12 core cycles, none dropped | 12.001 cycles a set, 0 dropped | S19 goals |
-| scan | eight chains balanced within 1%, lockups at tree crossings | 8 chains of 1,279 flops (10,232 in all, spare flops included), 6 lockup latches and 7 scan-in latches (`make check-floorplan`); flush and the scan cycle table's replay pass on the final netlist (`make scan-shift-final`) | B28's build |
-| memory BIST | passes on clean models, logs an injected stuck-at bit | gate-level bench on the final netlist passes (S19 gatesim); the BIST cycle table's replay on the final netlist passes on clean models and logs a stuck bit in each of the ten macros (`make netlist-checks`) | S19, B28's build |
-| slew, capacitance, fanout | Liberty's limits | none over at any corner in any mode (sign-off electrical, 37 of 37) | S19 |
-| DRC, LVS, antenna | clean | sign-off drc (kit deck and density), lvs and antenna pass | S19 |
-| coverage | 90% of lines and branches | lines 99.30%, branches 98.21% | S19 |
-| mutants | sign-off's bars (85% and 70%) | 27 of 30 and 16 of 20 | S19 |
-| cells | about 32,000 (estimate); ceiling 64,000 | 69,050 synthesized, 64,152 without buffers; 81,388 cells in the final layout | B28's build |
+| core clock | 120 MHz (8.333 ns) at slow 1.08 V 125 C | sign-off setup met in every mode at every corner; worst 0 ns at the scan lockup latches, which borrow (register margins in the table below) | S20 |
+| hold in every mode | met at every corner | sign-off hold met in every mode and corner; worst +0.038 ns at buffer tile 2's `ebit_check_q` scan data pin in every mode (fast); +0.048 ns at an SRAM data pin; +0.116 ns at the output `rpt_last` in func and bist (fast) | S20 |
+| uncertainty | 0.25 ns setup, 50 ps hold | in every mode's SDC; sign-off sdc check passes | S20 |
+| ADC input delay | 4.0 ns per edge, of 10 ns | in the SDC; sign-off sdc and constrained pass | S20 |
+| report output and ready | 14 ns of 33.3 ns | in the SDC against `rpt_clk` at its pin, with a multicycle of 4 core_clk cycles; sign-off sdc, constrained and exceptions pass; output setup +16.3 ns at slow | S20 |
+| ring and TAP ports | 20 ns of 50 ns | in the SDC; sign-off sdc passes | S20 |
+| insertion delay and skew of core_clk | at most 3.5 ns, skew at most 0.6 ns | own clock-tree script: insertion 3.009 ns; skew 0.761 ns at slow, **missed** (0.577 typical, 0.460 fast); B28 had 0.570 ns at slow | B29's build |
+| clock slew and port skew | sign-off's limits (150 ps; 0.6 and 0.5 ns) | worst clock slew 75.7 ps at a buffer tile 1 register; port skew 0.366 ns on core_clk in capture and shift, 0.402 ns on adc_clk in func and bist (sign-off clocks, 32 of 32) | S20 |
+| hold buffers | under 8% of cell area in every mode | `make hold-buffers`: func and bist 0.96%, shift 0.22%, capture 0.11% | B29's build |
+| starting utilization | 54% in a square core, 16 pads a side | 53.52% of a 1,844.64 um square core (revision cells included); pads 16 a side in the plan's order (`make check-floorplan`) | B29's build |
+| static IR drop | 2% per rail at 1.25 x parallel-BIST power (1.6% at that power) | VSS 0.896%, VDD 0.803% at 134.5 mW (sign-off ir) | S20 |
+| latency, ADC pin to mixer output | at most 24 core cycles, identical in all eight elements | worst 21 cycles, identical in all eight | `make latency`, B29's build |
+| throughput | one set every 12 core cycles, none dropped | 12.001 cycles a set, 0 dropped | S20 goals |
+| scan | eight chains balanced within 1%, lockups at tree crossings | 8 chains of 1,279 flops (10,232 in all, spare flops included), 6 lockup latches and 7 scan-in latches (`make check-floorplan`); flush and the scan cycle table's replay pass on the final netlist (`make scan-shift-final`) | B29's build |
+| memory BIST | passes on clean models, logs an injected stuck-at bit | gate-level bench on the final netlist passes (S20 gatesim); the BIST cycle table's replay on the final netlist passes on clean models and logs a stuck bit in each of the ten macros (`make netlist-checks`) | S20, B29's build |
+| slew, capacitance, fanout | Liberty's limits | none over at any corner in any mode (sign-off electrical, 37 of 37) | S20 |
+| DRC, LVS, antenna | clean | sign-off drc (kit deck and density), lvs and antenna pass; core ring 5.0 um apart on TopMetal2 for TM2.bR, which neither sign-off nor the kit's deck marks here (probe in B29's record); the kit's recommended rule Pad.fR marks every bond pad (open items) | S20, B29 |
+| coverage | 90% of lines and branches | lines 99.30%, branches 98.21% | S20 |
+| mutants | sign-off's bars (85% and 70%) | 27 of 30 and 16 of 20 | S20 |
+| cells | about 32,000 (estimate); ceiling 64,000 | 69,050 synthesized, 64,152 without buffers; 81,563 cells in the final layout | B29's build |
 
 The setup row above gives 0 ns, which is the time that the scan lockup latches borrow. The margin of
 the registers themselves shows in sign-off's own timing reports. The figures below are worst setup slack
 at the slow corner (1.08 V, 125 C) by kind of endpoint, read from the per-endpoint slack tables of the
-sign-off run S19 (its timing folder, one table a mode and corner). The shift row counts the reset pins'
+sign-off run S20 (its timing folder, one table a mode and corner). The shift row counts the reset pins'
 recovery checks with the flip-flops.
 
 | mode | flip-flops (ns) | worst flip-flop endpoint | SRAM macro pins (ns) | output ports (ns) | lockup latches (ns) |
 | --- | --- | --- | --- | --- | --- |
-| func | 0.349 | track table A BIST `fail_count_q[0]` | 2.123 (buffer tile 2 `A_DIN[1]`) | 16.643 (`rpt_data[6]`) | 0 (borrowing) |
-| bist | 0.349 | track table A BIST `fail_count_q[0]` | 2.123 | 16.643 | 0 (borrowing) |
-| capture | 0.091 | `adc_capture` `fall_data_q[13]` | 2.123 | 0.384 (`rpt_valid`) | 0 (borrowing) |
-| shift (25 MHz) | 1.249 | `tap_ctrl` `state_q[4]` (reset pin) | 33.790 | 16.051 (`rpt_valid`) | 0 (borrowing) |
+| func | 0.353 | track table A BIST `fail_count_q[0]` | 1.660 (buffer tile 0 `A_DIN[7]`) | 16.340 (`rpt_data[7]`) | 0 (borrowing) |
+| bist | 0.353 | track table A BIST `fail_count_q[0]` | 1.660 | 16.340 | 0 (borrowing) |
+| capture | 0.092 | `adc_capture` `fall_data_q[13]` | 1.660 | 0.237 (`rpt_valid`) | 0 (borrowing) |
+| shift (25 MHz) | 1.329 | `tap_ctrl` `state_q[6]` (reset pin) | 33.327 | 15.904 (`rpt_valid`) | 0 (borrowing) |
 
 ## RTL freeze
 
@@ -97,7 +97,7 @@ Closed, with the run that shows it:
 - Reference model and test cases (`make cases-check`).
 - RTL of every unit at full size; `FRONTEND_DATAPATHS = 4` from the first synthesis (runs/first_synthesis.rst).
 - Bench: twelve runs pass on the RTL and, from four starting states each, on the synthesized and the final
-  netlist; coverage 99.30% of lines and 98.21% of branches; mutants 27 of 30 and 16 of 20 (S19). The new
+  netlist; coverage 99.30% of lines and 98.21% of branches; mutants 27 of 30 and 16 of 20 (S19, S20). The new
   tests of the receiver and report port mends (cases restart, long, weak and steady, the report soft
   reset with byte 0 offered, the port-edge check and rpt_ready pulses between edges) fail on commit
   f665b95 where a defect was there to find (restart, long, weak, the soft reset test). The cases pairs
@@ -110,12 +110,12 @@ Closed, with the run that shows it:
   elements at the end of `+test=config` (each element alone decoding the lone case). The case turn (element 7 at 480 LSB among seven at 64 LSB, its signal
   turning by half a turn in mid-frame, end of `+test=faded`) fails on commit c56ce2a (release 1.4), whose
   combiner lets element 7 decide the bits, and passes on the present RTL. `make rtl-netlist-compare`
-  passes on S19's logs: every bench run's record lines are equal on the RTL, the synthesized and the
+  passes on S19's and S20's logs: every bench run's record lines are equal on the RTL, the synthesized and the
   final netlist.
 - Layout from synthesis to a filled GDS with seal ring by the Makefile from an empty build folder (B7,
-  B15, B19, B22, B24, B27; B28 from the clock-tree stage on), setup in every mode and corner, slew,
+  B15, B19, B22, B24, B27, B29; B28 from the clock-tree stage on), setup in every mode and corner, slew,
   capacitance and fanout, clock slew, port skew, parasitics, DRC, LVS, antenna and IR drop (S5, S9, S10,
-  S13, S15, S17, S19); hold in every mode and corner in S9, S13, S15, S17 and S19. In S10 (B19) output hold missed at `rpt_valid` and `rpt_last` by up to 0.187 ns, because the
+  S13, S15, S17, S19, S20); hold in every mode and corner in S9, S13, S15, S17, S19 and S20. In S10 (B19) output hold missed at `rpt_valid` and `rpt_last` by up to 0.187 ns, because the
   forwarded clock reached the pins after their data. The ECO's design step now isolates the divider flop
   that makes `rpt_clk` and upsizes it (B21 and S12 on B19's database, then B22 from an empty folder).
 - Closure: the flow times every stage at sign-off's corners, and its routed figures agree with sign-off's
@@ -124,14 +124,14 @@ Closed, with the run that shows it:
   nets got leaf buffers. In release 1.2 the tree stage regroups split leaves and moves clock gates
   beside their branches: 0.337 ns at slow in S9's build (0.712 ns on B10
   before that change), 0.418 ns in S13's, 0.440 ns in S14's, 0.624 ns in S15's (a miss), 0.369 ns on
-  B27 and 0.570 ns on B28. A tree buffer that the gate moves leave without loads is removed (B28). Where the tree stage cannot regroup a branch, the ECO moves a leaf's registers more than 200 um
+  B27, 0.570 ns on B28 and 0.761 ns on B29 (a miss, open below). A tree buffer that the gate moves leave without loads is removed (B28). Where the tree stage cannot regroup a branch, the ECO moves a leaf's registers more than 200 um
   from its buffer to the nearest sibling leaf with room (B27), after three such registers had 169.7 ps
   of clock slew in S14 and a buffer of their own had taken the skew to 0.624 ns in S15.
 - Own checks, each with a bad input shown failing: floorplan and scan rules, scan flush and the scan
   cycle table's replay, BIST on the netlist and the BIST table's replay, four-state reset, latency, clock
   insertion and skew, hold-buffer area, the views' read-back, and the RTL clock race check. All 20
   passed in S13, S14, on B27 and on B28 (the 18 that existed then in S5, S9 and S10); in S15 the clock-tree
-  check failed on skew (0.624 ns at slow) and the other 19 passed.
+  check failed on skew (0.624 ns at slow) and on B29 (0.761 ns), and the other 19 passed.
 - Production test procedures (doc/production_test.rst) with the chain order written from the final
   database, and the scan and BIST cycle tables written by tests/procedures/write_procedures.py and
   replayed by the final-netlist simulations. The capture cycle's unload is not strobed, since no ATPG run
@@ -159,13 +159,16 @@ Closed, with the run that shows it:
   checks passed on its build), layout B28 (commit b86299e from an empty folder up to detailed placement,
   then commit 3425a33 from the clock-tree stage on in the same folder; the later commits change no layout
   input). No second build of B28 was made.
+- Core ring spacing: commit 3fda2a2, layout B29 from an empty folder, run S20 (SIGNOFF OPEN on the 'tool:'
+  row alone; the own clock-tree check failed on skew, the other 19 passed). Not a release. No second
+  build of B29 was made.
 - Spare modules (84 on a 205 um grid, 1,344 cells, every row point within 147.0 um of one), decoupling
   cells (42,057 with 1,276 pF after the ECO) and four revision pairs are in the layout as doc/plan.rst
   states (B15), the spare-cell view lists them, and the floorplan check holds the revision pairs (its
   bad case fails).
 - `make operating-power` estimates the functional power from the workload run: 106.6 mW at typical on
-  B28 (107.3 mW on B27; doc/integration.rst). `make review-picture` draws the routed layout without fill
-  and decaps, with the clock tree (runs/routed_review_b28.png).
+  B28 and on B29 (107.3 mW on B27; doc/integration.rst gives B28's). `make review-picture` draws the routed layout without fill
+  and decaps, with the clock tree (runs/routed_review_b29.png).
 - The report port's registers run on core_clk with a one-in-four enable. `make clock-race`
   (tests/clock_race, in `make test`) reads the RTL with Yosys and fails if a register on a clock made by
   a register samples a register of that clock's source tree, the race that made RTL simulation one
@@ -203,7 +206,7 @@ Open (each sign-off miss a row in signoff/pending):
   plan's per-cycle droop bound asks for (doc/plan.rst); the bound is not met.
 - Routing top_layer is the one item that the sign-off command cannot judge for this die: it counts a
   port's pins, and each of the 42 signal ports is a bond pad on TopMetal2, while no signal wire lies above
-  Metal5. Tried again with signoff 1.6d in S4 to S7, S9, S10, S13 to S17 and S19, with the same result. It stays a 'tool:' row in
+  Metal5. Tried again with signoff 1.6d in S4 to S7, S9, S10, S13 to S17, S19 and S20, with the same result. It stays a 'tool:' row in
   signoff/pending, and `make check-final-layout` (own, signal wires on the routed layout; seen failing on
   a bad case with a TopMetal1 wire) stands in.
 - Mutants (the command's default draw on the present RTL): 27 of 30 and 16 of 20 are caught in S19
@@ -220,8 +223,20 @@ Open (each sign-off miss a row in signoff/pending):
   here as a weakness.
 - Sign-off simulates the SRAMs with the bench's own behavioural models (tb/sram_models.sv, named under
   [[macro]]), which can hold one bit stuck; `make bist-netlist` uses the kit's models.
-- One margin on B28 is thin: core_clk skew 0.570 ns at slow against 0.6 ns (own clock-tree check; latest sink track table A's `rdata_q[43]` at 2.825 ns insertion). A layout with another placement may miss it.
-- The cell count is about twice the plan's estimate (69,050 synthesized in B28's build).
+- core_clk skew misses on B29: 0.761 ns at slow against 0.6 ns (own clock-tree check, a row in
+  signoff/pending; 0.570 ns on B28, which was already thin). The half of the register tree below
+  `clkbuf_1_1_0` is about 0.35 ns late, since that buffer's net also carries three BIST clock gates
+  spread over 1,240 um, and buffer tile 7's BIST branch is 0.17 ns ahead of the register tree's earliest
+  register. The register tree alone spans 0.534 ns.
+- The kit's recommended rule Pad.fR (metal leaving a pad opening runs on for 7 um) marks every bond pad
+  on B29 (473 markers on Metal2, 64 on each of Metal3 to TopMetal1, 97 on TopMetal2): the bond pad
+  cell's metal and the pad cell's own metal leave a gap on Metal2 to TopMetal1 (about 3.2 um on Metal3)
+  and join on TopMetal2. It was found by running the deck's recommended tables on B29 and was not worked
+  on. S20's drc passed, so the sign-off command does not run that rule.
+- The kit's deck as installed does not mark TM2.bR at the old 3.0 um ring gaps (seen on a copy of B29's
+  GDS with the gaps put back), so neither it nor sign-off shows that rule on this layout; B29's ring was
+  measured by a probe outside the repository (runs/backend.rst, B29).
+- The cell count is about twice the plan's estimate (69,050 synthesized in B29's build).
 - TAP deviations from IEEE 1149.1 (rising-edge updates, TDO launched on the rising edge, no
   boundary-scan register) are listed in doc/interface.rst.
 
@@ -247,7 +262,9 @@ in seconds since its ring, TAP and verdict tasks each moved into a process of th
 copied them into every caller, 167,215 lines in one coroutine).
 
 `make signoff` builds the layout and the hand-off views, runs the whole sign-off with `--record` and then
-every own check. For B28 at 12 threads, the layout from an empty folder up to the ECO's routing step took
+every own check. For B29 at 12 threads, the layout, views and flow timing from an empty build folder
+took 131 minutes; the sign-off command (88 minutes, S20) and the own checks (52 minutes) ran side by side
+by hand on the same build. For B28 at 12 threads, the layout from an empty folder up to the ECO's routing step took
 90 minutes, and from the clock-tree stage to the views and flow timing 114 minutes; the sign-off command
 (86 minutes, S19) and the own checks (70 minutes) ran side by side by hand on the same build.
 For B27, from an empty build folder at 12 threads, the layout, views and flow timing

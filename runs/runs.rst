@@ -343,3 +343,21 @@ Area is standard-cell area without fill.
      - 0
      - S20 drc, lvs and antenna pass; 0 router markers
      - 1,361,562 final
+   * - B30, ECO trial on a copy of B29's build: delay buffers in front of early clock gates (backend.rst; runs/b31_eco_clock_trial.diff holds its step too)
+     - f62cf8a with flow/eco.tcl changed, from the ECO's design step on, 6 threads
+     - final database; own clock-tree script only
+     - not measured
+     -
+     -
+     -
+     - 0 router markers
+     - not read
+   * - B31, ECO trial on a copy of B29's build: B30's step and far gate loads behind a buffer (backend.rst; runs/b31_eco_clock_trial.diff)
+     - f62cf8a with flow/eco.tcl changed, from the ECO's design step on, 10 threads
+     - final database, views and flow timing; own clock-tree script (core_clk skew 0.487 ns at slow)
+     - flow: -0.199 (capture)
+     - -0.322 (capture)
+     - -0.269 (func at slow; -0.186 at fast)
+     -
+     - 0 router markers
+     - 1,358,358 final

@@ -227,7 +227,11 @@ Open (each sign-off miss a row in signoff/pending):
   signoff/pending; 0.570 ns on B28, which was already thin). The half of the register tree below
   `clkbuf_1_1_0` is about 0.35 ns late, since that buffer's net also carries three BIST clock gates
   spread over 1,240 um, and buffer tile 7's BIST branch is 0.17 ns ahead of the register tree's earliest
-  register. The register tree alone spans 0.534 ns.
+  register. The register tree alone spans 0.534 ns. Two ECO trials on copies of B29's build are not in
+  the flow (runs/backend.rst, B30 and B31): delay buffers in front of the early gates gave 0.723 ns;
+  with the far gate loads of the upper register tree nets behind a buffer as well, 0.487 ns at slow,
+  but the flow's routed timing then missed hold by 0.269 ns and capture setup by 0.199 ns, likely
+  because the ECO's setup and hold steps time changed clock nets without wires.
 - The kit's recommended rule Pad.fR (metal leaving a pad opening runs on for 7 um) marks every bond pad
   on B29 (473 markers on Metal2, 64 on each of Metal3 to TopMetal1, 97 on TopMetal2): the bond pad
   cell's metal and the pad cell's own metal leave a gap on Metal2 to TopMetal1 (about 3.2 um on Metal3)

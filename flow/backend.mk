@@ -81,16 +81,20 @@ $(DB)/route.odb: $(STAMPS)/decap.sum $(STAMPS)/route.script.sum $(STAMPS)/backen
 $(STAMPS)/route.sum: $(DB)/route.odb
 	$(call stamp,$<)
 
-# ECO on the routed database, one session a step: slew, capacitance and
-# fanout with both corners, func and capture setup at the slow corner alone, hold of
-# each mode at the fast corner alone (bist has the functional constraints),
-# then legalization of the changed cells and incremental routing. Each
-# repair step first extracts its input in a session that writes no database.
+# ECO on the routed database, one session a step: the core_clk tree's
+# balance at the slow corner, routed at once so that every later step times
+# the clock on wires; then slew, capacitance and fanout with both corners,
+# func and capture setup at the slow corner alone, hold of each mode at the
+# fast corner alone (bist has the functional constraints), then legalization
+# of the changed cells and incremental routing. Each repair step first
+# extracts its input in a session that writes no database.
 $(STAMPS)/eco.script.sum: FORCE
 	$(call stamp,flow/eco.tcl flow/load.tcl flow/backend.tcl $(wildcard constraints/*.sdc))
 
-eco_steps := design setup_func setup_capture hold_func hold_shift hold_capture
-previous_eco_design := route
+eco_steps := clock design setup_func setup_capture hold_func hold_shift hold_capture
+previous_eco_clock := route
+previous_eco_design := eco_clock_route
+eco_settings_clock := ECO_STEP=clock MODE=func LOAD_CORNERS=slow
 previous_eco_setup_func := eco_design
 previous_eco_setup_capture := eco_setup_func
 previous_eco_hold_func := eco_setup_capture
@@ -114,6 +118,14 @@ $(STAMPS)/eco_$(1).sum: $(DB)/eco_$(1).odb
 	$$(call stamp,$$<)
 endef
 $(foreach step,$(eco_steps),$(eval $(call eco_rules,$(step))))
+
+$(DB)/eco_clock_route.odb: $(STAMPS)/eco_clock.sum $(STAMPS)/eco.script.sum
+	@mkdir -p $(DB) $(LOGS) $(REPORTS)
+	ECO_STEP=route ROUTE_NAME=eco_clock INPUT_DB=$(DB)/eco_clock.odb OUTPUT_DB=$@ $(OPENROAD) flow/eco.tcl 2>&1 \
+	    | tee $(LOGS)/eco_clock_route.log > /dev/null || { tail -20 $(LOGS)/eco_clock_route.log; exit 1; }
+
+$(STAMPS)/eco_clock_route.sum: $(DB)/eco_clock_route.odb
+	$(call stamp,$<)
 
 $(DB)/eco.odb: $(STAMPS)/eco_hold_capture.sum $(STAMPS)/eco.script.sum
 	@mkdir -p $(DB) $(LOGS) $(REPORTS)

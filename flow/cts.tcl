@@ -639,6 +639,14 @@ estimate_parasitics -placement
 # Each gate whose registers miss the register tree's mean arrival by more
 # than 0.15 ns moves its clock pin to the register tree net, within reach and
 # with room under the fanout limit, whose arrival suits it best.
+# A gate more than 150 um from that net's driver joins it through a feed
+# buffer beside the driver (one for each tree net, up to eight gates), so that
+# no register tree net carries a far gate's wire. In layout B29, where gates
+# joined the nets themselves, the net of clkbuf_1_1_0 also fed three BIST
+# gates spread from y 510 to 1,754 um (0.47 pF once routed), the stage into
+# one of its two buffers took 0.53 ns against 0.21 in the other half of the
+# tree, and that half's registers came about 0.35 ns late (core_clk skew
+# 0.761 ns at slow).
 set register_arrivals {}
 set taps {}
 foreach net [$block getNets] {
@@ -662,35 +670,61 @@ puts [format "register tree: %d sinks, mean arrival %.3f ns" [llength $register_
 
 # Wire and load delay of a tap, per um, at the slow corner
 set wire_delay 0.0004
+# Feed buffers: the tree net that each serves, its output net, and the
+# estimate of its own delay until it exists
+set feed_distance 150
+set feed_delay 0.10
+set feeds [dict create]
 
 # Moves clock pins that share a net to the tap that brings their registers
 # nearest the target, or delays them where no tap is late enough
 proc rebalance {name clock_pins sinks pass threshold} {
-    global taps target wire_delay dbu
+    global taps target wire_delay dbu feeds feed_distance feed_delay
     set late [expr {[mean [lmap iterm $sinks {pin_arrival $iterm}]] - $target}]
     if {abs($late) < $threshold} return
     set first [lindex $clock_pins 0]
     set wanted [expr {[pin_arrival $first] - $late}]
     lassign [$first getAvgXY] - pin_x pin_y
     set best ""
+    set best_tap ""
     set best_error inf
     foreach tap $taps {
         lassign $tap net arrival x y
-        if {[llength [$net getITerms]] + [llength $clock_pins] > 9 || $net eq [$first getNet]} continue
         set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
         if {$distance > 1000} continue
+        set target_net $net
+        if {$distance > $feed_distance} {
+            if {[dict exists $feeds $net]} {
+                set target_net [dict get $feeds $net]
+                set arrival [pin_arrival [[driver_of $target_net] findITerm X]]
+            } else {
+                set target_net ""
+                set arrival [expr {$arrival + $feed_delay}]
+            }
+        }
+        if {$target_net ne ""} {
+            if {[llength [$target_net getITerms]] + [llength $clock_pins] > 9 || $target_net eq [$first getNet]} continue
+        } elseif {[llength [$net getITerms]] + 1 > 9} {
+            continue
+        }
         set error [expr {abs($arrival + $wire_delay * $distance - $wanted)}]
         if {$error < $best_error} {
-            set best $net
+            set best $target_net
+            set best_tap $net
             set best_error $error
         }
     }
-    if {$best eq "" || $best_error >= abs($late) / 2} {
+    if {$best_tap eq "" || $best_error >= abs($late) / 2} {
         if {$late > 0} return
         set best [$first getNet]
         for {set step 0} {$step < round(-$late / 0.14)} {incr step} {
             set best [clock_buffer ${name}_delay${pass}_$step sg13g2_buf_8 $pin_x $pin_y $best]
         }
+    } elseif {$best eq ""} {
+        set driver [driver_of $best_tap]
+        lassign [$driver getLocation] x y
+        set best [clock_buffer clkbuf_gate_feed_[dict size $feeds] sg13g2_buf_16 $x $y $best_tap]
+        dict set feeds $best_tap $best
     }
     set old_net [$first getNet]
     foreach iterm $clock_pins {
@@ -699,6 +733,7 @@ proc rebalance {name clock_pins sinks pass threshold} {
     }
     set removed [drop_unloaded_buffer $old_net]
     set taps [lmap tap $taps {if {[lindex $tap 0] in $removed} continue else {set tap}}]
+    set feeds [dict filter $feeds script {tap feed} {expr {$tap ni $removed && $feed ni $removed}}]
     estimate_parasitics -placement
     puts [format "pass %d, %s: %d sinks %.3f ns late, now %.3f on %s" $pass $name [llength $sinks] $late \
         [expr {[mean [lmap iterm $sinks {pin_arrival $iterm}]] - $target}] [$best getName]]
@@ -712,6 +747,12 @@ for {set pass 1} {$pass <= 2} {incr pass} {
         }
     }
 }
+# A feed net spans up to 1,000 um and gets the trunk's double width and spacing
+dict for {tap feed} $feeds {
+    assign_ndr -ndr clock_trunk -net [$feed getName]
+    puts "feed [[driver_of $feed] getName] on [$tap getName]: [expr {[llength [$feed getITerms]] - 1}] gates"
+}
+puts "feed buffers: [dict size $feeds]"
 
 # Early leaves
 # A leaf more than 0.2 ns ahead of the mean gets delay buffers in front of

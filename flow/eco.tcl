@@ -276,6 +276,54 @@ proc decap_count {} {
     return $count
 }
 
+# The core_clk tree below a net, through buffers and clock gates: its
+# clock gates and the nets that a buffer drives into sinks, each in the order
+# met, and every sink
+proc core_clock_tree {net} {
+    set gates {}
+    set sink_nets {}
+    set sinks {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        set drives_sinks 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[core_clock_sink $iterm]} {
+                lappend sinks $iterm
+                set drives_sinks 1
+            } elseif {[string match sg13g2_buf_* $master]} {
+                set out [[$inst findITerm X] getNet]
+                if {$out ne "NULL"} {lappend pending $out}
+            } elseif {$master eq "sg13g2_slgcp_1"} {
+                lappend gates $inst
+                set out [[$inst findITerm GCLK] getNet]
+                if {$out ne "NULL"} {lappend pending $out}
+            }
+        }
+        if {$drives_sinks && [string match sg13g2_buf_* [[[driver_of $net] getMaster] getName]]} {
+            lappend sink_nets $net
+        }
+    }
+    return [list $gates $sink_nets $sinks]
+}
+
+# A register or latch clock pin, or an SRAM clock pin
+proc core_clock_sink {iterm} {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+        return [expr {[[$iterm getMTerm] getName] eq "A_CLK"}]
+    }
+    return [expr {[string match sg13g2_*df* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"
+        || [string match sg13g2_dl* [$master getName]] && [[$iterm getMTerm] getName] in {GATE GATE_N}}]
+}
+
+proc core_clock_sinks {net} {
+    return [lindex [core_clock_tree $net] 2]
+}
+
 switch $step {
     extract {
         # Nets of the cells that earlier steps added or resized
@@ -299,6 +347,71 @@ switch $step {
         puts "nets of changed cells taken out of the extraction: $unwired"
         extract_signoff_corners [file rootname $::env(OUTPUT_DB)] $::loaded_corners
         exit
+    }
+    clock {
+        # Core clock tree balanced on its routed and extracted nets
+        # The tree stage balances the clock gates against the register tree
+        # on placement estimates, and the routed wires move the branches
+        # apart again: in layout B29 buffer tile 7's BIST branch came 0.17 ns
+        # ahead of the register tree's earliest register. Here, with the slow
+        # corner's extracted parasitics, each clock gate and then each net
+        # that drives core_clk sinks whose earliest sink is more than 0.45 ns
+        # ahead of the tree's latest sink gets sg13g2_buf_8 delay buffers in
+        # front of its clock input, one at a time, as long as its latest sink
+        # stays no later than the tree's latest (six at most). The routing
+        # step that follows wires them before the next step extracts.
+        read_extracted_parasitics
+        # The timing graph is built here, ahead of the pin queries below
+        report_eco_figures eco_clock_before
+        set before [netlist_masters]
+        set core_net [$block findNet u_core/clk_core]
+        if {$core_net eq "NULL"} {
+            utl::error FLW 650 "no net u_core/clk_core"
+        }
+        set window 0.45
+        set first_step 0.06
+        lassign [core_clock_tree $core_net] gates sink_nets sinks
+        set arrivals [lmap iterm $sinks {pin_arrival $iterm}]
+        set latest [tcl::mathfunc::max {*}$arrivals]
+        set earliest [tcl::mathfunc::min {*}$arrivals]
+        puts [format "core_clk tree before: %d sinks, %d clock gates, %d sink nets, earliest %.3f, latest %.3f, spread %.3f ns" \
+            [llength $sinks] [llength $gates] [llength $sink_nets] $earliest $latest [expr {$latest - $earliest}]]
+        set bound [expr {$latest - $window}]
+        set inserted 0
+        foreach entry [concat \
+            [lmap gate $gates {list $gate [$gate findITerm CLK] [$gate findITerm GCLK]}] \
+            [lmap net $sink_nets {set driver [driver_of $net]; list $driver [$driver findITerm A] [$driver findITerm X]}]] {
+            lassign $entry inst input output
+            if {$input eq "NULL"} continue
+            set below [core_clock_sinks [$output getNet]]
+            if {![llength $below]} continue
+            set first [tcl::mathfunc::min {*}[lmap iterm $below {pin_arrival $iterm}]]
+            if {$first >= $bound} continue
+            set start $first
+            set name [string map {/ _ \\ {} [ {} ] {}} [$inst getName]]
+            lassign [$input getAvgXY] - pin_x pin_y
+            set step $first_step
+            set count 0
+            while {$first < $bound && $count < 6} {
+                set last [tcl::mathfunc::max {*}[lmap iterm $below {pin_arrival $iterm}]]
+                if {$last + $step > $latest} break
+                set output_net [clock_buffer ${name}_clock_delay_$count sg13g2_buf_8 $pin_x $pin_y [$input getNet]]
+                $input disconnect
+                $input connect $output_net
+                incr count
+                set now [tcl::mathfunc::min {*}[lmap iterm $below {pin_arrival $iterm}]]
+                set step [expr {max($now - $first, 0.01)}]
+                set first $now
+            }
+            incr inserted $count
+            puts [format "%s: %d sinks, earliest %.3f ns, %d delay buffers, now %.3f" [$inst getName] [llength $below] \
+                $start $count $first]
+        }
+        set arrivals [lmap iterm $sinks {pin_arrival $iterm}]
+        puts [format "core_clk tree after: %d delay buffers, earliest %.3f, latest %.3f, spread %.3f ns" $inserted \
+            [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+            [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+        tag_changes $before clock
     }
     design {
         read_extracted_parasitics
@@ -566,6 +679,9 @@ switch $step {
         report_eco_figures eco_hold_$mode
     }
     route {
+        # ROUTE_NAME names the reports: eco for the last routing step, whose
+        # router report the finish stage reads
+        set route_name [expr {[info exists ::env(ROUTE_NAME)] ? $::env(ROUTE_NAME) : "eco"}]
         route_layer_settings
 
         # Antenna diodes at SRAM inputs on new nets
@@ -657,7 +773,7 @@ switch $step {
             }
         }
         check_placement -verbose
-        set report [open $::env(REPORTS)/eco_decap.txt w]
+        set report [open $::env(REPORTS)/${route_name}_decap.txt w]
         puts $report "decaps_before $decaps_before"
         puts $report "decaps_removed $removed"
         puts $report "decaps_removed_wider $removed_wider"
@@ -702,17 +818,17 @@ switch $step {
             dict set nets $net_name $fresh
         }
         puts "nets to rewire: [dict size $nets]"
-        global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_eco.rpt
+        global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_${route_name}.rpt
 
-        set drc $::env(REPORTS)/eco_drc.rpt
+        set drc $::env(REPORTS)/${route_name}_drc.rpt
         detailed_route -output_drc $drc -droute_end_iter 40 -verbose 1
 
         # Antennas: up to three rounds of diodes and routing, as in the route stage
-        for {set round 1} {$round <= 3 && [check_antennas -report_file $::env(REPORTS)/eco_antennas.txt]} {incr round} {
+        for {set round 1} {$round <= 3 && [check_antennas -report_file $::env(REPORTS)/${route_name}_antennas.txt]} {incr round} {
             repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
             detailed_route -output_drc $drc -droute_end_iter 40 -verbose 1
         }
-        set antenna_nets [check_antennas -report_file $::env(REPORTS)/eco_antennas.txt]
+        set antenna_nets [check_antennas -report_file $::env(REPORTS)/${route_name}_antennas.txt]
         global_connect
         set unrouted {}
         dict for {net_name net} $nets {
@@ -726,6 +842,20 @@ switch $step {
         check_supply_pins
         set markers [regexp -all -line {^\s*violation type:} [exec cat $drc]]
         puts "antenna nets $antenna_nets, router markers $markers"
+
+        # Cells routed before the last routing step
+        # Their nets now have wires, which the next steps' extraction must
+        # keep, so their tag moves from eco to eco_routed.
+        if {$route_name ne "eco"} {
+            foreach inst $changed {
+                set property [odb::dbStringProperty_find $inst eco]
+                if {$property eq "NULL"} continue
+                set tag [$property getValue]
+                odb::dbProperty_destroy $property
+                odb::dbStringProperty_create $inst eco_routed $tag
+            }
+            puts "cells routed in this step: [llength $changed]"
+        }
     }
 }
 

@@ -324,6 +324,12 @@ proc core_clock_sinks {net} {
     return [lindex [core_clock_tree $net] 2]
 }
 
+# Earliest arrival at a pin, as the skew limit is judged
+proc pin_arrival_early {iterm} {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    return [get_property $pin arrival_min_rise]
+}
+
 switch $step {
     extract {
         # Nets of the cells that earlier steps added or resized
@@ -355,25 +361,30 @@ switch $step {
         # apart again: in layout B29 buffer tile 7's BIST branch came 0.17 ns
         # ahead of the register tree's earliest register. Here, with the slow
         # corner's extracted parasitics, each clock gate and then each net
-        # that drives core_clk sinks whose earliest sink is more than 0.45 ns
+        # that drives core_clk sinks whose earliest sink is more than 0.40 ns
         # ahead of the tree's latest sink gets sg13g2_buf_8 delay buffers in
         # front of its clock input, one at a time, as long as its latest sink
         # stays no later than the tree's latest (six at most). The routing
-        # step that follows wires them before the next step extracts.
+        # step that follows wires them before the next step extracts, and
+        # routes the double-width tree nets afresh, which moved the latest
+        # sink of B29's tree by 0.19 ns in trial B32, hence the margin below
+        # the limit of 0.6 ns.
         read_extracted_parasitics
         # The timing graph is built here, ahead of the pin queries below
         report_eco_figures eco_clock_before
+        # Arrivals without the on-chip variation derate, as the skew limit is judged
+        unset_timing_derate
         set before [netlist_masters]
         set core_net [$block findNet u_core/clk_core]
         if {$core_net eq "NULL"} {
             utl::error FLW 650 "no net u_core/clk_core"
         }
-        set window 0.45
+        set window 0.40
         set first_step 0.06
         lassign [core_clock_tree $core_net] gates sink_nets sinks
         set arrivals [lmap iterm $sinks {pin_arrival $iterm}]
         set latest [tcl::mathfunc::max {*}$arrivals]
-        set earliest [tcl::mathfunc::min {*}$arrivals]
+        set earliest [tcl::mathfunc::min {*}[lmap iterm $sinks {pin_arrival_early $iterm}]]
         puts [format "core_clk tree before: %d sinks, %d clock gates, %d sink nets, earliest %.3f, latest %.3f, spread %.3f ns" \
             [llength $sinks] [llength $gates] [llength $sink_nets] $earliest $latest [expr {$latest - $earliest}]]
         set bound [expr {$latest - $window}]
@@ -385,7 +396,7 @@ switch $step {
             if {$input eq "NULL"} continue
             set below [core_clock_sinks [$output getNet]]
             if {![llength $below]} continue
-            set first [tcl::mathfunc::min {*}[lmap iterm $below {pin_arrival $iterm}]]
+            set first [tcl::mathfunc::min {*}[lmap iterm $below {pin_arrival_early $iterm}]]
             if {$first >= $bound} continue
             set start $first
             set name [string map {/ _ \\ {} [ {} ] {}} [$inst getName]]
@@ -399,7 +410,7 @@ switch $step {
                 $input disconnect
                 $input connect $output_net
                 incr count
-                set now [tcl::mathfunc::min {*}[lmap iterm $below {pin_arrival $iterm}]]
+                set now [tcl::mathfunc::min {*}[lmap iterm $below {pin_arrival_early $iterm}]]
                 set step [expr {max($now - $first, 0.01)}]
                 set first $now
             }
@@ -407,10 +418,10 @@ switch $step {
             puts [format "%s: %d sinks, earliest %.3f ns, %d delay buffers, now %.3f" [$inst getName] [llength $below] \
                 $start $count $first]
         }
-        set arrivals [lmap iterm $sinks {pin_arrival $iterm}]
+        set early [tcl::mathfunc::min {*}[lmap iterm $sinks {pin_arrival_early $iterm}]]
+        set late [tcl::mathfunc::max {*}[lmap iterm $sinks {pin_arrival $iterm}]]
         puts [format "core_clk tree after: %d delay buffers, earliest %.3f, latest %.3f, spread %.3f ns" $inserted \
-            [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
-            [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+            $early $late [expr {$late - $early}]]
         tag_changes $before clock
     }
     design {
@@ -699,7 +710,7 @@ switch $step {
                 lassign [net_loads $net] loads net_diodes
                 if {$net_diodes} continue
                 lassign [$iterm getAvgXY] - x y
-                set diode [odb::dbInst_create $block $diode_master eco_diode_$diodes]
+                set diode [odb::dbInst_create $block $diode_master ${route_name}_diode_$diodes]
                 incr diodes
                 $diode setLocation $x $y
                 $diode setPlacementStatus PLACED

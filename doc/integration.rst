@@ -45,9 +45,9 @@ pads are connected.
 Operating power
 ---------------
 
-The grid is sized for the parallel BIST run, which sign-off measures at 134.4 mW over its window (S19). In
+The grid is sized for the parallel BIST run, which sign-off measures at 134.5 mW over its window (S21). In
 operation the chip draws less. The figures below are our own estimate, not a sign-off figure, made by
-``make operating-power`` on release 1.5's layout B28 (runs/runs.rst). The activity comes from the testbench's sustained workload run
+``make operating-power`` on release 1.6's layout B33 (runs/runs.rst). The activity comes from the testbench's sustained workload run
 (``+test=workload``) on the RTL, which Verilator traces into a SAIF file over 2.75 ms of simulated time,
 reset and configuration included. Every register of the final netlist whose name matches an RTL register
 bit takes that bit's toggle rate and duty (10,006 of 10,245, 97.7%, the spare flops and the re-encoded
@@ -55,7 +55,7 @@ state registers being left out), and so do the outputs of the pads, clock cells 
 instantiates, and the input ports. OpenSTA propagates activity to every other net and reads the typical
 SPEF of the final layout. Glitches are not counted.
 
-.. list-table:: Functional mode, typical corner (1.20 V, 25 C), layout B28
+.. list-table:: Functional mode, typical corner (1.20 V, 25 C), layout B33
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -70,15 +70,15 @@ SPEF of the final layout. Glitches are not counted.
      - 16.9
      - 42.27
    * - combinational
-     - 5.65
-     - 10.40
-     - 12.5
-     - 16.06
+     - 5.64
+     - 10.39
+     - 12.3
+     - 16.04
    * - clock tree
-     - 29.05
-     - 14.15
-     - 14.9
-     - 43.22
+     - 29.17
+     - 14.18
+     - 15.0
+     - 43.36
    * - SRAM macros
      - 2.63
      - 0
@@ -90,12 +90,12 @@ SPEF of the final layout. Glitches are not counted.
      - 0.04
      - 2.37
    * - total
-     - 79.53
-     - 26.97
-     - 57.4
-     - 106.55
+     - 79.63
+     - 26.99
+     - 57.3
+     - 106.68
 
-Leakage is 102.0 uW at the slow corner (1.08 V, 125 C), 57.4 uW at typical and 72.7 uW at the fast corner
+Leakage is 101.7 uW at the slow corner (1.08 V, 125 C), 57.3 uW at typical and 72.6 uW at the fast corner
 (1.32 V, -40 C), decap cells included. The I/O supply's own current is not in these figures.
 
 On-die decoupling holds about 1.9 nF (1.26 nF of decap cells and about 0.6 nF in the logic that does not
@@ -360,12 +360,12 @@ Sign-off status
 .. The figures in this section come from one sign-off run and the own checks on the same layout. For a
    later run, replace the run line and both tables from that run's record.
 
-**Run: sign-off run S19 on layout B28** (``make signoff`` from a fresh clone of commit b86299e with an
-empty build folder, run again from the clock-tree stage on at commit 3425a33 in the same folder; S19 ran
-at commit ea7bf7f, whose layout inputs are those of 3425a33). The verdict was ``SIGNOFF OPEN``, so the
-design is not signed off: every check passed except one item of routing, the top layer, which the
-sign-off command cannot judge for this die and which stands as a fault of the check. Every own check
-passed. The figures below are those of the sign-off run record S19 and the back-end run record of B28.
+**Run: sign-off run S21 on layout B33** (``make signoff`` from a fresh clone of commit ce921dc with an
+empty build folder, run again from the ECO stage on at commit 8d9ded5 in the same folder, after the
+ECO's last routing step had stopped on a name clash). The verdict was ``SIGNOFF OPEN``, so the design is
+not signed off: every check passed except one item of routing, the top layer, which the sign-off command
+cannot judge for this die and which stands as a fault of the check. Every own check passed. The figures
+below are those of the sign-off run record S21 and the back-end run record of B33.
 
 .. list-table:: Passed
    :header-rows: 1
@@ -375,43 +375,43 @@ passed. The figures below are those of the sign-off run record S19 and the back-
      - Result
      - Run
    * - setup and hold, every mode and corner
-     - setup met (0 ns at the scan lockup latches, which borrow; 0.091 ns at a register in capture); hold
-       +0.062 ns at a register (fast, every mode); output hold +0.023 ns at ``rpt_last`` (fast), met at
-       every report output
-     - S19 on B28
+     - setup met (0 ns at the scan lockup latches, which borrow; 0.135 ns at a register in capture); hold
+       +0.062 ns at a register (capture, fast), +0.084 ns in the other modes; output hold +0.098 ns at
+       ``rpt_data[7]`` (fast), met at every report output
+     - S21 on B33
    * - electrical
      - no slew, capacitance or fanout over Liberty's limits at any corner in any mode
-     - S19 on B28
+     - S21 on B33
    * - clocks
-     - worst clock slew 73.3 ps against 150; port skew 0.290 ns against 0.5 in capture, 0.408 ns against 0.6 on adc_clk in func
-     - S19 on B28
+     - worst clock slew 67.9 ps against 150; port skew 0.390 ns against 0.5 in capture, 0.400 ns against 0.6 on adc_clk in func
+     - S21 on B33
    * - parasitics
      - every loaded net extracted whole at every corner
-     - S19 on B28
+     - S21 on B33
    * - drc, lvs, antenna, routing rules
      - no marker of the kit's deck or the density deck outside the black-boxed macro and pad cells; lvs
        24 of 24 items; 0 antenna nets; 0 router rule violations, opens or shorts
-     - S19 on B28
+     - S21 on B33
    * - equiv, rtl, gatesim, bench, coverage, mutants
      - the bench runs pass on the RTL, the synthesized and the final netlist; lines 99.30%, branches 98.21%;
        mutants 27 of 30 and 16 of 20
-     - S19 on B28
+     - S21 on B33
    * - crossings, constrained, exceptions, sdc
      - every crossing listed with its reason; every endpoint constrained in every mode; 30 exceptions,
        each with a reason
-     - S19 on B28
+     - S21 on B33
    * - power, ir
-     - 134.4 mW at the typical corner over the parallel-BIST window; VSS 0.90%, VDD 0.80% against 1.6%
-     - S19 on B28
+     - 134.5 mW at the typical corner over the parallel-BIST window; VSS 0.90%, VDD 0.80% against 1.6%
+     - S21 on B33
    * - goals
      - 12.001 core cycles a set, 0 sets dropped, die 6,606,956 um2
-     - S19 on B28
+     - S21 on B33
    * - own checks
-     - ``core_clk`` insertion 2.825 ns and skew 0.570 ns at slow; hold buffers under 1% of the cell area
+     - ``core_clk`` insertion 2.752 ns and skew 0.404 ns at slow; hold buffers under 1% of the cell area
        in every mode; scan flush and the scan table's replay through every chain, spare flops included;
        BIST on clean models and with a stuck bit in each of the ten macros, logged with its address and
        bit
-     - ``make own-checks``, B28's build
+     - ``make own-checks``, B33's build
 
 .. list-table:: Open
    :header-rows: 1
@@ -423,4 +423,4 @@ passed. The figures below are those of the sign-off run record S19 and the back-
    * - routing top layer
      - the 42 signal ports counted above Metal5 at their TopMetal2 bond-pad pins, with no wire above
        Metal5; listed as a fault of the check, with the own layout check standing in
-     - S19 on B28
+     - S21 on B33

@@ -548,6 +548,13 @@ tree fans out from there into the front-end region, the channels and the spine, 
 driver. The SRAM clock pins are balanced with the registers of their tiles, so the whole 0.6 ns skew
 budget is left to the tree.
 
+The clock gates of the BIST logic, the buffer tiles and the lane locator are balanced against the
+register tree. The tree stage hangs each gate on the register tree net whose arrival suits its branch,
+and a gate more than 150 um from that net's driver takes its clock from a feed buffer beside the driver,
+so that no tree net carries a long wire to a gate. After routing, the ECO's first step reads the
+extracted tree and delays each gated branch or leaf whose earliest register is more than 0.40 ns ahead
+of the latest sink. That change is routed before the timing repairs run.
+
 The other trees are small and local. The adc_clk tree and its inverted branch serve ``adc_capture`` and
 the FIFO's write side in the north-west corner, next to the ``adc_clk`` pad at the north end of the west
 side. The ring_clk tree serves ``cfg_ring`` and ``tap_ctrl`` in the south-west corner and the TDO flop

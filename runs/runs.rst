@@ -361,3 +361,21 @@ Area is standard-cell area without fill.
      -
      - 0 router markers
      - 1,358,358 final
+   * - B32, ECO clock step trial on a copy of B29's build (backend.rst)
+     - ce921dc, the ECO's clock step and its routing step on B29's routed database, 3 threads
+     - routed clock step; own clock-tree script only (core_clk skew 0.773 ns at slow)
+     - not measured
+     -
+     -
+     -
+     - 0 router markers
+     - not read
+   * - B33, build of the clock tree change (backend.rst; signoff.rst S21)
+     - ce921dc from an empty build folder, then 8d9ded5 from the ECO on in the same folder, 8 threads
+     - GDS, views and sign-off
+     - sign-off S21: setup met in every mode and corner (worst register 0.135 in capture); own checks all pass (core_clk skew 0.404 ns at slow)
+     - 0
+     - +0.062 (S21, a register in capture at fast; output rpt_data[7] +0.098)
+     - 0
+     - S21 drc, lvs and antenna pass; 0 router markers
+     - 1,356,540 final

@@ -8,24 +8,26 @@ elements to locate the transponder's lane, keeps a track table, and sends a 16-b
 over a byte port. It has ten SRAM macros, a 64-pad ring, full scan and a memory BIST run through an
 IEEE 1149.1 TAP.
 
-![Routed layout](runs/routed_review_b29.png)
+![Routed layout](runs/routed_review_b33.png)
 
-The picture is the routed layout B29 (runs/runs.rst) without fill and decaps, with the clock tree in red:
+The picture is the routed layout B33 (runs/runs.rst) without fill and decaps, with the clock tree in red:
 pads, the eight element buffers in two columns on the east side, the two track tables in the south-east,
 and the logic in the west. runs/routed_layout.png is the same layout with fill.
 
-**Status: commit 3fda2a2 on layout B29, sign-off run S20: SIGNOFF OPEN, and one own check fails.**
-Sign-off passed 28 checks, and its one open item is routing's top layer on its 'tool:' row, which the
-command cannot judge for this die (see below). The design is therefore not signed off by the command's
-own verdict, which only SIGNOFF PASS gives. Setup and hold are met in every mode and corner (worst hold
-+0.038 ns at a register, +0.116 ns at the output `rpt_last`). Of the 20 own checks, 19 pass and the
-clock-tree check fails: core_clk skew is 0.761 ns at slow against 0.6 (runs/backend.rst, B29, gives the
-cause). Commit 3fda2a2 sets the core ring's VDD and VSS lines 5.0 um apart, where they were 3.0 um, for
-the kit's TopMetal2 rule TM2.bR (5.0 um beside a line wider than 5 um over a run of more than 50 um). B29
-is `make signoff` from a fresh clone of 3fda2a2 with an empty build folder (runs/backend.rst, B29;
-runs/signoff.rst, S20). Neither the kit's deck as installed nor the sign-off command's drc marks TM2.bR
-at the old ring, so the gap was measured by a probe (B29 record). Release 1.5 (commit e7a1666, layout
-B28) stays the latest release; its ring has the 3.0 um gaps on TopMetal2.
+**Status: release 1.6, commit 8d9ded5 on layout B33, sign-off run S21: SIGNOFF OPEN, and every own
+check passes.** Sign-off passed 28 checks, and its one open item is routing's top layer on its 'tool:'
+row, which the command cannot judge for this die (see below). The design is therefore not signed off by
+the command's own verdict, which only SIGNOFF PASS gives. Setup and hold are met in every mode and corner
+(worst hold +0.062 ns at a register, +0.098 ns at the output `rpt_data[7]`), and all 20 own checks pass,
+core_clk skew among them at 0.404 ns at slow. The hand-off views come from B33. B33 is `make signoff`
+from a fresh clone of commit ce921dc with an empty build folder, run again from the ECO on at 8d9ded5 in
+the same folder after the ECO's last routing step had stopped on a name clash (runs/backend.rst, B33;
+runs/signoff.rst, S21). Its core ring has VDD and VSS 5.0 um apart for the kit's TopMetal2 rule TM2.bR,
+which neither the kit's deck as installed nor the sign-off command's drc marks at the old 3.0 um gaps
+(probe in runs/backend.rst, B29). In the tree stage, a clock gate more than 150 um from the register tree
+net that suits it takes its clock from a feed buffer beside that net's driver, and the ECO's first step
+balances the gated branches on the routed and extracted tree and routes its change before the timing
+repairs (doc/plan.rst, Clock tree).
 
 Since release 1.3 (commit dfb8d1f) the receiver has had four changes (runs/receiver.rst, R2 and R3). The
 combiner's alignment share is limited, so a weak burst close behind a strong one no longer keeps the
@@ -46,43 +48,43 @@ of 35,924 frames in fifteen seeded streams, with four and with eight front-end d
 
 ## Targets and results
 
-Figures are from the sign-off run S20 on layout B29 and its build unless named otherwise.
+Figures are from the sign-off run S21 on layout B33 and its build unless named otherwise.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock | 120 MHz (8.333 ns) at slow 1.08 V 125 C | sign-off setup met in every mode at every corner; worst 0 ns at the scan lockup latches, which borrow (register margins in the table below) | S20 |
-| hold in every mode | met at every corner | sign-off hold met in every mode and corner; worst +0.038 ns at buffer tile 2's `ebit_check_q` scan data pin in every mode (fast); +0.048 ns at an SRAM data pin; +0.116 ns at the output `rpt_last` in func and bist (fast) | S20 |
-| uncertainty | 0.25 ns setup, 50 ps hold | in every mode's SDC; sign-off sdc check passes | S20 |
-| ADC input delay | 4.0 ns per edge, of 10 ns | in the SDC; sign-off sdc and constrained pass | S20 |
-| report output and ready | 14 ns of 33.3 ns | in the SDC against `rpt_clk` at its pin, with a multicycle of 4 core_clk cycles; sign-off sdc, constrained and exceptions pass; output setup +16.3 ns at slow | S20 |
-| ring and TAP ports | 20 ns of 50 ns | in the SDC; sign-off sdc passes | S20 |
-| insertion delay and skew of core_clk | at most 3.5 ns, skew at most 0.6 ns | own clock-tree script: insertion 3.009 ns; skew 0.761 ns at slow, **missed** (0.577 typical, 0.460 fast); B28 had 0.570 ns at slow | B29's build |
-| clock slew and port skew | sign-off's limits (150 ps; 0.6 and 0.5 ns) | worst clock slew 75.7 ps at a buffer tile 1 register; port skew 0.366 ns on core_clk in capture and shift, 0.402 ns on adc_clk in func and bist (sign-off clocks, 32 of 32) | S20 |
-| hold buffers | under 8% of cell area in every mode | `make hold-buffers`: func and bist 0.96%, shift 0.22%, capture 0.11% | B29's build |
-| starting utilization | 54% in a square core, 16 pads a side | 53.52% of a 1,844.64 um square core (revision cells included); pads 16 a side in the plan's order (`make check-floorplan`) | B29's build |
-| static IR drop | 2% per rail at 1.25 x parallel-BIST power (1.6% at that power) | VSS 0.896%, VDD 0.803% at 134.5 mW (sign-off ir) | S20 |
-| latency, ADC pin to mixer output | at most 24 core cycles, identical in all eight elements | worst 21 cycles, identical in all eight | `make latency`, B29's build |
-| throughput | one set every 12 core cycles, none dropped | 12.001 cycles a set, 0 dropped | S20 goals |
-| scan | eight chains balanced within 1%, lockups at tree crossings | 8 chains of 1,279 flops (10,232 in all, spare flops included), 6 lockup latches and 7 scan-in latches (`make check-floorplan`); flush and the scan cycle table's replay pass on the final netlist (`make scan-shift-final`) | B29's build |
-| memory BIST | passes on clean models, logs an injected stuck-at bit | gate-level bench on the final netlist passes (S20 gatesim); the BIST cycle table's replay on the final netlist passes on clean models and logs a stuck bit in each of the ten macros (`make netlist-checks`) | S20, B29's build |
-| slew, capacitance, fanout | Liberty's limits | none over at any corner in any mode (sign-off electrical, 37 of 37) | S20 |
-| DRC, LVS, antenna | clean | sign-off drc (kit deck and density), lvs and antenna pass; core ring 5.0 um apart on TopMetal2 for TM2.bR, which neither sign-off nor the kit's deck marks here (probe in B29's record); the kit's recommended rule Pad.fR marks every bond pad (open items) | S20, B29 |
-| coverage | 90% of lines and branches | lines 99.30%, branches 98.21% | S20 |
-| mutants | sign-off's bars (85% and 70%) | 27 of 30 and 16 of 20 | S20 |
-| cells | about 32,000 (estimate); ceiling 64,000 | 69,050 synthesized, 64,152 without buffers; 81,563 cells in the final layout | B29's build |
+| core clock | 120 MHz (8.333 ns) at slow 1.08 V 125 C | sign-off setup met in every mode at every corner; worst 0 ns at the scan lockup latches, which borrow (register margins in the table below) | S21 |
+| hold in every mode | met at every corner | sign-off hold met in every mode and corner; worst +0.062 ns at `adc_capture` `rise_data_q[4]` in capture (fast), +0.084 ns in the other modes; +0.100 ns at an SRAM data pin; +0.098 ns at the output `rpt_data[7]` in func and bist (fast) | S21 |
+| uncertainty | 0.25 ns setup, 50 ps hold | in every mode's SDC; sign-off sdc check passes | S21 |
+| ADC input delay | 4.0 ns per edge, of 10 ns | in the SDC; sign-off sdc and constrained pass | S21 |
+| report output and ready | 14 ns of 33.3 ns | in the SDC against `rpt_clk` at its pin, with a multicycle of 4 core_clk cycles; sign-off sdc, constrained and exceptions pass; output setup +16.6 ns at slow | S21 |
+| ring and TAP ports | 20 ns of 50 ns | in the SDC; sign-off sdc passes | S21 |
+| insertion delay and skew of core_clk | at most 3.5 ns, skew at most 0.6 ns | own clock-tree script: insertion 2.752 ns, skew 0.404 ns at slow (0.323 typical, 0.273 fast) | B33's build |
+| clock slew and port skew | sign-off's limits (150 ps; 0.6 and 0.5 ns) | worst clock slew 67.9 ps at a buffer tile 1 register; port skew 0.390 ns on core_clk in capture and shift, 0.400 ns on adc_clk in func and bist (sign-off clocks, 32 of 32) | S21 |
+| hold buffers | under 8% of cell area in every mode | `make hold-buffers`: func and bist 0.73%, shift 0.11%, capture 0.07% | B33's build |
+| starting utilization | 54% in a square core, 16 pads a side | 53.52% of a 1,844.64 um square core (revision cells included); pads 16 a side in the plan's order (`make check-floorplan`) | B33's build |
+| static IR drop | 2% per rail at 1.25 x parallel-BIST power (1.6% at that power) | VSS 0.903%, VDD 0.804% at 134.5 mW (sign-off ir) | S21 |
+| latency, ADC pin to mixer output | at most 24 core cycles, identical in all eight elements | worst 21 cycles, identical in all eight | `make latency`, B33's build |
+| throughput | one set every 12 core cycles, none dropped | 12.001 cycles a set, 0 dropped | S21 goals |
+| scan | eight chains balanced within 1%, lockups at tree crossings | 8 chains of 1,279 flops (10,232 in all, spare flops included), 6 lockup latches and 7 scan-in latches (`make check-floorplan`); flush and the scan cycle table's replay pass on the final netlist (`make scan-shift-final`) | B33's build |
+| memory BIST | passes on clean models, logs an injected stuck-at bit | gate-level bench on the final netlist passes (S21 gatesim); the BIST cycle table's replay on the final netlist passes on clean models and logs a stuck bit in each of the ten macros (`make netlist-checks`) | S21, B33's build |
+| slew, capacitance, fanout | Liberty's limits | none over at any corner in any mode (sign-off electrical, 37 of 37) | S21 |
+| DRC, LVS, antenna | clean | sign-off drc (kit deck and density), lvs and antenna pass; core ring 5.0 um apart on TopMetal2 for TM2.bR, which neither sign-off nor the kit's deck marks here (probe in B29's record); the kit's recommended rule Pad.fR marks every bond pad inside the kit's pad cells (open items) | S21, B29 |
+| coverage | 90% of lines and branches | lines 99.30%, branches 98.21% | S21 |
+| mutants | sign-off's bars (85% and 70%) | 27 of 30 and 16 of 20 | S21 |
+| cells | about 32,000 (estimate); ceiling 64,000 | 69,050 synthesized, 64,152 without buffers; 81,263 cells in the final layout | B33's build |
 
 The setup row above gives 0 ns, which is the time that the scan lockup latches borrow. The margin of
 the registers themselves shows in sign-off's own timing reports. The figures below are worst setup slack
 at the slow corner (1.08 V, 125 C) by kind of endpoint, read from the per-endpoint slack tables of the
-sign-off run S20 (its timing folder, one table a mode and corner). The shift row counts the reset pins'
+sign-off run S21 (its timing folder, one table a mode and corner). The shift row counts the reset pins'
 recovery checks with the flip-flops.
 
 | mode | flip-flops (ns) | worst flip-flop endpoint | SRAM macro pins (ns) | output ports (ns) | lockup latches (ns) |
 | --- | --- | --- | --- | --- | --- |
-| func | 0.353 | track table A BIST `fail_count_q[0]` | 1.660 (buffer tile 0 `A_DIN[7]`) | 16.340 (`rpt_data[7]`) | 0 (borrowing) |
-| bist | 0.353 | track table A BIST `fail_count_q[0]` | 1.660 | 16.340 | 0 (borrowing) |
-| capture | 0.092 | `adc_capture` `fall_data_q[13]` | 1.660 | 0.237 (`rpt_valid`) | 0 (borrowing) |
-| shift (25 MHz) | 1.329 | `tap_ctrl` `state_q[6]` (reset pin) | 33.327 | 15.904 (`rpt_valid`) | 0 (borrowing) |
+| func | 0.757 | track table A BIST `fail_count_q[6]` | 1.149 (buffer tile 3 `A_DIN[5]`) | 16.637 (`rpt_data[6]`) | 0 (borrowing) |
+| bist | 0.757 | track table A BIST `fail_count_q[6]` | 1.149 | 16.637 | 0 (borrowing) |
+| capture | 0.135 | `adc_capture` `fall_data_q[14]` | 1.149 | 0.145 (`rpt_valid`) | 0 (borrowing) |
+| shift (25 MHz) | 1.358 | `tap_ctrl` `state_q[4]` (reset pin) | 32.816 | 15.812 (`rpt_valid`) | 0 (borrowing) |
 
 ## RTL freeze
 
@@ -97,7 +99,7 @@ Closed, with the run that shows it:
 - Reference model and test cases (`make cases-check`).
 - RTL of every unit at full size; `FRONTEND_DATAPATHS = 4` from the first synthesis (runs/first_synthesis.rst).
 - Bench: twelve runs pass on the RTL and, from four starting states each, on the synthesized and the final
-  netlist; coverage 99.30% of lines and 98.21% of branches; mutants 27 of 30 and 16 of 20 (S19, S20). The new
+  netlist; coverage 99.30% of lines and 98.21% of branches; mutants 27 of 30 and 16 of 20 (S19 to S21). The new
   tests of the receiver and report port mends (cases restart, long, weak and steady, the report soft
   reset with byte 0 offered, the port-edge check and rpt_ready pulses between edges) fail on commit
   f665b95 where a defect was there to find (restart, long, weak, the soft reset test). The cases pairs
@@ -110,28 +112,27 @@ Closed, with the run that shows it:
   elements at the end of `+test=config` (each element alone decoding the lone case). The case turn (element 7 at 480 LSB among seven at 64 LSB, its signal
   turning by half a turn in mid-frame, end of `+test=faded`) fails on commit c56ce2a (release 1.4), whose
   combiner lets element 7 decide the bits, and passes on the present RTL. `make rtl-netlist-compare`
-  passes on S19's and S20's logs: every bench run's record lines are equal on the RTL, the synthesized and the
+  passes on S19's to S21's logs: every bench run's record lines are equal on the RTL, the synthesized and the
   final netlist.
 - Layout from synthesis to a filled GDS with seal ring by the Makefile from an empty build folder (B7,
-  B15, B19, B22, B24, B27, B29; B28 from the clock-tree stage on), setup in every mode and corner, slew,
+  B15, B19, B22, B24, B27, B29; B28 from the clock-tree stage on, B33 from the ECO on), setup in every mode and corner, slew,
   capacitance and fanout, clock slew, port skew, parasitics, DRC, LVS, antenna and IR drop (S5, S9, S10,
-  S13, S15, S17, S19, S20); hold in every mode and corner in S9, S13, S15, S17, S19 and S20. In S10 (B19) output hold missed at `rpt_valid` and `rpt_last` by up to 0.187 ns, because the
+  S13, S15, S17, S19 to S21); hold in every mode and corner in S9, S13, S15, S17 and S19 to S21. In S10 (B19) output hold missed at `rpt_valid` and `rpt_last` by up to 0.187 ns, because the
   forwarded clock reached the pins after their data. The ECO's design step now isolates the divider flop
   that makes `rpt_clk` and upsizes it (B21 and S12 on B19's database, then B22 from an empty folder).
 - Closure: the flow times every stage at sign-off's corners, and its routed figures agree with sign-off's
-  within 1 ps (runs/signoff.rst, S4 and S5). core_clk skew is met at 0.576 ns (S5; 0.574 in S4), after
-  0.690 (B3), 0.705 (B4) and 0.623 ns (B5), once the registers that the tree builder had left on branch
-  nets got leaf buffers. In release 1.2 the tree stage regroups split leaves and moves clock gates
-  beside their branches: 0.337 ns at slow in S9's build (0.712 ns on B10
-  before that change), 0.418 ns in S13's, 0.440 ns in S14's, 0.624 ns in S15's (a miss), 0.369 ns on
-  B27, 0.570 ns on B28 and 0.761 ns on B29 (a miss, open below). A tree buffer that the gate moves leave without loads is removed (B28). Where the tree stage cannot regroup a branch, the ECO moves a leaf's registers more than 200 um
-  from its buffer to the nearest sibling leaf with room (B27), after three such registers had 169.7 ps
-  of clock slew in S14 and a buffer of their own had taken the skew to 0.624 ns in S15.
+  within 1 ps (runs/signoff.rst, S4 and S5). core_clk skew is 0.404 ns at slow on B33
+  (runs/backend.rst, B33). The tree stage gives registers left on branch nets a leaf buffer, regroups
+  split leaves, moves clock gates beside their branches and feeds far gates through a buffer beside
+  their tree net's driver; the ECO moves a leaf's registers more than 200 um from its buffer to the
+  nearest sibling leaf with room, and its first step balances the gated branches on the routed tree
+  (doc/plan.rst, Clock tree). Over earlier layouts the skew was 0.337 to 0.761 ns at slow, with misses
+  in S15's build and on B10 and B29 (runs/backend.rst).
 - Own checks, each with a bad input shown failing: floorplan and scan rules, scan flush and the scan
   cycle table's replay, BIST on the netlist and the BIST table's replay, four-state reset, latency, clock
   insertion and skew, hold-buffer area, the views' read-back, and the RTL clock race check. All 20
-  passed in S13, S14, on B27 and on B28 (the 18 that existed then in S5, S9 and S10); in S15 the clock-tree
-  check failed on skew (0.624 ns at slow) and on B29 (0.761 ns), and the other 19 passed.
+  passed in S13, S14, on B27, on B28 and on B33 (S21; the 18 that existed then in S5, S9 and S10); in S15
+  and on B29 the clock-tree check failed on skew (0.624 and 0.761 ns at slow), and the other 19 passed.
 - Production test procedures (doc/production_test.rst) with the chain order written from the final
   database, and the scan and BIST cycle tables written by tests/procedures/write_procedures.py and
   replayed by the final-netlist simulations. The capture cycle's unload is not strobed, since no ATPG run
@@ -162,13 +163,20 @@ Closed, with the run that shows it:
 - Core ring spacing: commit 3fda2a2, layout B29 from an empty folder, run S20 (SIGNOFF OPEN on the 'tool:'
   row alone; the own clock-tree check failed on skew, the other 19 passed). Not a release. No second
   build of B29 was made.
+- Release 1.6: tag v1.6, release run S21 at commit 8d9ded5 (SIGNOFF OPEN on the 'tool:' row alone, all
+  20 own checks passed on its build), layout B33 (commit ce921dc from an empty folder, then 8d9ded5 from
+  the ECO on in the same folder; no other layout input changed). The tagged commit differs from 8d9ded5
+  only in documents and run records. No second build of B33 was made.
+- runs/b31_eco_clock_trial.diff is the trial change of flow/eco.tcl of the ECO trials B30 and B31 on
+  copies of B29's build. It applies to commit f62cf8a, stays outside the build and CI, and B33 does not
+  need it.
 - Spare modules (84 on a 205 um grid, 1,344 cells, every row point within 147.0 um of one), decoupling
   cells (42,057 with 1,276 pF after the ECO) and four revision pairs are in the layout as doc/plan.rst
   states (B15), the spare-cell view lists them, and the floorplan check holds the revision pairs (its
   bad case fails).
-- `make operating-power` estimates the functional power from the workload run: 106.6 mW at typical on
-  B28 and on B29 (107.3 mW on B27; doc/integration.rst gives B28's). `make review-picture` draws the routed layout without fill
-  and decaps, with the clock tree (runs/routed_review_b29.png).
+- `make operating-power` estimates the functional power from the workload run: 106.7 mW at typical on
+  B33 (doc/integration.rst). `make review-picture` draws the routed layout without fill
+  and decaps, with the clock tree (runs/routed_review_b33.png).
 - The report port's registers run on core_clk with a one-in-four enable. `make clock-race`
   (tests/clock_race, in `make test`) reads the RTL with Yosys and fails if a register on a clock made by
   a register samples a register of that clock's source tree, the race that made RTL simulation one
@@ -206,7 +214,7 @@ Open (each sign-off miss a row in signoff/pending):
   plan's per-cycle droop bound asks for (doc/plan.rst); the bound is not met.
 - Routing top_layer is the one item that the sign-off command cannot judge for this die: it counts a
   port's pins, and each of the 42 signal ports is a bond pad on TopMetal2, while no signal wire lies above
-  Metal5. Tried again with signoff 1.6d in S4 to S7, S9, S10, S13 to S17, S19 and S20, with the same result. It stays a 'tool:' row in
+  Metal5. Tried again with signoff 1.6d in S4 to S7, S9, S10, S13 to S17 and S19 to S21, with the same result. It stays a 'tool:' row in
   signoff/pending, and `make check-final-layout` (own, signal wires on the routed layout; seen failing on
   a bad case with a TopMetal1 wire) stands in.
 - Mutants (the command's default draw on the present RTL): 27 of 30 and 16 of 20 are caught in S19
@@ -223,24 +231,16 @@ Open (each sign-off miss a row in signoff/pending):
   here as a weakness.
 - Sign-off simulates the SRAMs with the bench's own behavioural models (tb/sram_models.sv, named under
   [[macro]]), which can hold one bit stuck; `make bist-netlist` uses the kit's models.
-- core_clk skew misses on B29: 0.761 ns at slow against 0.6 ns (own clock-tree check, a row in
-  signoff/pending; 0.570 ns on B28, which was already thin). The half of the register tree below
-  `clkbuf_1_1_0` is about 0.35 ns late, since that buffer's net also carries three BIST clock gates
-  spread over 1,240 um, and buffer tile 7's BIST branch is 0.17 ns ahead of the register tree's earliest
-  register. The register tree alone spans 0.534 ns. Two ECO trials on copies of B29's build are not in
-  the flow (runs/backend.rst, B30 and B31): delay buffers in front of the early gates gave 0.723 ns;
-  with the far gate loads of the upper register tree nets behind a buffer as well, 0.487 ns at slow,
-  but the flow's routed timing then missed hold by 0.269 ns and capture setup by 0.199 ns, likely
-  because the ECO's setup and hold steps time changed clock nets without wires.
 - The kit's recommended rule Pad.fR (metal leaving a pad opening runs on for 7 um) marks every bond pad
   on B29 (473 markers on Metal2, 64 on each of Metal3 to TopMetal1, 97 on TopMetal2): the bond pad
   cell's metal and the pad cell's own metal leave a gap on Metal2 to TopMetal1 (about 3.2 um on Metal3)
   and join on TopMetal2. It was found by running the deck's recommended tables on B29 and was not worked
-  on. S20's drc passed, so the sign-off command does not run that rule.
+  on. Sign-off's drc reports the same 826 markers as lying inside the kit's black-boxed pad cells and
+  does not count them (S21).
 - The kit's deck as installed does not mark TM2.bR at the old 3.0 um ring gaps (seen on a copy of B29's
   GDS with the gaps put back), so neither it nor sign-off shows that rule on this layout; B29's ring was
   measured by a probe outside the repository (runs/backend.rst, B29).
-- The cell count is about twice the plan's estimate (69,050 synthesized in B29's build).
+- The cell count is about twice the plan's estimate (69,050 synthesized in B33's build).
 - TAP deviations from IEEE 1149.1 (rising-edge updates, TDO launched on the rising edge, no
   boundary-scan register) are listed in doc/interface.rst.
 
@@ -266,9 +266,10 @@ in seconds since its ring, TAP and verdict tasks each moved into a process of th
 copied them into every caller, 167,215 lines in one coroutine).
 
 `make signoff` builds the layout and the hand-off views, runs the whole sign-off with `--record` and then
-every own check. For B29 at 12 threads, the layout, views and flow timing from an empty build folder
-took 131 minutes; the sign-off command (88 minutes, S20) and the own checks (52 minutes) ran side by side
-by hand on the same build. For B28 at 12 threads, the layout from an empty folder up to the ECO's routing step took
+every own check. For B33 at 8 threads, the layout from an empty build folder to the ECO's last routing
+step took 73 minutes, and the ECO, finish, views and flow timing 43 minutes when run again; the sign-off
+command (51 minutes, S21) and the own checks (40 minutes) ran side by side by hand on the same build. For
+B29 at 12 threads, the layout, views and flow timing from an empty build folder took 131 minutes. For B28 at 12 threads, the layout from an empty folder up to the ECO's routing step took
 90 minutes, and from the clock-tree stage to the views and flow timing 114 minutes; the sign-off command
 (86 minutes, S19) and the own checks (70 minutes) ran side by side by hand on the same build.
 For B27, from an empty build folder at 12 threads, the layout, views and flow timing

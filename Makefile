@@ -47,11 +47,14 @@ $(STAMPS)/synth.sum: $(SYNTH_ODB)
 	$(call stamp,$(SYNTH_ODB))
 
 # Synthesis
+# The flow's rule for 1_2_yosys.v and 1_2_yosys.sdc names two targets, so a
+# parallel make can run Yosys twice at once over the same mem.json: it runs
+# with -j1.
 synth: $(SYNTH_ODB)
 $(SYNTH_ODB): $(STAMPS)/rtl.sum
 	mkdir -p $(LOGS) $(REPORTS)
 	$(ORFS) clean_synth
-	$(ORFS) synth 2>&1 | tee $(LOGS)/synth.log > /dev/null || { tail -20 $(LOGS)/synth.log; exit 1; }
+	$(ORFS) -j1 synth 2>&1 | tee $(LOGS)/synth.log > /dev/null || { tail -20 $(LOGS)/synth.log; exit 1; }
 	python3 flow/synth_counts.py $(BUILD)/orfs/reports/ihp-sg13g2/$(DESIGN_NAME)/base/synth_stat.txt \
 	    | tee $(REPORTS)/synth_counts.txt
 	mkdir -p $(BUILD)/results

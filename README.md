@@ -166,7 +166,7 @@ Closed, with the run that shows it:
 - Release 1.6: tag v1.6, release run S21 at commit 8d9ded5 (SIGNOFF OPEN on the 'tool:' row alone, all
   20 own checks passed on its build), layout B33 (commit ce921dc from an empty folder, then 8d9ded5 from
   the ECO on in the same folder; no other layout input changed). The tagged commit differs from 8d9ded5
-  only in documents and run records. No second build of B33 was made.
+  in documents, run records and the synthesis call's -j1 (not a layout input).
 - runs/b31_eco_clock_trial.diff is the trial change of flow/eco.tcl of the ECO trials B30 and B31 on
   copies of B29's build. It applies to commit f62cf8a, stays outside the build and CI, and B33 does not
   need it.
@@ -257,7 +257,10 @@ database, the reference model's case check, the latency check and the four-state
 bad inputs of the own checks shown failing.
 
 From a fresh clone at commit f6aed67 (CI=true, empty HOME, with SIGNOFF_CORES=3 and NUM_CORES=3 in the
-environment) it passed in 35 minutes, with a layout build of 12 threads beside it. From a fresh clone at
+environment) it passed in 35 minutes, with a layout build of 12 threads beside it. At commit 320d400 it
+stopped in synthesis, where the flow's two-target Yosys rule ran twice at once under `make -j 3` and one
+run read the other's half-written mem.json; with the synthesis call at -j1 (c3d0afc) it passed in 13
+minutes, with a layout build of 8 threads beside it. From a fresh clone at
 commit 747670a it passed in 14 minutes, with nothing beside it. From a fresh clone at commit a88a672 it passed in 10 minutes 27 seconds, with the
 release run S9 beside it; at commit ca94428 it took 14 minutes, with a sign-off run and its DRC beside it; at
 commit 2ea1668 it took 11 minutes 39 seconds, with two layout runs of 8 threads beside it; from commit 9b23139 it took 9 minutes 8 seconds, with a long KLayout job

@@ -1,4 +1,4 @@
-# ECO on the routed database, one step a session (ECO_STEP): extract, design, setup, hold, route
+# ECO on the routed database, one step a session (ECO_STEP): extract, clock, design, setup, hold, route
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] backend.tcl]

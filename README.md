@@ -166,7 +166,8 @@ Closed, with the run that shows it:
 - Release 1.6: tag v1.6, release run S21 at commit 8d9ded5 (SIGNOFF OPEN on the 'tool:' row alone, all
   20 own checks passed on its build), layout B33 (commit ce921dc from an empty folder, then 8d9ded5 from
   the ECO on in the same folder; no other layout input changed). The tagged commit differs from 8d9ded5
-  in documents, run records and the synthesis call's -j1 (not a layout input).
+  in documents, run records and the synthesis call's -j1 (not a layout input); a later commit changes
+  only the first comment line of flow/eco.tcl.
 - runs/b31_eco_clock_trial.diff is the trial change of flow/eco.tcl of the ECO trials B30 and B31 on
   copies of B29's build. It applies to commit f62cf8a, stays outside the build and CI, and B33 does not
   need it.

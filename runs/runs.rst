@@ -379,3 +379,12 @@ Area is standard-cell area without fill.
      - 0
      - S21 drc, lvs and antenna pass; 0 router markers
      - 1,356,540 final
+   * - B34, second build of 8d9ded5 (backend.rst)
+     - 8d9ded5 from an empty build folder, 8 threads
+     - finish stage (final.def equal to B33's)
+     - as B33
+     -
+     -
+     - 0
+     - not run
+     - 1,356,540 final

@@ -21,8 +21,8 @@ the command's own verdict, which only SIGNOFF PASS gives. Setup and hold are met
 (worst hold +0.062 ns at a register, +0.098 ns at the output `rpt_data[7]`), and all 20 own checks pass,
 core_clk skew among them at 0.404 ns at slow. The hand-off views come from B33. B33 is `make signoff`
 from a fresh clone of commit ce921dc with an empty build folder, run again from the ECO on at 8d9ded5 in
-the same folder after the ECO's last routing step had stopped on a name clash (runs/backend.rst, B33;
-runs/signoff.rst, S21). Its core ring has VDD and VSS 5.0 um apart for the kit's TopMetal2 rule TM2.bR,
+the same folder after the ECO's last routing step had stopped on a name clash; B34, a build of 8d9ded5
+from an empty folder, gives the same final.def (runs/backend.rst, B33 and B34; runs/signoff.rst, S21). Its core ring has VDD and VSS 5.0 um apart for the kit's TopMetal2 rule TM2.bR,
 which neither the kit's deck as installed nor the sign-off command's drc marks at the old 3.0 um gaps
 (probe in runs/backend.rst, B29). In the tree stage, a clock gate more than 150 um from the register tree
 net that suits it takes its clock from a feed buffer beside that net's driver, and the ECO's first step
@@ -165,7 +165,8 @@ Closed, with the run that shows it:
   build of B29 was made.
 - Release 1.6: tag v1.6, release run S21 at commit 8d9ded5 (SIGNOFF OPEN on the 'tool:' row alone, all
   20 own checks passed on its build), layout B33 (commit ce921dc from an empty folder, then 8d9ded5 from
-  the ECO on in the same folder; no other layout input changed). The tagged commit differs from 8d9ded5
+  the ECO on in the same folder; no other layout input changed). B34, a second build of 8d9ded5 from an
+  empty folder, gives B33's final.def exactly. The tagged commit differs from 8d9ded5
   in documents, run records and the synthesis call's -j1 (not a layout input); a later commit changes
   only the first comment line of flow/eco.tcl.
 - runs/b31_eco_clock_trial.diff is the trial change of flow/eco.tcl of the ECO trials B30 and B31 on
